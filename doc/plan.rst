@@ -100,7 +100,12 @@ framer:
   until the fill frame reaches it.
 
 Until the core has seen its first strobe after a core or sym reset, the fill
-frame is unknown and segments stall.
+frame is unknown and segments stall. While ``CTRL.ENABLE`` is 0 the fill frame
+is held unknown as well, so segments stall and no frame is committed. The sym
+side then finds no FIFO entry at each strobe and requests a
+resynchronization, so valid stays low and ``STAT_ERR.RESYNC`` counts once per
+frame. A change of ``CTRL.ENABLE`` to 1 takes effect at the next frame count
+change that the core sees.
 
 A segment is granted when its last symbol has been written while its frame is
 still the fill frame. Its mini-slots are then marked in the frame's mini-slot
@@ -384,7 +389,7 @@ core_rst_n  Clears the whole core_clk domain, the configuration registers,
             frame check and the resynchronization handshake. ``mac_tready``
             is low. AXI accesses to configuration and status registers
             and the tap window complete with SLVERR. The sym-side timebase
-            counts run on.
+            counts run on. The tap SRAM keeps its contents.
 axi_rst_n   Clears the AXI slave's handshake state. An access in progress
             is abandoned without a response. axi_clk stops for the reset
             and restarts with whole pulses. Configuration and traffic are

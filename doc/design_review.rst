@@ -1,0 +1,101 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings against the plan and their coverage
+.. ==========================================================================
+
+=========================
+Passaic-SCTX Design Review
+=========================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. Each finding below is fixed in the
+specification, and each is covered by a bench run (named after its
+``+case`` plusarg) or a flow run. The bench runs are listed in the
+testbench's README.
+
+The findings of the first round are given in the table below.
+
+====== ======== ================================= ================================= ==========================
+ID     Severity Failing case                      Fix                               Covered by
+====== ======== ================================= ================================= ==========================
+O1, L1 high     A channel 0 burst over two or     Bursts are sent as frame          ``workload`` (bursts over
+                four frames stalls the stream,    segments in frame order, and the  two and four frames on
+                so channel 1 data for the next    encoder keeps each channel's      both channels)
+                frame arrives too late.           context between segments.
+O2     high     Idle frames cost one FIFO marker, Frame F+1 is committed at a fixed ``late_commit``
+                so the core commits frames far    point, 64 chips before the end
+                ahead and a burst for a later     of F, for idle and active frames.
+                frame is never sent.
+O3     high     The hopping state on a gated      Hop phase computed from the       ``hop_idle``
+                branch does not step through an   frame number on the free branch.
+                idle frame.
+O4     medium   The equalizer delay line keeps    Delay line cleared before the     ``hop_idle``
+                the tail of an unrelated burst.   first chip after an idle, tail
+                                                  or dropped frame.
+O5     medium   A tap rewrite during a copy mixes Copy on a change of selection     ``taps``
+                old and new taps; two ports read  only; writes to a selected or
+                and write one word.               loaded set are refused; one port,
+                                                  loader first.
+O6     low      A FIFO entry cannot tell an idle  Each entry carries a kind.        ``late_commit``,
+                marker from a first chip.                                           ``hop_idle``
+L2     high     A core reset alone clears the     A core or sym reset resets both   ``reset_core``,
+                write pointer while the read      FIFO ends, each released by its   ``reset_sym``
+                pointer is 7.                     own synchronizer.
+L3     high     After a core reset in mid-burst   ``mac_tuser`` marks descriptor    ``reset_core`` (reset
+                a payload word is taken as a      word 0; the ingress discards      inside a segment)
+                descriptor.                       words until it.
+L4     medium   An asynchronous reset of a        axi_clk comes from a root gate    ``reset_axi``,
+                divider flop cuts an axi_clk      whose enable is reset through a   ``reset_core``; pulse
+                pulse short.                      core_clk synchronizer.            width in timing
+L5     medium   A stopped clock misses two toggle Gray counts and a four-phase      ``frame_errors`` (stops
+                events, so output resumes two     level handshake, no toggles.      over one and two
+                frames late.                                                        strobes)
+B1     high     axi_clk through a divider and a   axi_clk on the same gated tree as insertion and skew script
+                second mux arrives 5.3 ns late.   the other branches.               after the clock tree
+B2     high     Half the macro clock pins face    Port 0 only, control face toward  ``scripts/check_floorplan.py``,
+                the die edge, far from the root.  the centre, columns 20 um in.     insertion script
+B3     medium   Capture flops far from the dout   Capture flops fenced in each data electrical check in
+                pins exceed the pin load limit.   channel under the dout0 pins.     sign-off,
+                                                                                    ``scripts/check_floorplan.py``
+B4     medium   The throughput table left out     Latency added; 32-chip batch      ``workload``
+                read, load and switch latency.    below 26 codes per cycle.         (``chip_rate_mcps``)
+B5     low      The derated macro read delay is   Budget corrected to about 5.4 ns. timing at ss, macro read
+                0.58 ns, not 0.53 ns.                                               paths
+====== ======== ================================= ================================= ==========================
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave the cases below.
+Each held for the plan and is fixed in the specification.
+
+====== ======== ================================= ================================= ==========================
+Case   Severity Failing case                      Fix                               Covered by
+====== ======== ================================= ================================= ==========================
+R1     high     sym_clk stops for two frame times Strobes are checked for timing    ``frame_errors``
+                while core_clk runs; the held     and frame number; a core-side
+                chips leave two frames late with  heartbeat watchdog holds the sym
+                matching tags.                    side in reset at once.
+R2     high     Descriptors carry no frame, so a  The descriptor carries the frame  ``late_commit``
+                late or early segment lands in    number: equal is written, earlier
+                the wrong frame.                  is dropped and counted, later
+                                                  stalls.
+R3     high     The equalizer tail of the last    A tail frame of 23 chips follows  ``hop_idle``
+                interval is lost when an idle     an active frame when the channel
+                frame follows.                    is idle.
+R4     medium   Frame count and chip position     Chip position ignored for four    assertion in
+                cross apart, so a commit can use  core_clk cycles after each frame  ``sctx_framer``, every run
+                the old position with the new     count change.
+                count.
+R5     medium   A tap set selected while its      Loaded flag per channel, cleared  ``taps``
+                channel is idle is never loaded;  by a core reset or a new
+                a core reset leaves zero taps.    selection; the eq clock is opened
+                                                  for the copy.
+R6     medium   After a core reset the hopping    Hop phase defined from the frame  ``reset_core``,
+                state restarts out of step with   number at each frame.             ``hop_idle``
+                the timebase.
+====== ======== ================================= ================================= ==========================
