@@ -1,0 +1,20 @@
+// ==========================================================================
+// sctx_clock_gate.sv
+// Root clock gate with scan test enable
+// ==========================================================================
+
+module sctx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

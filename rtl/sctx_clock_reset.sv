@@ -1,0 +1,254 @@
+// ==========================================================================
+// sctx_clock_reset.sv
+// Clock roots, root gates and reset synchronizers
+// ==========================================================================
+
+module sctx_clock_reset (
+  input  logic       core_clk,
+  input  logic       sym_clk,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       scan_en,
+  input  logic       core_rst_n,
+  input  logic       axi_rst_n,
+  input  logic       sym_rst_n,
+  input  logic       sym_hold,
+  input  logic       enc_request,
+  input  logic       spread_request,
+  input  logic [1:0] eq_request,
+  input  logic       enc_grant,
+  input  logic       spread_grant,
+  input  logic [1:0] eq_grant,
+  output logic       clk_core,
+  output logic       clk_enc,
+  output logic       clk_spread,
+  output logic [1:0] clk_eq,
+  output logic       clk_axi,
+  output logic       clk_sym,
+  output logic       axi_clk_out,
+  output logic       core_rst_n_sync,
+  output logic       axi_rst_n_sync,
+  output logic       sym_rst_n_sync,
+  output logic       core_link_rst_n,
+  output logic       sym_link_rst_n
+);
+
+  // ==========================================================================
+  // Root muxes
+  // ==========================================================================
+
+  sctx_clock_mux u_mux_core (
+    .in0    (core_clk),
+    .in1    (scan_clk),
+    .select (scan_mode),
+    .out    (clk_core)
+  );
+
+  sctx_clock_mux u_mux_sym (
+    .in0    (sym_clk),
+    .in1    (scan_clk),
+    .select (scan_mode),
+    .out    (clk_sym)
+  );
+
+  // ==========================================================================
+  // Reset synchronizers
+  // ==========================================================================
+
+  logic axi_gate_rst_n;
+  logic link_rst_n;
+  logic sym_link_in_n;
+
+  assign link_rst_n = core_rst_n & sym_rst_n;
+
+  // The hold is a functional flop, so it is kept off the reset tree in shift
+  assign sym_link_in_n = link_rst_n & ~(sym_hold & ~scan_mode);
+
+  sctx_reset_sync u_reset_core (
+    .clk       (clk_core),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n_sync)
+  );
+
+  sctx_reset_sync u_reset_axi_gate (
+    .clk       (clk_core),
+    .rst_n     (axi_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (axi_gate_rst_n)
+  );
+
+  sctx_reset_sync u_reset_axi (
+    .clk       (clk_axi),
+    .rst_n     (axi_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (axi_rst_n_sync)
+  );
+
+  sctx_reset_sync u_reset_sym (
+    .clk       (clk_sym),
+    .rst_n     (sym_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (sym_rst_n_sync)
+  );
+
+  sctx_reset_sync u_reset_core_link (
+    .clk       (clk_core),
+    .rst_n     (link_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_link_rst_n)
+  );
+
+  sctx_reset_sync u_reset_sym_link (
+    .clk       (clk_sym),
+    .rst_n     (sym_link_in_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (sym_link_rst_n)
+  );
+
+  // ==========================================================================
+  // Gate enables beside the root gates
+  // ==========================================================================
+
+  logic       enc_enable;
+  logic       spread_enable;
+  logic [1:0] eq_enable;
+  logic       axi_enable;
+
+  always_ff @(posedge clk_core or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      enc_enable    <= 1'b0;
+      spread_enable <= 1'b0;
+      eq_enable     <= 2'b00;
+    end else begin
+      enc_enable    <= enc_request;
+      spread_enable <= spread_request;
+      eq_enable     <= eq_request;
+    end
+  end
+
+  // axi_clk is core_clk divided by two
+  always_ff @(posedge clk_core or negedge axi_gate_rst_n) begin
+    if (!axi_gate_rst_n) begin
+      axi_enable <= 1'b0;
+    end else begin
+      axi_enable <= ~axi_enable;
+    end
+  end
+
+  // ==========================================================================
+  // Root gates
+  // ==========================================================================
+
+  sctx_clock_gate u_gate_enc (
+    .clk         (clk_core),
+    .enable      (enc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_enc)
+  );
+
+  sctx_clock_gate u_gate_spread (
+    .clk         (clk_core),
+    .enable      (spread_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_spread)
+  );
+
+  sctx_clock_gate u_gate_eq0 (
+    .clk         (clk_core),
+    .enable      (eq_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_eq[0])
+  );
+
+  sctx_clock_gate u_gate_eq1 (
+    .clk         (clk_core),
+    .enable      (eq_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_eq[1])
+  );
+
+  sctx_clock_gate u_gate_axi (
+    .clk         (clk_core),
+    .enable      (axi_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_axi)
+  );
+
+  assign axi_clk_out = clk_axi;
+
+  // ==========================================================================
+  // Grant to clock check
+  // ==========================================================================
+
+  // Each gated branch toggles a beat flop. The free branch must see it move
+  // within four cycles of the grant. The check logic drives nothing, so
+  // synthesis removes it.
+  logic       enc_beat;
+  logic       spread_beat;
+  logic       eq0_beat;
+  logic       eq1_beat;
+
+  always_ff @(posedge clk_enc or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      enc_beat <= 1'b0;
+    end else begin
+      enc_beat <= ~enc_beat;
+    end
+  end
+
+  always_ff @(posedge clk_spread or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      spread_beat <= 1'b0;
+    end else begin
+      spread_beat <= ~spread_beat;
+    end
+  end
+
+  always_ff @(posedge clk_eq[0] or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      eq0_beat <= 1'b0;
+    end else begin
+      eq0_beat <= ~eq0_beat;
+    end
+  end
+
+  always_ff @(posedge clk_eq[1] or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      eq1_beat <= 1'b0;
+    end else begin
+      eq1_beat <= ~eq1_beat;
+    end
+  end
+
+  logic [3:0]      branch_beat;
+  logic [3:0]      branch_grant;
+  logic [3:0]      beat_seen;
+  logic [3:0]      waiting;
+  logic [3:0][1:0] wait_cycles;
+
+  assign branch_beat  = {eq1_beat, eq0_beat, spread_beat, enc_beat};
+  assign branch_grant = {eq_grant, spread_grant, enc_grant};
+
+  always_ff @(posedge clk_core or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      beat_seen   <= '0;
+      waiting     <= '0;
+      wait_cycles <= '0;
+    end else begin
+      beat_seen <= branch_beat;
+      for (int branch = 0; branch < 4; branch++) begin
+        if (branch_beat[branch] != beat_seen[branch]) begin
+          waiting[branch] <= 1'b0;
+        end else if (branch_grant[branch]) begin
+          waiting[branch]     <= 1'b1;
+          wait_cycles[branch] <= 2'd0;
+        end else if (waiting[branch] && !scan_mode) begin
+          assert (wait_cycles[branch] != 2'd3);
+          wait_cycles[branch] <= wait_cycles[branch] + 2'd1;
+        end
+      end
+    end
+  end
+
+endmodule
