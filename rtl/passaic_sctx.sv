@@ -663,7 +663,7 @@ module passaic_sctx #(
   ) u_readout (
     .clk_core         (clk_core),
     .clk_spread       (clk_spread),
-    .rst_n            (core_rst_n_sync),
+    .rst_n            (core_link_rst_n),
     .cfg_k            (cfg_k),
     .cfg_codes_log2   (cfg_codes_log2),
     .cfg_prof_mod     (cfg_prof_mod),
@@ -733,7 +733,7 @@ module passaic_sctx #(
     .CODES_PER_CYCLE (CODES_PER_CYCLE)
   ) u_symbol_reg (
     .clk         (clk_spread),
-    .rst_n       (core_rst_n_sync),
+    .rst_n       (core_link_rst_n),
     .write_valid (symbol_write),
     .write_word  (symbol_word),
     .write_i     (symbol_i),
@@ -748,7 +748,7 @@ module passaic_sctx #(
   ) u_code_gen (
     .clk_core       (clk_core),
     .clk_spread     (clk_spread),
-    .rst_n          (core_rst_n_sync),
+    .rst_n          (core_link_rst_n),
     .cfg_k          (cfg_k),
     .cfg_codes_log2 (cfg_codes_log2),
     .cfg_hop_en     (cfg_hop_en),
@@ -773,7 +773,7 @@ module passaic_sctx #(
     .CODES_PER_CYCLE (CODES_PER_CYCLE)
   ) u_spreader (
     .clk              (clk_spread),
-    .rst_n            (core_rst_n_sync),
+    .rst_n            (core_link_rst_n),
     .flush            (flush),
     .spread_valid     (spread_valid),
     .spread_channel   (spread_channel),
@@ -803,7 +803,7 @@ module passaic_sctx #(
     .CHANNEL         (1'b0)
   ) u_chip_buf0 (
     .clk          (clk_spread),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (core_link_rst_n),
     .flush        (flush),
     .chip_valid   (chip_valid),
     .chip_channel (chip_channel),
@@ -821,7 +821,7 @@ module passaic_sctx #(
     .CHANNEL         (1'b1)
   ) u_chip_buf1 (
     .clk          (clk_spread),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (core_link_rst_n),
     .flush        (flush),
     .chip_valid   (chip_valid),
     .chip_channel (chip_channel),
@@ -836,7 +836,8 @@ module passaic_sctx #(
 
   sctx_preeq u_preeq0 (
     .clk           (clk_eq[0]),
-    .rst_n         (core_rst_n_sync),
+    .rst_n         (core_link_rst_n),
+    .tap_rst_n     (core_rst_n_sync),
     .flush         (flush),
     .eq_clear      (eq_clear[0]),
     .eq_tail_start (eq_tail_start[0]),
@@ -856,7 +857,8 @@ module passaic_sctx #(
 
   sctx_preeq u_preeq1 (
     .clk           (clk_eq[1]),
-    .rst_n         (core_rst_n_sync),
+    .rst_n         (core_link_rst_n),
+    .tap_rst_n     (core_rst_n_sync),
     .flush         (flush),
     .eq_clear      (eq_clear[1]),
     .eq_tail_start (eq_tail_start[1]),
@@ -876,7 +878,8 @@ module passaic_sctx #(
 
   sctx_tap_loader u_tap_loader (
     .clk            (clk_core),
-    .rst_n          (core_rst_n_sync),
+    .rst_n          (core_link_rst_n),
+    .flag_rst_n     (core_rst_n_sync),
     .flush          (flush),
     .cfg_tap_set    (cfg_tap_set),
     .load_start     (load_start),

@@ -72,9 +72,12 @@ module sctx_chip_buf #(
     end
   end
 
+  logic [23:0] head;
+
+  assign head = entry[read_index];
   assign buf_valid = count != '0;
   assign buf_empty = count == '0;
-  assign buf_i = entry[read_index][23:12];
-  assign buf_q = entry[read_index][11:0];
+  assign buf_i = head[23:12];
+  assign buf_q = head[11:0];
 
 endmodule

@@ -67,15 +67,26 @@ module sctx_ingress (
     logic             push;
     logic             pop;
     logic             head_valid;
+    logic [33:0]      head_word;
     logic             head_user;
     logic             head_last;
     logic [31:0]      head_data;
 
     assign push = mac_tvalid & mac_tready;
     assign head_valid = (skid_count != 3'd0);
-    assign head_user = skid_word[read_pointer][33];
-    assign head_last = skid_word[read_pointer][32];
-    assign head_data = skid_word[read_pointer][31:0];
+    assign head_user = head_word[33];
+    assign head_last = head_word[32];
+    assign head_data = head_word[31:0];
+
+    always_comb begin
+        case (read_pointer)
+            2'd0: head_word = skid_word[0];
+            2'd1: head_word = skid_word[1];
+            2'd2: head_word = skid_word[2];
+            default: head_word = skid_word[3];
+        endcase
+    end
+
     assign skid_count_next = skid_count + {2'b00, push} - {2'b00, pop};
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -87,7 +98,12 @@ module sctx_ingress (
             mac_tready <= 1'b0;
         end else begin
             if (push) begin
-                skid_word[write_pointer] <= {mac_tuser, mac_tlast, mac_tdata};
+                case (write_pointer)
+                    2'd0: skid_word[0] <= {mac_tuser, mac_tlast, mac_tdata};
+                    2'd1: skid_word[1] <= {mac_tuser, mac_tlast, mac_tdata};
+                    2'd2: skid_word[2] <= {mac_tuser, mac_tlast, mac_tdata};
+                    default: skid_word[3] <= {mac_tuser, mac_tlast, mac_tdata};
+                endcase
                 write_pointer <= write_pointer + 2'd1;
             end
             if (pop) begin
@@ -277,14 +293,18 @@ module sctx_ingress (
                     byte_index <= 2'd0;
                     if (take_event) begin
                         state <= FEED_HEAD;
+                    end else if (drop_event && (desc_bytes == 12'd0)) begin
+                        state <= PARSE_WORD0;
                     end else if (drop_event) begin
-                        state <= (desc_bytes == 12'd0) ? PARSE_WORD0 : SKIP_WORDS;
+                        state <= SKIP_WORDS;
                     end
                 end
 
                 FEED_HEAD: begin
-                    if (load_head) begin
-                        state <= (bytes_left == 12'd0) ? PARSE_WORD0 : FEED_BYTES;
+                    if (load_head && (bytes_left == 12'd0)) begin
+                        state <= PARSE_WORD0;
+                    end else if (load_head) begin
+                        state <= FEED_BYTES;
                     end
                 end
 

@@ -6,6 +6,7 @@
 module sctx_preeq (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         tap_rst_n,
   input  logic         flush,
 
   input  logic         eq_clear,
@@ -39,13 +40,15 @@ module sctx_preeq (
   // Even and odd taps sit in two rings whose heads feed the multipliers.
   // Both rings turn one step per compute cycle and are home again after
   // PHASES steps. A load shifts the words in behind the head in tap order.
+  // The rings and their phase are cleared by the core reset alone, so the
+  // taps survive a sym reset.
   logic [1:0][PHASES-1:0][11:0] ring_i;
   logic [1:0][PHASES-1:0][11:0] ring_q;
   logic                         rotate;
 
   for (genvar ring = 0; ring < 2; ring++) begin : g_ring
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge tap_rst_n) begin
+      if (!tap_rst_n) begin
         ring_i[ring] <= '0;
         ring_q[ring] <= '0;
       end else if (tap_write && tap_index[0] == 1'(ring)) begin
@@ -121,8 +124,8 @@ module sctx_preeq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
       phase <= '0;
     end else if (tap_write) begin
       phase <= '0;
@@ -168,8 +171,15 @@ module sctx_preeq (
     return 24'(signed'(a) * signed'(b));
   endfunction
 
-  logic [1:0][11:0] sample_i;
-  logic [1:0][11:0] sample_q;
+  function automatic logic [ACC_WIDTH-1:0] extend(logic [23:0] value);
+    return ACC_WIDTH'(signed'(value));
+  endfunction
+
+  logic             m0_valid;
+  logic             m0_first;
+  logic             m0_last;
+  logic [1:0][11:0] m0_sample_i;
+  logic [1:0][11:0] m0_sample_q;
   logic             m1_valid;
   logic             m1_first;
   logic             m1_last;
@@ -177,10 +187,30 @@ module sctx_preeq (
   logic [1:0][23:0] m1_qq;
   logic [1:0][23:0] m1_iq;
   logic [1:0][23:0] m1_qi;
+  logic [1:0][11:0] tail_i;
+  logic [1:0][11:0] tail_q;
 
-  for (genvar member = 0; member < 2; member++) begin : g_sample
-    assign sample_i[member] = line_i[{phase, 1'(member)}];
-    assign sample_q[member] = line_q[{phase, 1'(member)}];
+  assign tail_i[0] = ring_i[0][PHASES-1];
+  assign tail_i[1] = ring_i[1][PHASES-1];
+  assign tail_q[0] = ring_q[0][PHASES-1];
+  assign tail_q[1] = ring_q[1][PHASES-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m0_valid <= 1'b0;
+      m0_first <= 1'b0;
+      m0_last <= 1'b0;
+      m0_sample_i <= '0;
+      m0_sample_q <= '0;
+    end else begin
+      m0_valid <= computing && !flush;
+      m0_first <= phase == 4'd0;
+      m0_last <= phase == 4'(PHASES - 1);
+      for (int member = 0; member < 2; member++) begin
+        m0_sample_i[member] <= line_i[{phase, 1'(member)}];
+        m0_sample_q[member] <= line_q[{phase, 1'(member)}];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -193,14 +223,14 @@ module sctx_preeq (
       m1_iq <= '0;
       m1_qi <= '0;
     end else begin
-      m1_valid <= computing && !flush;
-      m1_first <= phase == 4'd0;
-      m1_last <= phase == 4'(PHASES - 1);
+      m1_valid <= m0_valid && !flush;
+      m1_first <= m0_first;
+      m1_last <= m0_last;
       for (int member = 0; member < 2; member++) begin
-        m1_ii[member] <= multiply(ring_i[member][0], sample_i[member]);
-        m1_qq[member] <= multiply(ring_q[member][0], sample_q[member]);
-        m1_iq[member] <= multiply(ring_i[member][0], sample_q[member]);
-        m1_qi[member] <= multiply(ring_q[member][0], sample_i[member]);
+        m1_ii[member] <= multiply(tail_i[member], m0_sample_i[member]);
+        m1_qq[member] <= multiply(tail_q[member], m0_sample_q[member]);
+        m1_iq[member] <= multiply(tail_i[member], m0_sample_q[member]);
+        m1_qi[member] <= multiply(tail_q[member], m0_sample_i[member]);
       end
     end
   end
@@ -208,10 +238,6 @@ module sctx_preeq (
   // ==========================================================================
   // Accumulator, scaling and saturation
   // ==========================================================================
-
-  function automatic logic [ACC_WIDTH-1:0] extend(logic [23:0] value);
-    return ACC_WIDTH'(signed'(value));
-  endfunction
 
   localparam logic signed [ACC_WIDTH-12:0] OUT_MAX = 2047;
   localparam logic signed [ACC_WIDTH-12:0] OUT_MIN = -2048;
@@ -228,25 +254,50 @@ module sctx_preeq (
     end
   endfunction
 
+  logic                 m2_valid;
+  logic                 m2_first;
+  logic                 m2_last;
+  logic [ACC_WIDTH-1:0] m2_term_i;
+  logic [ACC_WIDTH-1:0] m2_term_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m2_valid <= 1'b0;
+      m2_first <= 1'b0;
+      m2_last <= 1'b0;
+      m2_term_i <= '0;
+      m2_term_q <= '0;
+    end else begin
+      m2_valid <= m1_valid && !flush;
+      m2_first <= m1_first;
+      m2_last <= m1_last;
+      m2_term_i <= extend(m1_ii[0]) - extend(m1_qq[0]) + extend(m1_ii[1]) - extend(m1_qq[1]);
+      m2_term_q <= extend(m1_iq[0]) + extend(m1_qi[0]) + extend(m1_iq[1]) + extend(m1_qi[1]);
+    end
+  end
+
+  // The finished sum stays in the accumulator for one cycle after the last
+  // term, which is when it is saturated into the output queue.
   logic [ACC_WIDTH-1:0] accumulator_i;
   logic [ACC_WIDTH-1:0] accumulator_q;
-  logic [ACC_WIDTH-1:0] total_i;
-  logic [ACC_WIDTH-1:0] total_q;
+  logic                 sum_done;
   logic [23:0]          result;
-
-  assign total_i = (m1_first ? '0 : accumulator_i) + extend(m1_ii[0]) - extend(m1_qq[0]) + extend(m1_ii[1]) - extend(m1_qq[1]);
-  assign total_q = (m1_first ? '0 : accumulator_q) + extend(m1_iq[0]) + extend(m1_qi[0]) + extend(m1_iq[1]) + extend(m1_qi[1]);
-  assign result = {saturate(total_i), saturate(total_q)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator_i <= '0;
       accumulator_q <= '0;
-    end else if (m1_valid) begin
-      accumulator_i <= total_i;
-      accumulator_q <= total_q;
+      sum_done <= 1'b0;
+    end else begin
+      if (m2_valid) begin
+        accumulator_i <= (m2_first ? '0 : accumulator_i) + m2_term_i;
+        accumulator_q <= (m2_first ? '0 : accumulator_q) + m2_term_q;
+      end
+      sum_done <= m2_valid && m2_last && !flush;
     end
   end
+
+  assign result = {saturate(accumulator_i), saturate(accumulator_q)};
 
   // ==========================================================================
   // Output queue
@@ -255,7 +306,7 @@ module sctx_preeq (
   logic [1:0][23:0] queue_entry;
   logic [1:0]       queue_count;
 
-  assign result_push = m1_valid && m1_last && !flush;
+  assign result_push = sum_done && !flush;
   assign result_pop = eq_out_valid && eq_out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -256,8 +256,10 @@ module sctx_readout #(
         FRAME_WARM: begin
           if (frame_wait != 3'(WARM_CYCLES)) begin
             frame_wait <= frame_wait + 3'd1;
+          end else if (hop_ready && spread_need) begin
+            frame_state <= FRAME_RUN;
           end else if (hop_ready) begin
-            frame_state <= spread_need ? FRAME_RUN : FRAME_IDLE;
+            frame_state <= FRAME_IDLE;
           end
         end
 
@@ -653,13 +655,25 @@ module sctx_readout #(
   assign spread_batch_end = batch_done;
 
   // ==========================================================================
-  // Mini-slot lookup (address cycle)
+  // Read pipeline
   // ==========================================================================
 
   // Each word pair covers four code pairs, and both codes of a pair always
-  // share a mini-slot because C is at least 2.
-  logic [3:0]       pair_granted;
-  logic [3:0][2:0]  pair_mod;
+  // share a mini-slot because C is at least 2. The mini-slot, its table entry
+  // and its profile are looked up one per cycle while the words are read.
+  logic [3:0]       r1_word;
+  logic [3:0][5:0]  r1_minislot;
+  logic [3:0]       r2_word;
+  logic [3:0]       r2_granted;
+  logic [3:0][2:0]  r2_profile;
+  logic [3:0]       r3_word;
+  logic [3:0][7:0]  r3_gain;
+  logic [3:0][11:0] r3_offset_i;
+  logic [3:0][11:0] r3_offset_q;
+  logic [7:0][3:0]  r3_level_i;
+  logic [7:0][3:0]  r3_level_q;
+
+  logic [3:0][5:0]  pair_minislot;
   logic [3:0][7:0]  pair_gain;
   logic [3:0][2:0]  pair_bits_i;
   logic [3:0][2:0]  pair_bits_q;
@@ -668,19 +682,16 @@ module sctx_readout #(
     localparam logic [1:0] PAIR = 2'(pair);
 
     logic [6:0] code;
-    logic [5:0] minislot;
-    logic [2:0] profile;
+    logic [2:0] mod;
 
     assign code = {PAIR[1], fb_rd_addr[3:0], PAIR[0], 1'b0};
-    assign minislot = 6'(code >> cfg_codes_log2);
-    assign profile = tbl_profile[minislot];
-    assign pair_granted[pair] = tbl_granted[minislot];
-    assign pair_mod[pair] = cfg_prof_mod[profile];
-    assign pair_gain[pair] = pair_granted[pair] ? cfg_prof_gain[profile] : 8'd0;
+    assign pair_minislot[pair] = 6'(code >> cfg_codes_log2);
+    assign mod = cfg_prof_mod[r2_profile[pair]];
+    assign pair_gain[pair] = r2_granted[pair] ? cfg_prof_gain[r2_profile[pair]] : 8'd0;
 
     // Level bits of I and Q
     always_comb begin
-      case (pair_mod[pair])
+      case (mod)
         3'd0: begin
           pair_bits_i[pair] = 3'd1;
           pair_bits_q[pair] = 3'd1;
@@ -709,60 +720,40 @@ module sctx_readout #(
     end
   end
 
-  // ==========================================================================
-  // Read pipeline
-  // ==========================================================================
-
-  logic [3:0]       r1_word;
-  logic [3:0][7:0]  r1_gain;
-  logic [3:0][2:0]  r1_bits_i;
-  logic [3:0][2:0]  r1_bits_q;
-  logic [3:0]       r2_word;
-  logic [3:0][7:0]  r2_gain;
-  logic [3:0][2:0]  r2_bits_i;
-  logic [3:0][2:0]  r2_bits_q;
-  logic [3:0]       r3_word;
-  logic [3:0][7:0]  r3_gain;
-  logic [3:0][11:0] r3_offset_i;
-  logic [3:0][11:0] r3_offset_q;
-  logic [7:0][3:0]  r3_level_i;
-  logic [7:0][3:0]  r3_level_q;
-
   always_ff @(posedge clk_spread or negedge rst_n) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
       r1_word <= '0;
-      r1_gain <= '0;
-      r1_bits_i <= '0;
-      r1_bits_q <= '0;
+      r1_minislot <= '0;
       r2_valid <= 1'b0;
       r2_word <= '0;
-      r2_gain <= '0;
-      r2_bits_i <= '0;
-      r2_bits_q <= '0;
+      r2_granted <= '0;
+      r2_profile <= '0;
     end else begin
       r1_valid <= fb_rd_en && !flush;
       r1_word <= fb_rd_addr[3:0];
-      r1_gain <= pair_gain;
-      r1_bits_i <= pair_bits_i;
-      r1_bits_q <= pair_bits_q;
+      r1_minislot <= pair_minislot;
       r2_valid <= r1_valid && !flush;
       r2_word <= r1_word;
-      r2_gain <= r1_gain;
-      r2_bits_i <= r1_bits_i;
-      r2_bits_q <= r1_bits_q;
+      for (int pair = 0; pair < 4; pair++) begin
+        r2_granted[pair] <= tbl_granted[r1_minislot[pair]];
+        r2_profile[pair] <= tbl_profile[r1_minislot[pair]];
+      end
     end
   end
 
   // The amplitude 2l - (L - 1) times G is taken as 2lG - (L - 1)G. The second
   // term belongs to the mini-slot and is formed once per code pair here.
-  logic [7:0][7:0] read_byte;
+  logic [7:0][3:0] read_level_i;
+  logic [7:0][3:0] read_level_q;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_byte
     if (slot < 4) begin : g_a
-      assign read_byte[slot] = fb_rd_data_a[8 * slot +: 8];
+      assign read_level_i[slot] = fb_rd_data_a[8 * slot + 4 +: 4];
+      assign read_level_q[slot] = fb_rd_data_a[8 * slot +: 4];
     end else begin : g_b
-      assign read_byte[slot] = fb_rd_data_b[8 * (slot - 4) +: 8];
+      assign read_level_i[slot] = fb_rd_data_b[8 * (slot - 4) + 4 +: 4];
+      assign read_level_q[slot] = fb_rd_data_b[8 * (slot - 4) +: 4];
     end
   end
 
@@ -778,15 +769,13 @@ module sctx_readout #(
     end else begin
       r3_valid <= r2_valid && !flush;
       r3_word <= r2_word;
-      r3_gain <= r2_gain;
+      r3_gain <= pair_gain;
       for (int pair = 0; pair < 4; pair++) begin
-        r3_offset_i[pair] <= ({4'd0, r2_gain[pair]} << r2_bits_i[pair]) - {4'd0, r2_gain[pair]};
-        r3_offset_q[pair] <= ({4'd0, r2_gain[pair]} << r2_bits_q[pair]) - {4'd0, r2_gain[pair]};
+        r3_offset_i[pair] <= ({4'd0, pair_gain[pair]} << pair_bits_i[pair]) - {4'd0, pair_gain[pair]};
+        r3_offset_q[pair] <= ({4'd0, pair_gain[pair]} << pair_bits_q[pair]) - {4'd0, pair_gain[pair]};
       end
-      for (int slot = 0; slot < 8; slot++) begin
-        r3_level_i[slot] <= read_byte[slot][7:4];
-        r3_level_q[slot] <= read_byte[slot][3:0];
-      end
+      r3_level_i <= read_level_i;
+      r3_level_q <= read_level_q;
     end
   end
 

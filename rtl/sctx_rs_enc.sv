@@ -62,12 +62,12 @@ module sctx_rs_enc (
     endfunction
 
     // Operand bits that feed bit j of operand * alpha^k
-    function automatic logic [7:0] scale_mask(input int k, input logic [2:0] j);
+    function automatic logic [7:0] scale_mask(input int k, input int j);
         logic [7:0] power;
         logic [7:0] mask;
         power = alpha_to(k);
         for (int m = 0; m < 8; m++) begin
-            mask[m] = power[j];
+            mask[m] = power[j % 8];
             power = gf_double(power);
         end
         return mask;
@@ -98,9 +98,9 @@ module sctx_rs_enc (
 
     // Channel contexts
     // The channel being encoded always sits in the active bank and the other
-    // one in the standby bank, swapped at a segment start, so the feedback
-    // tap has no channel multiplexer. The parity register is top-aligned,
-    // r[2T-1] in entry 31, and the entries below r[0] stay zero.
+    // one in the standby bank, so the feedback tap has no channel
+    // multiplexer. The parity register is top-aligned, r[2T-1] in entry 31,
+    // and the entries below r[0] stay zero.
     logic [31:0][7:0] parity_active;
     logic [31:0][7:0] parity_standby;
     logic [7:0]       position_active;
@@ -139,17 +139,15 @@ module sctx_rs_enc (
     // updated. The parity loop is then one multiply and one XOR per cycle.
     // During the build the register walks through the powers of alpha, and
     // it holds zero otherwise, so a parity shift adds nothing.
-    logic [7:0]      feedback;
-    logic [7:0][7:0] feedback_scaled;
-    logic [7:0][7:0] operand_scaled;
+    logic [7:0]       feedback;
+    logic [7:0][7:0]  feedback_scaled;
+    logic [7:0][7:0]  operand_scaled;
 
     assign feedback = feed_data ^ parity_active[31];
 
-    always_comb begin
-        for (int k = 0; k < 8; k++) begin
-            for (int j = 0; j < 8; j++) begin
-                feedback_scaled[k][j] = ^(feedback & scale_mask(k, 3'(j)));
-            end
+    for (genvar k = 0; k < 8; k++) begin : g_scale
+        for (genvar j = 0; j < 8; j++) begin : g_bit
+            assign feedback_scaled[k][j] = ^(feedback & scale_mask(k, j));
         end
     end
 
@@ -158,9 +156,7 @@ module sctx_rs_enc (
             operand_scaled <= '0;
         end else begin
             if (head_accept) begin
-                for (int k = 0; k < 8; k++) begin
-                    operand_scaled[k] <= alpha_to(k);
-                end
+                operand_scaled <= {8'h80, 8'h40, 8'h20, 8'h10, 8'h08, 8'h04, 8'h02, 8'h01};
             end else if (state == BUILD) begin
                 operand_scaled <= {gf_double(operand_scaled[7]), operand_scaled[7:1]};
             end else if (data_accept) begin
@@ -172,30 +168,63 @@ module sctx_rs_enc (
     end
 
     // Multipliers
+    logic [7:0][7:0]  operand_column;
     logic [31:0][7:0] product;
     logic [31:0][7:0] parity_shifted;
+    logic [31:0][7:0] generator_stepped;
 
-    always_comb begin
-        for (int i = 0; i < 32; i++) begin
-            for (int j = 0; j < 8; j++) begin
-                logic [7:0] terms;
-                for (int k = 0; k < 8; k++) begin
-                    terms[k] = generator[i][k] & operand_scaled[k][j];
-                end
-                product[i][j] = ^terms;
-            end
-        end
-        parity_shifted[0] = product[0];
-        for (int i = 1; i < 32; i++) begin
-            parity_shifted[i] = parity_active[i - 1] ^ product[i];
+    for (genvar j = 0; j < 8; j++) begin : g_column
+        for (genvar k = 0; k < 8; k++) begin : g_term
+            assign operand_column[j][k] = operand_scaled[k][j];
         end
     end
 
+    for (genvar i = 0; i < 32; i++) begin : g_multiplier
+        for (genvar j = 0; j < 8; j++) begin : g_bit
+            assign product[i][j] = ^(generator[i] & operand_column[j]);
+        end
+    end
+
+    assign parity_shifted[0] = product[0];
+    assign generator_stepped[31] = generator[31] ^ operand_scaled[0];
+
+    for (genvar i = 1; i < 32; i++) begin : g_shift
+        assign parity_shifted[i] = parity_active[i - 1] ^ product[i];
+        assign generator_stepped[i - 1] = generator[i - 1] ^ product[i];
+    end
+
     // Parity banks
+    // The parity banks are swapped or cleared in the cycle after the head,
+    // from registered flags, to keep the head handshake off their enables.
+    // The first parity update comes two cycles after the head at the
+    // earliest. The positions are needed at once and follow the head.
+    logic bank_swap;
+    logic bank_clear;
+
     always_ff @(posedge clk_enc or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            bank_swap <= 1'b0;
+            bank_clear <= 1'b0;
             parity_active <= '0;
             parity_standby <= '0;
+        end else begin
+            bank_swap <= swap;
+            bank_clear <= head_accept & feed_open;
+            if (bank_swap) begin
+                parity_standby <= parity_active;
+            end
+            if (bank_clear) begin
+                parity_active <= '0;
+            end else if (bank_swap) begin
+                parity_active <= parity_standby;
+            end else if ((state == UPDATE) || parity_emit) begin
+                parity_active <= parity_shifted;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_enc or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             position_active <= 8'd0;
             position_standby <= 8'd0;
             active_channel <= 1'b0;
@@ -203,21 +232,14 @@ module sctx_rs_enc (
             if (head_accept) begin
                 active_channel <= feed_channel;
                 if (swap) begin
-                    parity_standby <= parity_active;
                     position_standby <= position_active;
                 end
                 if (feed_open) begin
-                    parity_active <= '0;
                     position_active <= 8'd0;
                 end else if (swap) begin
-                    parity_active <= parity_standby;
                     position_active <= position_standby;
                 end
-            end else if ((state == UPDATE) || parity_emit) begin
-                parity_active <= parity_shifted;
-            end
-
-            if (data_accept) begin
+            end else if (data_accept) begin
                 position_active <= codeword_full ? 8'd0 : position_active + 8'd1;
             end else if ((state == FINISH) && seg_close) begin
                 position_active <= 8'd0;
@@ -226,17 +248,15 @@ module sctx_rs_enc (
     end
 
     // Generator build, one root per cycle
+    // Cleared while waiting for a head, so the build starts from zero.
     always_ff @(posedge clk_enc or negedge core_rst_n) begin
         if (!core_rst_n) begin
             generator <= '0;
         end else begin
-            if (head_accept) begin
+            if (state == WAIT_HEAD) begin
                 generator <= '0;
             end else if (state == BUILD) begin
-                for (int i = 1; i < 32; i++) begin
-                    generator[i - 1] <= generator[i - 1] ^ product[i];
-                end
-                generator[31] <= generator[31] ^ operand_scaled[0];
+                generator <= generator_stepped;
             end
         end
     end
@@ -258,8 +278,10 @@ module sctx_rs_enc (
             end
 
             BUILD: begin
-                if (step_last) begin
-                    state_next = seg_empty ? FINISH : DATA;
+                if (step_last && seg_empty) begin
+                    state_next = FINISH;
+                end else if (step_last) begin
+                    state_next = DATA;
                 end
             end
 
@@ -281,16 +303,17 @@ module sctx_rs_enc (
 
             // Shortened last codeword
             FINISH: begin
+                state_next = SEND_END;
                 if (seg_close && (position_active != 8'd0) && (seg_t != 5'd0)) begin
                     state_next = PARITY;
-                end else begin
-                    state_next = SEND_END;
                 end
             end
 
             PARITY: begin
-                if (parity_emit && step_last) begin
-                    state_next = parity_then_finish ? FINISH : DATA;
+                if (parity_emit && step_last && parity_then_finish) begin
+                    state_next = FINISH;
+                end else if (parity_emit && step_last) begin
+                    state_next = DATA;
                 end
             end
 

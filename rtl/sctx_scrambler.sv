@@ -45,7 +45,7 @@ module sctx_scrambler (
     always_comb begin
         logic [14:0] lfsr;
         logic        feedback;
-        lfsr = lfsr_state[scr_channel];
+        lfsr = scr_channel ? lfsr_state[1] : lfsr_state[0];
         for (int k = 7; k >= 0; k--) begin
             feedback = lfsr[14] ^ lfsr[13];
             scrambled[k] = rs_data[k] ^ feedback;
@@ -59,10 +59,14 @@ module sctx_scrambler (
         if (!core_rst_n) begin
             lfsr_state <= '0;
         end else begin
-            if (accept && rs_head && rs_open) begin
-                lfsr_state[rs_channel] <= rs_seed;
+            if (accept && rs_head && rs_open && rs_channel) begin
+                lfsr_state[1] <= rs_seed;
+            end else if (accept && rs_head && rs_open) begin
+                lfsr_state[0] <= rs_seed;
+            end else if (accept && !rs_head && !rs_end && scr_channel) begin
+                lfsr_state[1] <= lfsr_next;
             end else if (accept && !rs_head && !rs_end) begin
-                lfsr_state[scr_channel] <= lfsr_next;
+                lfsr_state[0] <= lfsr_next;
             end
         end
     end

@@ -61,9 +61,12 @@ module sctx_spreader #(
     return bits;
   endfunction
 
+  // The first stage also carries the lane select and inversion, so it holds
+  // fewer compressor levels than the later ones.
   localparam int LEVELS           = level_count();
-  localparam int LEVELS_PER_STAGE = 4;
-  localparam int TREE_STAGES      = (LEVELS - 1) / LEVELS_PER_STAGE + 1;
+  localparam int FIRST_LEVELS     = 3;
+  localparam int LEVELS_PER_STAGE = 5;
+  localparam int TREE_STAGES      = (LEVELS - FIRST_LEVELS - 1) / LEVELS_PER_STAGE + 2;
   localparam int TREE_WIDTH       = bits_for(CODES_PER_CYCLE * 127) + 1;
   localparam int SUM_WIDTH        = 15;
 
@@ -75,7 +78,6 @@ module sctx_spreader #(
   localparam logic [SUM_WIDTH-1:0] NEGATION_CORRECTION = SUM_WIDTH'(64);
 
   typedef struct packed {
-    logic valid;
     logic channel;
     logic first;
     logic last;
@@ -87,10 +89,9 @@ module sctx_spreader #(
   // Lane negation
   // ==========================================================================
 
-  // The column select and the inversion run ahead of the first four
-  // compressor levels in the same cycle. Each lane value is offset by +128
-  // (sign bit inverted), so the rows are unsigned and need no sign extension.
-  // The offsets are removed once per cycle at the final addition.
+  // Each lane value is offset by +128 (sign bit inverted), so the rows are
+  // unsigned and need no sign extension. The offsets are removed once per
+  // cycle at the final addition.
   logic [1:0][CODES_PER_CYCLE-1:0][7:0] lane_rows;
   control_t                             lane_control;
 
@@ -99,7 +100,6 @@ module sctx_spreader #(
     assign lane_rows[1][lane] = lane_q[lane] ^ {~code_chip[lane], {7{code_chip[lane]}}};
   end
 
-  assign lane_control.valid = spread_valid;
   assign lane_control.channel = spread_channel;
   assign lane_control.first = spread_first;
   assign lane_control.last = spread_last;
@@ -147,7 +147,7 @@ module sctx_spreader #(
         end
 
         // Stage register
-        if (level % LEVELS_PER_STAGE == 0 || level == LEVELS) begin : g_register
+        if ((level >= FIRST_LEVELS && (level - FIRST_LEVELS) % LEVELS_PER_STAGE == 0) || level == LEVELS) begin : g_register
           always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
               rows <= '0;
@@ -163,18 +163,16 @@ module sctx_spreader #(
   end
 
   // Control alongside the tree stages
-  control_t [TREE_STAGES:0] tree_control;
-
-  assign tree_control[0] = lane_control;
+  logic [TREE_STAGES:1]     tree_valid;
+  control_t [TREE_STAGES:1] tree_control;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tree_control[TREE_STAGES:1] <= '0;
+      tree_valid <= '0;
+      tree_control <= '0;
     end else begin
-      for (int stage = 1; stage <= TREE_STAGES; stage++) begin
-        tree_control[stage] <= tree_control[stage - 1];
-        tree_control[stage].valid <= tree_control[stage - 1].valid && !flush;
-      end
+      tree_valid <= {tree_valid[TREE_STAGES-1:1], spread_valid} & {TREE_STAGES{!flush}};
+      tree_control <= {tree_control[TREE_STAGES-1:1], lane_control};
     end
   end
 
@@ -183,17 +181,19 @@ module sctx_spreader #(
   // ==========================================================================
 
   logic [1:0][TREE_WIDTH-1:0] cycle_sum;
+  logic                       sum_valid;
   control_t                   sum_control;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_sum <= '0;
+      sum_valid <= 1'b0;
       sum_control <= '0;
     end else begin
       cycle_sum[0] <= g_part[0].g_level[LEVELS].rows[0] + g_part[0].g_level[LEVELS].rows[1] - LANE_OFFSET;
       cycle_sum[1] <= g_part[1].g_level[LEVELS].rows[0] + g_part[1].g_level[LEVELS].rows[1] - LANE_OFFSET;
+      sum_valid <= tree_valid[TREE_STAGES] && !flush;
       sum_control <= tree_control[TREE_STAGES];
-      sum_control.valid <= tree_control[TREE_STAGES].valid && !flush;
     end
   end
 
@@ -222,7 +222,7 @@ module sctx_spreader #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-    end else if (sum_control.valid) begin
+    end else if (sum_valid) begin
       accumulator <= chip_total;
     end
   end
@@ -235,10 +235,10 @@ module sctx_spreader #(
       chip_i <= '0;
       chip_q <= '0;
     end else begin
-      chip_valid <= sum_control.valid && sum_control.last && !flush;
+      chip_valid <= sum_valid && sum_control.last && !flush;
       chip_channel <= sum_control.channel;
       chip_batch_end <= sum_control.batch_end;
-      if (sum_control.valid && sum_control.last) begin
+      if (sum_valid && sum_control.last) begin
         chip_i <= chip_total[0][SUM_WIDTH-1:3];
         chip_q <= chip_total[1][SUM_WIDTH-1:3];
       end

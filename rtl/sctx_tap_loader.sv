@@ -6,6 +6,7 @@
 module sctx_tap_loader (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            flag_rst_n,
   input  logic            flush,
 
   input  logic [1:0][3:0] cfg_tap_set,
@@ -39,8 +40,10 @@ module sctx_tap_loader (
   logic [3:0]      copy_set;
   logic            copy_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The flags follow the core reset alone, like the tap registers. A copy cut
+  // short by any reset never sets its flag.
+  always_ff @(posedge clk or negedge flag_rst_n) begin
+    if (!flag_rst_n) begin
       loaded_flag <= '0;
       loaded_set <= '0;
     end else begin

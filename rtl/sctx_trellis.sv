@@ -45,7 +45,7 @@ module sctx_trellis (
     logic [1:0][2:0] trellis_state;
     logic [2:0]      trellis_selected;
 
-    assign trellis_selected = trellis_state[seg_channel];
+    assign trellis_selected = seg_channel ? trellis_state[1] : trellis_state[0];
 
     // Handshakes
     logic       out_free;
@@ -114,9 +114,12 @@ module sctx_trellis (
                 if (scr_open) begin
                     bit_buffer <= 14'd0;
                     bit_count <= 4'd0;
+                end else if (scr_channel) begin
+                    bit_buffer <= {8'd0, leftover_bits[1]};
+                    bit_count <= {1'b0, leftover_count[1]};
                 end else begin
-                    bit_buffer <= {8'd0, leftover_bits[scr_channel]};
-                    bit_count <= {1'b0, leftover_count[scr_channel]};
+                    bit_buffer <= {8'd0, leftover_bits[0]};
+                    bit_count <= {1'b0, leftover_count[0]};
                 end
             end else if (end_take) begin
                 bit_count <= 4'd0;
@@ -130,30 +133,42 @@ module sctx_trellis (
     end
 
     // Leftover bits and trellis state per channel
+    logic [5:0] leftover_bits_next;
+    logic [2:0] leftover_count_next;
+    logic       trellis_step;
+
+    assign leftover_bits_next = seg_close ? 6'd0 : bit_buffer[5:0];
+    assign leftover_count_next = seg_close ? 3'd0 : bit_count[2:0];
+    assign trellis_step = seg_tcm & (group_emit | (end_take & pad_needed));
+
     always_ff @(posedge clk_enc or negedge core_rst_n) begin
         if (!core_rst_n) begin
             leftover_bits <= '0;
             leftover_count <= '0;
             trellis_state <= '0;
         end else begin
-            if (head_take && scr_open) begin
-                leftover_bits[scr_channel] <= 6'd0;
-                leftover_count[scr_channel] <= 3'd0;
-                trellis_state[scr_channel] <= 3'd0;
+            if (head_take && scr_open && scr_channel) begin
+                leftover_bits[1] <= 6'd0;
+                leftover_count[1] <= 3'd0;
+                trellis_state[1] <= 3'd0;
+            end else if (head_take && scr_open) begin
+                leftover_bits[0] <= 6'd0;
+                leftover_count[0] <= 3'd0;
+                trellis_state[0] <= 3'd0;
             end
 
-            if (end_take) begin
-                if (seg_close) begin
-                    leftover_bits[seg_channel] <= 6'd0;
-                    leftover_count[seg_channel] <= 3'd0;
-                end else begin
-                    leftover_bits[seg_channel] <= bit_buffer[5:0];
-                    leftover_count[seg_channel] <= bit_count[2:0];
-                end
+            if (end_take && seg_channel) begin
+                leftover_bits[1] <= leftover_bits_next;
+                leftover_count[1] <= leftover_count_next;
+            end else if (end_take) begin
+                leftover_bits[0] <= leftover_bits_next;
+                leftover_count[0] <= leftover_count_next;
             end
 
-            if (seg_tcm && (group_emit || (end_take && pad_needed))) begin
-                trellis_state[seg_channel] <= trellis_next;
+            if (trellis_step && seg_channel) begin
+                trellis_state[1] <= trellis_next;
+            end else if (trellis_step) begin
+                trellis_state[0] <= trellis_next;
             end
         end
     end

@@ -590,6 +590,15 @@ module passaic_sctx_tb;
   bit          w_done = 0;
   bit          ar_done = 0;
   int          axi_wait = 0;
+  int          ready_delay = 0;
+  int          accesses_started = 0;
+  bit          waiting_b = 0;
+  bit          waiting_r = 0;
+  bit          held_b = 0;
+  bit          held_r = 0;
+  logic [1:0]  held_bresp = 0;
+  logic [1:0]  held_rresp = 0;
+  logic [31:0] held_rdata = 0;
   bit          sampled_awready = 0;
   bit          sampled_wready = 0;
   bit          sampled_bvalid = 0;
@@ -810,24 +819,45 @@ module passaic_sctx_tb;
         if (axi_busy)
           fail_note($sformatf("%s: abandoned by an AXI reset", axi_current.origin));
         axi_busy = 0;
+        held_b = 0;
+        held_r = 0;
         {sampled_awready, sampled_wready, sampled_bvalid, sampled_arready, sampled_rvalid} = 0;
       end
 
-      // Handshakes at the last rising edge
+      // Responses at the last rising edge, held until taken and never ahead of the address
+      waiting_b = axi_busy && axi_current.write && aw_done && w_done;
+      waiting_r = axi_busy && !axi_current.write && ar_done;
+      if (held_b && (!sampled_bvalid || sampled_bresp !== held_bresp))
+        fail_note("bvalid or bresp changed before bready");
+      if (held_r && (!sampled_rvalid || sampled_rresp !== held_rresp || sampled_rdata !== held_rdata))
+        fail_note("rvalid, rresp or rdata changed before rready");
+      held_b = 0;
+      held_r = 0;
+      if (sampled_bvalid && !waiting_b) begin
+        fail_note("bvalid without an outstanding write");
+      end else if (sampled_bvalid && s_axi_bready) begin
+        finish_access(sampled_bresp, 0);
+      end else if (sampled_bvalid) begin
+        held_b = 1;
+        held_bresp = sampled_bresp;
+      end
+      if (sampled_rvalid && !waiting_r) begin
+        fail_note("rvalid without an outstanding read");
+      end else if (sampled_rvalid && s_axi_rready) begin
+        finish_access(sampled_rresp, sampled_rdata);
+      end else if (sampled_rvalid) begin
+        held_r = 1;
+        held_rresp = sampled_rresp;
+        held_rdata = sampled_rdata;
+      end
+
+      // Address and data handshakes at the last rising edge
       if (s_axi_awvalid && sampled_awready)
         aw_done = 1;
       if (s_axi_wvalid && sampled_wready)
         w_done = 1;
       if (s_axi_arvalid && sampled_arready)
         ar_done = 1;
-      if (sampled_bvalid && s_axi_bready)
-        finish_access(sampled_bresp, 0);
-      else if (sampled_bvalid)
-        fail_note("bvalid without an outstanding write");
-      if (sampled_rvalid && s_axi_rready)
-        finish_access(sampled_rresp, sampled_rdata);
-      else if (sampled_rvalid)
-        fail_note("rvalid without an outstanding read");
 
       if (axi_busy) begin
         axi_wait++;
@@ -837,7 +867,7 @@ module passaic_sctx_tb;
         end
       end
 
-      // Next access
+      // Next access, every fourth with its response held off for two cycles
       if (!axi_busy && axi_queue.size() > 0 && axi_rst_n) begin
         axi_current = axi_queue.pop_front();
         axi_busy = 1;
@@ -845,6 +875,10 @@ module passaic_sctx_tb;
         aw_done = !axi_current.write;
         w_done = !axi_current.write;
         ar_done = axi_current.write;
+        ready_delay = (accesses_started % 4 == 3) ? 2 : 0;
+        accesses_started++;
+      end else if (ready_delay > 0 && ((axi_current.write && aw_done && w_done) || (!axi_current.write && ar_done))) begin
+        ready_delay--;
       end
 
       s_axi_awvalid = axi_busy && !aw_done;
@@ -854,8 +888,8 @@ module passaic_sctx_tb;
       s_axi_wdata   = (axi_busy && axi_current.write) ? axi_current.data : 32'h0;
       s_axi_wstrb   = (axi_busy && axi_current.write) ? axi_current.strobe : 4'h0;
       s_axi_araddr  = (axi_busy && !axi_current.write) ? axi_current.address : 12'h0;
-      s_axi_bready  = axi_busy && axi_current.write && aw_done && w_done;
-      s_axi_rready  = axi_busy && !axi_current.write && ar_done;
+      s_axi_bready  = axi_busy && axi_current.write && aw_done && w_done && ready_delay == 0;
+      s_axi_rready  = axi_busy && !axi_current.write && ar_done && ready_delay == 0;
 
       #1;
       sampled_awready = s_axi_awready;
@@ -1014,8 +1048,8 @@ module passaic_sctx_tb;
         end
       end
 
-      // Frame grid starts once the setup is written
-      if (grid_start < 0 && setup_done) begin
+      // Frame grid starts once the setup is written and the initial sym reset is over
+      if (grid_start < 0 && setup_done && sym_checks_on) begin
         grid_start = sym_edge + 8;
         next_strobe = grid_start;
       end
