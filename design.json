@@ -53,7 +53,8 @@
       "+case=hop_idle",
       "+case=taps",
       "+case=frame_errors",
-      "+case=regs"
+      "+case=regs",
+      "+case=reset_valid"
     ]
   },
   "spec": "doc/plan.rst",

@@ -145,11 +145,11 @@ class Builder:
     def read(self, frame, position, addr):
         return self._event(frame, position, "axir", addr=addr, data=None, resp=None)
 
-    def reset(self, frame, position, domain, cycles):
-        return self._event(frame, position, "reset", domain=domain, cycles=cycles)
+    def reset(self, frame, position, domain, cycles, shift=0):
+        return self._event(frame, position, "reset", domain=domain, cycles=cycles, shift=shift)
 
-    def stop(self, frame, position, domain, ns):
-        return self._event(frame, position, "stop", domain=domain, ns=ns)
+    def stop(self, frame, position, domain, ns, shift=0):
+        return self._event(frame, position, "stop", domain=domain, ns=ns, shift=shift)
 
     def strobe_shift(self, frame, position, cycles):
         return self._event(frame, position, "strobe_shift", cycles=cycles)
@@ -673,8 +673,140 @@ def regs():
     return b.build()
 
 
+def reset_valid():
+    """Resets that fall on a cycle with chip valid high.
+
+    A cycle shift of 2 puts each reset on the cycle of the chip at its slot.
+    The frame that follows the strobe after the core reset has tag 0, the
+    tag of a chip FIFO entry after a reset. The core reset, unlike a long sym
+    reset, does not start the stall watchdog, so the FIFO is not cleared."""
+    b = Builder("reset_valid", 2, 3, 0x2570, 12, seed=1010)
+    rng = b.rng
+    sets = [(5, tap_words(rng, 6, 1500)), (8, tap_words(rng, 2, 1700, junk=True))]
+    standard_setup(b, ch_cfg(5, 1, 44), ch_cfg(8), sets)
+
+    x = b.burst(0, 3)
+    y = b.burst(1, 1)
+    b.frame(2, (x, 0, 16), (y, 0, 16))
+    b.frame(3, (x, 0, 10), (y, 0, 16))
+    b.single(0, 6, 3, 10, 6)
+    b.reset(3, 100, "sym", 20, shift=2)
+    b.read(3, 200, ADDR_STATE)
+
+    b.single(0, 0, 6, 0, 16, fill=0.7)
+    z = b.burst(1, 2)
+    b.frame(6, (z, 0, 16))
+    b.frame(7, (z, 0, 16))
+    b.single(0, 5, 7, 0, 16)
+
+    # cut in frame 7, configured again, resumed in frame 10
+    b.reset(7, 60, "core", 30, shift=2)
+    b.read(7, 90, ADDR_CTRL)
+    b.write(7, 100, ADDR_FRAME, 2 | 3 << 8)
+    standard_profiles(b, at=(7, 101))
+    b.write(7, 130, ADDR_CH_CFG[0], ch_cfg(5, 1, 44))
+    b.write(7, 130, ADDR_CH_CFG[1], ch_cfg(8))
+    b.write(7, 131, ADDR_CTRL, 1)
+
+    w = b.burst(0, 7)
+    b.frame(10, (w, 0, 16))
+    b.frame(11, (w, 0, 16))
+    b.single(1, 4, 10, 0, 16, fill=0.8)
+    b.single(1, 1, 11, 4, 12)
+    return b.build()
+
+
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
-         frame_errors, regs]
+         frame_errors, regs, reset_valid]
+
+
+# --------------------------------------------------------------------------
+# Stop and restart runs
+# --------------------------------------------------------------------------
+
+STOP_OUTPUT = os.path.join(ROOT, "tests", "stop_restart")
+STOP_FRAMES = 6
+STOP_K = 4
+STOP_SEED = 4000
+STOP_MIN_NS = {"core": 30, "sym": 200}
+STOP_EDGE = 4
+
+# Run kinds: (spans of the first stop, second stop in the last frame)
+STOP_KINDS = [(0, True)] * 30 + [(1, False)] * 12 + [(2, False)] * 12
+
+
+def stop_traffic(builder, frame):
+    """Both channels granted in a frame, in one to three segments of random profiles."""
+    rng = builder.rng
+    slots = builder.case.slots
+    for channel in range(2):
+        pieces = rng.randint(1, min(3, slots))
+        cuts = sorted(rng.sample(range(1, slots), pieces - 1)) if pieces > 1 else []
+        edges = [0] + cuts + [slots]
+        for first, end in zip(edges, edges[1:]):
+            builder.single(channel, rng.randrange(8), frame, first, end - first,
+                           fill=rng.uniform(0.5, 1.0))
+
+
+def stop_duration(rng, domain, position, spans):
+    """Stop length in ns from a start slot, ending inside the frame that many strobes on."""
+    length = STOP_K * model.CODES
+    if spans == 0:
+        longest = (length - STOP_EDGE - position) * cases.CHIP_NS
+        shortest = STOP_MIN_NS[domain]
+        return round(shortest * (longest / shortest) ** rng.random())
+    end = spans * length + rng.randint(STOP_EDGE, length - STOP_EDGE)
+    return round((end - position + rng.random()) * cases.CHIP_NS)
+
+
+def stop_restart(index, spans, second, domains):
+    name = "stop_%02d" % index
+    rng = random.Random(STOP_SEED + index)
+    codes_log2 = rng.randint(1, 5)
+    slots = model.CODES >> codes_log2
+    minislot0 = rng.randrange(0x10000 // slots) * slots
+    for attempt in range(20):
+        b = Builder(name, STOP_K, codes_log2, minislot0, STOP_FRAMES,
+                    seed=STOP_SEED + 100 * index + attempt)
+        b.case.header.append("# K %d, first stop spans %d strobes%s" % (
+            STOP_K, spans, ", second stop in the last frame" if second else ""))
+        sets = rng.sample(range(10), 2)
+        words = [tap_words(b.rng, b.rng.randrange(model.TAPS), b.rng.randint(1100, 1900),
+                           junk=b.rng.random() < 0.3) for _ in sets]
+        configs = [ch_cfg(tap_set, b.rng.randint(0, 1), b.rng.randrange(127)) for tap_set in sets]
+        standard_setup(b, configs[0], configs[1], list(zip(sets, words)))
+
+        # traffic in frame 1 under the first stop, then after the recovery
+        stop_traffic(b, 1)
+        position = b.rng.randint(STOP_EDGE, b.length - 2 * STOP_EDGE)
+        b.stop(1, position, domains[0],
+               stop_duration(b.rng, domains[0], position, spans), b.rng.randrange(8))
+        recovery = 4 + spans
+        if recovery < STOP_FRAMES:
+            stop_traffic(b, recovery)
+        if second:
+            stop_traffic(b, STOP_FRAMES - 1)
+            position = b.rng.randint(STOP_EDGE, b.length - 2 * STOP_EDGE)
+            b.stop(STOP_FRAMES - 1, position, domains[1],
+                   stop_duration(b.rng, domains[1], position, 0), b.rng.randrange(8))
+        try:
+            return b.build()
+        except cases.ScenarioError as error:
+            last = error
+    raise cases.ScenarioError("%s: no valid draw: %s" % (name, last))
+
+
+def stop_cases():
+    rng = random.Random(STOP_SEED)
+    total = sum(2 if second else 1 for _, second in STOP_KINDS)
+    domains = ["core", "sym"] * (total // 2)
+    rng.shuffle(domains)
+    made = []
+    for index, (spans, second) in enumerate(STOP_KINDS):
+        count = 2 if second else 1
+        picked, domains = domains[:count], domains[count:]
+        made.append(stop_restart(index, spans, second, picked))
+    return made
 
 
 def summary(case, result):
@@ -698,13 +830,12 @@ def summary(case, result):
                 ",".join("%s:%d" % item for item in sorted(outcomes.items()))))
 
 
-def main():
-    os.makedirs(OUTPUT, exist_ok=True)
+def write_cases(folder, made):
+    os.makedirs(folder, exist_ok=True)
     total = 0
-    for make in CASES:
-        case, result = make()
+    for case, result in made:
         text = cases.format_case(case)
-        path = os.path.join(OUTPUT, case.name + ".txt")
+        path = os.path.join(folder, case.name + ".txt")
         with open(path, "w") as handle:
             handle.write(text)
         problems = cases.check_file(path)
@@ -712,7 +843,33 @@ def main():
             raise SystemExit("%s does not read back: %s" % (path, problems))
         total += len(text)
         print(summary(case, result))
-    print("%d cases, %d bytes" % (len(CASES), total))
+    print("%d cases, %d bytes in %s" % (len(made), total, os.path.relpath(folder, ROOT)))
+
+
+def altered(case, frame, channel, chip):
+    """A copy of a case with one expected chip changed, which the bench must refuse."""
+    index = next(i for i, e in enumerate(case.expects) if e[:2] == (frame, channel))
+    number, line, mode, count, chips = case.expects[index]
+    if mode != "must" or chip >= count:
+        raise SystemExit("%s: frame %d channel %d has no chip %d to alter"
+                         % (case.name, frame, channel, chip))
+    chips = list(chips)
+    chips[2 * chip] = chips[2 * chip] + 1 if chips[2 * chip] < 2047 else 2046
+    case.expects[index] = (number, line, mode, count, chips)
+    case.name += "_altered"
+    case.header = [HEADER, "# Known-bad input: chip %d of frame %d channel %d is off by one."
+                   % (chip, frame, channel)]
+    folder = os.path.join(STOP_OUTPUT, "bad")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, case.name + ".txt"), "w") as handle:
+        handle.write(cases.format_case(case))
+
+
+def main():
+    write_cases(OUTPUT, [make() for make in CASES])
+    made = stop_cases()
+    write_cases(STOP_OUTPUT, made)
+    altered(made[0][0], 4, 0, 10)
 
 
 if __name__ == "__main__":

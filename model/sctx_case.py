@@ -178,10 +178,15 @@ def _parse_event(tokens):
         data = None if args[1] == "x" else int(args[1], 16)
         return Event(frame, position, kind, addr=int(args[0], 16), data=data,
                      resp=int(args[2], 16))
-    if kind == "reset":
-        return Event(frame, position, kind, domain=args[0], cycles=int(args[1]))
-    if kind == "stop":
-        return Event(frame, position, kind, domain=args[0], ns=int(args[1]))
+    if kind in ("reset", "stop"):
+        if len(args) not in (2, 3):
+            raise ValueError("%s record length" % kind)
+        shift = int(args[2]) if len(args) == 3 else 0
+        if not 0 <= shift < 8:
+            raise ValueError("cycle shift")
+        if kind == "reset":
+            return Event(frame, position, kind, domain=args[0], cycles=int(args[1]), shift=shift)
+        return Event(frame, position, kind, domain=args[0], ns=int(args[1]), shift=shift)
     if kind == "strobe_shift":
         return Event(frame, position, kind, cycles=int(args[0], 16))
     if kind == "minislot_skip":
@@ -201,10 +206,11 @@ def format_event(event):
     if event.kind == "axir":
         data = "x" if event.data is None else "%08x" % event.data
         return head + " %03x %s %x" % (event.addr, data, event.resp)
+    shift = " %d" % event.shift if getattr(event, "shift", 0) else ""
     if event.kind == "reset":
-        return head + " %s %d" % (event.domain, event.cycles)
+        return head + " %s %d" % (event.domain, event.cycles) + shift
     if event.kind == "stop":
-        return head + " %s %d" % (event.domain, event.ns)
+        return head + " %s %d" % (event.domain, event.ns) + shift
     if event.kind == "strobe_shift":
         return head + " %x" % event.cycles
     return head
@@ -313,7 +319,7 @@ class Evaluation:
         case = self.case
         self.disruptions = []
         for event in case.events:
-            start = case.time(event.frame, event.position)
+            start = case.time(event.frame, event.position) + getattr(event, "shift", 0) / 8
             if event.kind == "reset":
                 per_cycle = {"core": 1 / CORE_PER_CHIP, "sym": 1 / 8,
                              "axi": AXI_NS / CHIP_NS}[event.domain]

@@ -144,6 +144,7 @@ module passaic_sctx_tb;
     logic [3:0]  strobe;
     domain_t     domain;
     int          amount;
+    int          shift;
   } case_event_t;
 
   typedef struct {
@@ -169,6 +170,7 @@ module passaic_sctx_tb;
   } expect_t;
 
   string        case_name;
+  string        case_dir = "tests/cases";
   string        case_title;
   int           frame_k = 0;
   int           codes_log2 = 0;
@@ -385,11 +387,18 @@ module passaic_sctx_tb;
         entry.response = number[1:0];
       end
 
+      // An optional last word delays the event by 0 to 7 sym_clk cycles within its chip slot
       "reset", "stop": begin
         entry.kind = (words[3] == "reset") ? EVENT_RESET : EVENT_STOP;
-        if (words.size() != 6 || !domain_of(words[4], entry.domain) || !parse_decimal(words[5], entry.amount)
-            || entry.amount < 1 || (entry.kind == EVENT_STOP && entry.domain == DOMAIN_AXI)) begin
+        if (!(words.size() == 6 || words.size() == 7) || !domain_of(words[4], entry.domain)
+            || !parse_decimal(words[5], entry.amount) || entry.amount < 1
+            || (entry.kind == EVENT_STOP && entry.domain == DOMAIN_AXI)) begin
           parse_error(line, $sformatf("bad %s record", words[3]));
+          return;
+        end
+        if (words.size() == 7 && (!parse_decimal(words[6], entry.shift) || entry.shift < 0
+                                  || entry.shift >= CYCLES_PER_CHIP)) begin
+          parse_error(line, $sformatf("bad %s cycle shift", words[3]));
           return;
         end
       end
@@ -464,7 +473,7 @@ module passaic_sctx_tb;
     access_t     access;
     bit          good;
 
-    path = {"tests/cases/", name, ".txt"};
+    path = {case_dir, "/", name, ".txt"};
     file = $fopen(path, "r");
     if (file == 0) begin
       parse_error(0, $sformatf("cannot open %s", path));
@@ -530,7 +539,8 @@ module passaic_sctx_tb;
     foreach (events[i]) begin
       if (events[i].frame >= frames)
         parse_error(events[i].line, $sformatf("event in frame %0d of %0d", events[i].frame, frames));
-      events[i].order = (longint'(events[i].frame) << 40) | (longint'(events[i].position) << 20) | longint'(i);
+      events[i].order = (longint'(events[i].frame) << 40) | (longint'(events[i].position * CYCLES_PER_CHIP + events[i].shift) << 20)
+                        | longint'(i);
     end
     for (int frame = 0; frame < frames; frame++)
       for (int channel = 0; channel < 2; channel++)
@@ -577,6 +587,8 @@ module passaic_sctx_tb;
   // Event counts
   int          resets_done = 0;
   int          stops_done = 0;
+  int          core_stops_done = 0;
+  int          sym_stops_done = 0;
   int          segments_sent = 0;
   int          words_sent = 0;
   int          accesses_done = 0;
@@ -632,6 +644,9 @@ module passaic_sctx_tb;
   int          first_delay_count = 0;
   bit          first_seen[int];
   int          chips_checked = 0;
+  int          chips_wrong = 0;
+  int          chips_missing = 0;
+  int          chips_misplaced = 0;
 
   // ------------------------------------------------------------------------
   // Clocks
@@ -730,6 +745,7 @@ module passaic_sctx_tb;
         core_stopped = 1;
         core_gate = 0;
         stops_done++;
+        core_stops_done++;
       end else if (core_stopped && $realtime >= core_stop_until) begin
         core_stopped = 0;
         core_gate = 1;
@@ -867,7 +883,7 @@ module passaic_sctx_tb;
         end
       end
 
-      // Next access, every fourth with its response held off for two cycles
+      // Next access, every fourth with its response held off for two cycles after it appears
       if (!axi_busy && axi_queue.size() > 0 && axi_rst_n) begin
         axi_current = axi_queue.pop_front();
         axi_busy = 1;
@@ -877,7 +893,7 @@ module passaic_sctx_tb;
         ar_done = axi_current.write;
         ready_delay = (accesses_started % 4 == 3) ? 2 : 0;
         accesses_started++;
-      end else if (ready_delay > 0 && ((axi_current.write && aw_done && w_done) || (!axi_current.write && ar_done))) begin
+      end else if (ready_delay > 0 && (axi_current.write ? sampled_bvalid : sampled_rvalid)) begin
         ready_delay--;
       end
 
@@ -945,6 +961,7 @@ module passaic_sctx_tb;
           sym_stopped = 1;
           sym_gate = 0;
           stops_done++;
+          sym_stops_done++;
         end
 
       EVENT_STROBE_SHIFT: begin
@@ -972,6 +989,10 @@ module passaic_sctx_tb;
       fail_note($sformatf("chip%0d_i/q is %0d/%0d while valid is low", channel, $signed(chip_i), $signed(chip_q)));
       return;
     end
+    if (valid && (!sym_rst_n || !core_rst_n)) begin
+      fail_note($sformatf("chip%0d_valid is high during a %0s reset", channel, sym_rst_n ? "core" : "sym"));
+      return;
+    end
     if (frame_now < 0) begin
       if (valid)
         fail_note($sformatf("chip%0d_valid high before the first strobe", channel));
@@ -997,16 +1018,19 @@ module passaic_sctx_tb;
     end
 
     if (valid && (slot < 0 || slot >= expected.count)) begin
+      chips_misplaced++;
       chip_note(key, $sformatf("frame %0d channel %0d: valid at strobe+%0d, no chip expected there (%0s %0d)",
                                frame_now, channel, offset, expected.must ? "must" : "may", expected.count));
     end else if (valid) begin
       chips_checked++;
       if ($signed(chip_i) != expect_i[expected.first + slot] || $signed(chip_q) != expect_q[expected.first + slot]) begin
+        chips_wrong++;
         chip_note(key, $sformatf("frame %0d channel %0d chip %0d: %0d/%0d, expected %0d/%0d", frame_now, channel, slot,
                                  $signed(chip_i), $signed(chip_q), expect_i[expected.first + slot],
                                  expect_q[expected.first + slot]));
       end
     end else if (expected.must && slot >= 0 && slot < expected.count) begin
+      chips_missing++;
       chip_note(key, $sformatf("frame %0d channel %0d chip %0d: missing, expected %0d/%0d", frame_now, channel, slot,
                                expect_i[expected.first + slot], expect_q[expected.first + slot]));
     end
@@ -1014,7 +1038,8 @@ module passaic_sctx_tb;
 
   function automatic bit due(case_event_t entry);
     return grid_start >= 0
-           && sym_edge >= grid_start + longint'(entry.frame) * span + longint'(entry.position) * CYCLES_PER_CHIP;
+           && sym_edge >= grid_start + longint'(entry.frame) * span + longint'(entry.position) * CYCLES_PER_CHIP
+                          + longint'(entry.shift);
   endfunction
 
   initial begin : timebase
@@ -1172,6 +1197,9 @@ module passaic_sctx_tb;
     $display("BENCH events: %0d of %0d segments, %0d of %0d words, %0d of %0d AXI accesses, %0d of %0d resets, %0d of %0d stops",
              segments_sent, segments_expected, words_sent, mac_words.size(), accesses_done, accesses_expected,
              resets_done, resets_expected, stops_done, stops_expected);
+    $display("BENCH chips: %0d wrong, %0d missing, %0d outside their slot", chips_wrong, chips_missing, chips_misplaced);
+    $display("BENCH stops: %0d core, %0d sym", core_stops_done, sym_stops_done);
+    $display("BENCH length: %.0f ns, %0d core_clk periods", $realtime, longint'($realtime / core_period));
 
     // Figures
     if (full_frames > 0) begin
@@ -1220,6 +1248,8 @@ module passaic_sctx_tb;
 
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 13.333;
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = "tests/cases";
     if (!$value$plusargs("case=%s", case_name))
       parse_error(0, "no +case given");
     else
