@@ -529,13 +529,35 @@ of events.
 columns. It is set once, after the first synthesis, to bring the cell count
 nearest 38,000 within the accepted 24 to 64.
 
+The first synthesis gave the counts below. Every value lies above 38,000,
+because the equalizers (about 7,400 cells each), the 2,048-bit symbol
+register and the mini-slot tables do not scale with the parameter.
+
+=============== ======== ================ ====================================
+CODES_PER_CYCLE Cells    Cycles per chip  Bench
+=============== ======== ================ ====================================
+24              48,412   6                not run
+26              46,695   5                chip FIFO runs dry after a tap load
+28              46,976   5                not run
+30              47,251   5                not run
+32              47,091   4                every run passes
+=============== ======== ================ ====================================
+
+At five cycles per chip, a batch of the other channel takes 101 cycles,
+which the eight-entry chip FIFO and a one-batch chip buffer do not cover once
+a tap load falls at the frame boundary, although the average rate of
+section 3 is met. ``CODES_PER_CYCLE`` is therefore 32, 0.8% above the
+smallest count.
+
 8 Floorplan
 ===========
 
 The outline is a 1.4:1 landscape rectangle at 46% starting utilization
 (standard cells, taps and macros over the core). The macros cover
-2.467 mm2 and the cells about 0.5 mm2, so the core is about 6.45 mm2, near
-3.00 mm by 2.15 mm. The exact outline follows from the synthesized area.
+2.467 mm2, the synthesized cells with scan flops 0.595 mm2 and the tap
+cells 0.064 mm2, so the core is (2.467 + 0.595 + 0.064) / 0.46 = 6.80 mm2,
+3084.3 um by 2203.2 um. With a 10 um margin the die is 3104.5 um by
+2225.0 um.
 
 The regions below follow the data flow from the north edge to the south
 edge.
