@@ -54,6 +54,7 @@ step_fails four-state-bad python3 scripts/four_state.py --out build/ci/four_stat
 
 # Flow through global placement, its checks and the early sign-off
 step flow make ci-flow
+step floorplan-check-bad make check-floorplan-bad
 step signoff-early signoff run signoff/passaic_sctx.toml -j 8 --early build/flow/place.odb \
     --out build/ci/signoff-early
 

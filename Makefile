@@ -1,0 +1,160 @@
+# ==========================================================================
+# Makefile
+# Implementation flow from RTL through placement
+# ==========================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+# CODES_PER_CYCLE=NN overrides the RTL default and builds in a folder of its
+# own, so that sizings can be compared side by side.
+ifdef CODES_PER_CYCLE
+FLOW_DIR ?= build/flow/codes$(CODES_PER_CYCLE)
+else
+FLOW_DIR ?= build/flow
+endif
+
+PYTHON     ?= python3
+PYTHON_EXE ?= python3
+YOSYS      ?= yosys
+OPENROAD   ?= openroad
+NICE       ?= nice
+
+# Kit views, as the flow settings name them
+config   = $(shell echo 'source flow/config.tcl; puts [set $(1)]' | tclsh)
+MACROS   := $(call config,flow_macros)
+KIT_LEFS := $(call config,flow_tech_lef) $(call config,flow_cell_lefs)
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+export FLOW_DIR RTL_FILES CODES_PER_CYCLE
+
+LOGS   := $(FLOW_DIR)/logs
+STAMPS := $(FLOW_DIR)/stamps
+
+# Settings of one stage: the shared flow_* values and the stage's own
+settings = $(shell echo 'source flow/config.tcl; foreach v [lsort [info vars {flow_*}]] {puts "$$v=[set $$v]"}; foreach v [lsort [info vars {$(1)_*}]] {puts "$$v=[set $$v]"}' | tclsh | sha1sum)
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so stages rerun on content, not on file dates. Each stamp
+# waits for the upstream checkpoint, which it hashes.
+define stamp
+	@mkdir -p $(dir $@) $(LOGS)
+	@{ sha1sum $(2); echo '$(3)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: ci cases stop-restart four-state
+
+synth:     $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+place:     $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(RTL_FILES) flow/scripts/synth.tcl,$(call settings,synth) $(CODES_PER_CYCLE) $(shell $(YOSYS) -V))
+
+$(FLOW_DIR)/synth.v: $(STAMPS)/synth
+	$(NICE) $(YOSYS) -q -c flow/scripts/synth.tcl -l $(LOGS)/synth.log
+
+# Run-time SRAM views
+$(STAMPS)/views: FORCE
+	$(call stamp,views,flow/scripts/macro_views.py,$(call settings,flow))
+
+$(FLOW_DIR)/views.done: $(STAMPS)/views
+	$(PYTHON) flow/scripts/macro_views.py --out $(FLOW_DIR)/views \
+	  --macro-dir $(call config,flow_macro_dir) --corner $(call config,flow_macro_corner) \
+	  $(MACROS) > $@
+
+# Floorplan
+$(STAMPS)/floorplan: $(FLOW_DIR)/synth.v $(FLOW_DIR)/views.done FORCE
+	$(call stamp,floorplan,$(FLOW_DIR)/synth.v $(FLOW_DIR)/views.done flow/scripts/floorplan.tcl flow/scripts/common.tcl flow/scripts/pins.tcl,$(call settings,floorplan))
+
+$(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/floorplan.log flow/scripts/floorplan.tcl > /dev/null
+
+# Power grid
+$(STAMPS)/pdn: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,pdn,$(FLOW_DIR)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/common.tcl,$(call settings,pdn))
+
+$(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/pdn.log flow/scripts/pdn.tcl > /dev/null
+
+# Placement
+$(STAMPS)/place: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stamp,place,$(FLOW_DIR)/pdn.odb flow/scripts/place.tcl flow/scripts/common.tcl flow/scripts/pins.tcl constraints/flow.sdc constraints/func.sdc,$(call settings,place) $(call settings,floorplan))
+
+$(FLOW_DIR)/place.odb: $(STAMPS)/place
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/place.log flow/scripts/place.tcl > /dev/null
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py --def $(FLOW_DIR)/place.def --out $@ \
+	  $(foreach lef,$(KIT_LEFS) $(MACROS:%=$(FLOW_DIR)/views/%.lef),--lef $(lef))
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+# CI: synthesis through placement, then the constraint, placement, macro
+# and supply checks with each SDC, and the floorplan targets
+ci-flow: $(FLOW_DIR)/place.odb
+	@status=0; \
+	for sdc in constraints/flow.sdc constraints/func.sdc constraints/shift.sdc; do \
+	  mode=$$(basename $$sdc .sdc); \
+	  CHECK_ODB=$(FLOW_DIR)/place.odb CHECK_SDC=$$sdc $(OPENROAD) -no_init -exit \
+	    flow/scripts/check.tcl > $(LOGS)/check_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|Error)' $(LOGS)/check_$$mode.log | sed "s/^/$$mode: /"; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(OPENROAD) -python -no_splash scripts/check_floorplan.py --config flow/config.tcl \
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/place.odb
+
+# The floorplan check must fail on a deliberately bad floorplan: one west
+# macro turned, a MAC pin on the south edge and a cell in a halo.
+check-floorplan-bad: $(FLOW_DIR)/place.odb
+	$(OPENROAD) -no_init -exit -log $(LOGS)/spoil.log flow/scripts/spoil_floorplan.tcl > /dev/null
+	! $(OPENROAD) -python -no_splash scripts/check_floorplan.py --config flow/config.tcl \
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/bad/place.odb \
+	  > $(LOGS)/check_floorplan_bad.log 2>&1
+	grep -q "FAIL u_fb_ch0_buf0_a.u_macro: control face" $(LOGS)/check_floorplan_bad.log
+	grep -q "FAIL .*signal pins on their edges" $(LOGS)/check_floorplan_bad.log
+	grep -q "FAIL no cell inside a macro halo" $(LOGS)/check_floorplan_bad.log
+	@echo "check_floorplan.py failed on the bad floorplan, as it must"
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# --------------------------------------------------------------------------
+# Verification and CI
+# --------------------------------------------------------------------------
+# The test command: sign-off function checks, own simulations, the flow
+# through placement with its checks, and the early sign-off
+ci:
+	scripts/ci.sh
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+stop-restart:
+	$(PYTHON) scripts/stop_restart.py
+
+four-state:
+	$(PYTHON) scripts/four_state.py
+

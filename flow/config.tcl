@@ -1,0 +1,125 @@
+# ==========================================================================
+# config.tcl
+# Flow settings by stage
+# ==========================================================================
+#
+# Every stage script sources this file. Make keys each stage on the values of
+# the flow_* variables and of its own prefix, so a change here reruns exactly
+# the stages that read it.
+
+# --------------------------------------------------------------------------
+# Design and kit
+# --------------------------------------------------------------------------
+set flow_top          passaic_sctx
+set flow_threads      8
+set flow_pdk          $::env(PDK_ROOT)/sky130A/libs.ref
+set flow_tech_lef     $flow_pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set flow_cell_lefs    [list $flow_pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+                            $flow_pdk/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+set flow_cell_lib     $flow_pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%s.lib
+set flow_site         unithd
+set flow_macros       {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set flow_macro_dir    $flow_pdk/sky130_sram_macros
+set flow_macro_corner TT_1p8V_25C
+set flow_power        vccd1
+set flow_ground       vssd1
+set flow_sdc          constraints/flow.sdc
+
+set flow_dont_use {
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# ABC maps for delay at the slow corner against the core_clk period (ps).
+set synth_corner        ss_100C_1v60
+set synth_delay_target  13333
+set synth_adder_map     +/choices/kogge-stone.v
+
+# Yosys clock gates on enable registers. SCE is tied low here and joined to
+# scan_en at the floorplan.
+set synth_clock_gate      sky130_fd_sc_hd__sdlclkp_1
+set synth_clock_gate_pins GATE:CLK:GCLK
+set synth_clock_gate_test SCE
+set synth_clock_gate_min  4
+
+set synth_tie_cell      {sky130_fd_sc_hd__conb_1 HI LO}
+set synth_port_buffer   {sky130_fd_sc_hd__buf_4 A X}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+set floorplan_utilization  0.46
+set floorplan_aspect       1.4
+set floorplan_core_margin  10.0
+
+# Macro columns and channels (um)
+set floorplan_column_inset  20.0
+set floorplan_data_channel  100.0
+set floorplan_pair_gap      60.0
+set floorplan_tap_sram_gap  40.0
+set floorplan_halo          {20.0 10.0}
+set floorplan_fence_margin  10.0
+set floorplan_fence_rows    4
+
+# Global-route cells are 6.9 um, and macro top edges 0.8 um above a cell
+# boundary routed cleanly where 2.5 and 3.6 overflowed.
+set floorplan_gcell         6.9
+set floorplan_gcell_offset  0.8
+
+set floorplan_tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
+set floorplan_tap_distance  14
+set floorplan_tie_separation 10
+set floorplan_pin_layers    {met2 met3}
+set floorplan_scan_enable   scan_en
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+set pdn_rail_width    0.48
+set pdn_met4_width    1.6
+set pdn_met4_pitch    54.28
+set pdn_met4_offset   13.57
+set pdn_met5_width    1.6
+set pdn_met5_pitch    54.4
+set pdn_met5_offset   13.6
+set pdn_macro_halo    2.0
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+set place_density         0.50
+set place_signal_layers   met1-met4
+set place_clock_layers    met3-met4
+set place_setup_margin    0.0
+set place_corner          ss_100C_1v60
+set place_port_buffer     sky130_fd_sc_hd__buf_4
+set place_max_displacement {800 400}
+
+# Delay cells are kept for hold repair after the clock tree.
+set place_dont_use {
+  sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__dlygate4sd*
+  sky130_fd_sc_hd__dlymetal6s*
+}
+
+# Wire RC per layer (kOhm/um, pF/um), as in the OpenROAD flow scripts'
+# sky130hd platform
+set place_layer_rc {
+  li1   7.176e-02 1.499e-04
+  met1  8.929e-04 1.72375e-04
+  met2  8.929e-04 1.36233e-04
+  met3  1.567e-04 2.14962e-04
+  met4  1.567e-04 1.48128e-04
+  met5  1.781e-05 1.54087e-04
+}
+set place_via_rc {
+  mcon 9.249146e-03
+  via  4.5e-03
+  via2 3.368786e-03
+  via3 0.376635e-03
+  via4 0.00580e-03
+}
