@@ -1,6 +1,6 @@
 # ==========================================================================
 # common.tcl
-# Settings, views and helpers shared by the stages
+# Settings, views and procedures shared by the stages
 # ==========================================================================
 
 source flow/config.tcl
