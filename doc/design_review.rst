@@ -3,9 +3,9 @@
 .. Findings against the plan and their coverage
 .. ==========================================================================
 
-=========================
+==========================
 Passaic-SCTX Design Review
-=========================
+==========================
 
 1 Review of the plan
 ====================
