@@ -104,8 +104,9 @@ functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` must be 0.
 
 Byte addresses are given in the table below. Every register is 32 bits;
 writes honour ``wstrb``. The configuration registers are clocked by axi_clk
-and cleared by the core reset. Accesses marked core get SLVERR while the
-core domain is in reset, with read data 0.
+and cleared by the core reset. Accesses to registers of the core domain
+(column Domain) and to the tap window get SLVERR while the core domain is in
+reset, with read data 0.
 
 ======= =============== ===== ====== ====== ===============================
 Address Name            Type  Domain Reset  Fields

@@ -43,6 +43,10 @@ figure and the run that gave it.
 
 ## Status
 
+The figures above come from commit `f5bc79e` and later commits that changed
+no RTL, constraint or flow file; `make ci` passed on a clean clone of
+`ae98513` with an empty HOME (9 steps passed, 0 failed, about 40 minutes).
+
 Closed: specification, reference model, full RTL, testbench, constraints for
 both modes, the flow through placement on the designed floorplan, and the
 own stop/restart and four-state scripts. Open: scan chain stitching, clock
