@@ -107,6 +107,57 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/scripts/picture.py
 	  $(foreach lef,$(KIT_LEFS) $(MACROS:%=$(FLOW_DIR)/views/%.lef),--lef $(lef))
 
 # --------------------------------------------------------------------------
+# Scan, clock trees and global routing
+# --------------------------------------------------------------------------
+.PHONY: scan cts grt check-scan clock-report clock-report-bad
+
+scan: $(FLOW_DIR)/scan.odb
+cts:  $(FLOW_DIR)/cts.odb
+grt:  $(FLOW_DIR)/grt.odb
+
+SDC_FILES := constraints/flow.sdc constraints/func.sdc
+
+# Scan enable and chains
+$(STAMPS)/scan: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,scan,$(FLOW_DIR)/place.odb flow/scripts/scan.tcl flow/scripts/common.tcl $(SDC_FILES),$(call settings,scan) $(call settings,place))
+
+$(FLOW_DIR)/scan.odb: $(STAMPS)/scan
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/scan.log flow/scripts/scan.tcl > /dev/null
+
+# Clock trees and post-tree repair
+$(STAMPS)/cts: $(FLOW_DIR)/scan.odb FORCE
+	$(call stamp,cts,$(FLOW_DIR)/scan.odb flow/scripts/cts.tcl flow/scripts/common.tcl $(SDC_FILES),$(call settings,cts) $(call settings,place))
+
+$(FLOW_DIR)/cts.odb: $(STAMPS)/cts
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/cts.log flow/scripts/cts.tcl > /dev/null
+
+# Global routing and antenna repair
+$(STAMPS)/grt: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,grt,$(FLOW_DIR)/cts.odb flow/scripts/grt.tcl flow/scripts/common.tcl $(SDC_FILES),$(call settings,grt) $(call settings,cts) $(call settings,place))
+
+$(FLOW_DIR)/grt.odb: $(STAMPS)/grt
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/grt.log flow/scripts/grt.tcl > /dev/null
+
+# Floorplan, layer and scan checks on the stitched checkpoint
+check-scan: $(FLOW_DIR)/scan.odb
+	$(OPENROAD) -python -no_splash scripts/check_floorplan.py --config flow/config.tcl \
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/scan.odb
+
+# Insertion delay and skew per domain at both corners
+CLOCK_CORNERS := $(foreach corner,$(call config,cts_corners),--corner $(corner))
+
+clock-report: $(FLOW_DIR)/cts.odb
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --odb $(FLOW_DIR)/cts.odb $(CLOCK_CORNERS) \
+	  --out $(FLOW_DIR)/clock | tee $(FLOW_DIR)/reports/clock.rpt
+
+# The report must fail against a skew limit that no tree meets.
+clock-report-bad: $(FLOW_DIR)/cts.odb
+	! $(PYTHON) scripts/clock_report.py --odb $(FLOW_DIR)/cts.odb $(CLOCK_CORNERS) \
+	  --out $(FLOW_DIR)/clock_bad --skew 0.01 > $(LOGS)/clock_report_bad.log 2>&1
+	grep -q "FAIL" $(LOGS)/clock_report_bad.log
+	@echo "clock_report.py failed on a 0.01 ns skew limit, as it must"
+
+# --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 # CI: synthesis through placement, then the constraint, placement, macro

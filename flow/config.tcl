@@ -123,3 +123,39 @@ set place_via_rc {
   via3 0.376635e-03
   via4 0.00580e-03
 }
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+# Chains 0 to 6 hold the core root's flops and chain 7 the sym root's.
+set scan_corner       ss_100C_1v60
+set scan_core_chains  7
+set scan_roots        {u_clock_reset.u_mux_core.u_cell core u_clock_reset.u_mux_sym.u_cell sym}
+set scan_band         20.0
+set scan_port_buffer  sky130_fd_sc_hd__buf_4
+
+# --------------------------------------------------------------------------
+# Clock trees and post-tree repair
+# --------------------------------------------------------------------------
+# Setup is repaired at the slow corner, hold at the fast one.
+set cts_corners           {ss_100C_1v60 ff_n40C_1v95}
+set cts_root_buffer       sky130_fd_sc_hd__clkbuf_16
+set cts_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size      30
+set cts_cluster_diameter  60
+set cts_setup_margin      0.0
+set cts_hold_margin       0.05
+set cts_hold_buffer_percent 10
+
+# --------------------------------------------------------------------------
+# Global routing
+# --------------------------------------------------------------------------
+# Capacity left to the router by layer. Stronger cuts on met1 and met2 ease
+# detailed routing beside the SRAMs.
+set grt_signal_layers     met1-met4
+set grt_clock_layers      met3-met4
+set grt_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set grt_congestion_iterations 50
+set grt_diode_cell        sky130_fd_sc_hd__diode_2
+set grt_antenna_iterations 5
+set grt_antenna_margin    30

@@ -19,4 +19,6 @@ r02   first placement               placement   -0.14    -6.15    not    --     
                                                                   run
 r02   placement, scan_en buffered   placement   0.00     0.00     not    --        --    3,164,564
                                                                   run
+r03   scan chains, clock trees,     global      -2.92    not      -2.09  0         --    3,220,751
+      global route                  route                read     (ff)
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
