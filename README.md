@@ -35,7 +35,7 @@ figure and the run that gave it.
 | Starting utilization at 1.4:1 | 46% | 46.0% (3104.5 x 2225.0 um die) | r02 |
 | Placed setup slack at ss_100C_1v60, ideal clocks | within 5% of each period | 0.00 ns worst (core_clk +0.03 ns) | r02 |
 | Setup and hold, every mode and corner, extracted | met | not run | open |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | not run (no clock tree yet) | open |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 5.71 / 2.61 ns at ss (axi_clk 4.98 / 0.34, sym_clk 3.33 / 0.20): fails | r03 |
 | Recovery and removal on every reset pin | met | recovery met at placement, ideal clocks | r02 |
 | Idle power over full load | at most 15% | not run | open |
 | Static IR drop per rail | at most 3% | not run | open |
@@ -49,8 +49,10 @@ no RTL, constraint or flow file; `make ci` passed on a clean clone of
 
 Closed: specification, reference model, full RTL, testbench, constraints for
 both modes, the flow through placement on the designed floorplan, and the
-own stop/restart and four-state scripts. Open: scan chain stitching, clock
-tree synthesis, routing, GDS, the whole sign-off run, the idle power and
+own stop/restart and four-state scripts. Scan stitching, clock trees and global routing
+are scripted (run r03), but the clock trees miss the insertion and skew
+limits and timing after global routing misses by up to 2.9 ns. Open: a
+balanced clock structure, detailed routing, GDS, the whole sign-off run, the idle power and
 insertion delay scripts, and the scan shift simulation. RTL freeze has not
 been declared. Open items stand in `signoff/pending`.
 
