@@ -716,8 +716,17 @@ def reset_valid():
     return b.build()
 
 
+def idle():
+    """Configuration and strobes with no segment, for the standby power run."""
+    b = Builder("idle", 4, 2, 0x1240, 8, seed=1111)
+    rng = b.rng
+    standard_setup(b, ch_cfg(1), ch_cfg(2, 1, 37),
+                   [(1, tap_words(rng, 3, 1500)), (2, tap_words(rng, 6, 1300, junk=True))])
+    return b.build()
+
+
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
-         frame_errors, regs, reset_valid]
+         frame_errors, regs, reset_valid, idle]
 
 
 # --------------------------------------------------------------------------

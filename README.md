@@ -43,18 +43,22 @@ figure and the run that gave it.
 
 ## Status
 
-The figures above come from commit `f5bc79e` and later commits that changed
-no RTL, constraint or flow file; `make ci` passed on a clean clone of
-`ae98513` with an empty HOME (9 steps passed, 0 failed, about 40 minutes).
+The figures of runs r01 and r02 and of the bench come from commit `f5bc79e`;
+later commits changed no RTL or constraint file. The figures of run r03 come
+from commit `05be231`, which added the scan, clock tree and global route
+stages; those stages are not part of CI. `make ci` passed on a clean clone
+of `ae98513` with an empty HOME (9 steps passed, 0 failed, about 40
+minutes).
 
-Closed: specification, reference model, full RTL, testbench, constraints for
-both modes, the flow through placement on the designed floorplan, and the
-own stop/restart and four-state scripts. Scan stitching, clock trees and global routing
-are scripted (run r03), but the clock trees miss the insertion and skew
-limits and timing after global routing misses by up to 2.9 ns. Open: a
-balanced clock structure, detailed routing, GDS, the whole sign-off run, the idle power and
-insertion delay scripts, and the scan shift simulation. RTL freeze has not
-been declared. Open items stand in `signoff/pending`.
+Closed: specification, reference model, full RTL, testbench, constraints
+for both modes, the flow through placement on the designed floorplan, and
+the own stop/restart and four-state scripts. Scan stitching, clock trees
+and global routing are scripted (run r03), but the clock trees miss the
+insertion and skew limits and timing after global routing misses by up to
+2.9 ns. Open: a balanced clock structure, detailed routing, GDS, the whole
+sign-off run, the idle power script on the final netlist, and the scan
+shift simulation. RTL freeze has not been declared. Open items stand in
+`signoff/pending`.
 
 ## Layout of the repository
 
