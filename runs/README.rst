@@ -21,4 +21,5 @@ r02   placement, scan_en buffered   placement   0.00     0.00     not    --     
                                                                   run
 r03   scan chains, clock trees,     global      -2.92    not      -2.09  0         --    3,220,751
       global route                  route                read     (ff)
+r04   idle power on cts.odb: 26.8%  power       --       --       --     --        --    --
 ===== ============================= =========== ======== ======== ====== ========= ===== =================

@@ -37,7 +37,7 @@ figure and the run that gave it.
 | Setup and hold, every mode and corner, extracted | met | not run | open |
 | Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 5.71 / 2.61 ns at ss (axi_clk 4.98 / 0.34, sym_clk 3.33 / 0.20): fails | r03 |
 | Recovery and removal on every reset pin | met | recovery met at placement, ideal clocks | r02 |
-| Idle power over full load | at most 15% | not run | open |
+| Idle power over full load (standard cells, estimate) | at most 15% | 26.8% on the clock-tree database: fails (12.6% without trees) | r04 |
 | Static IR drop per rail | at most 3% | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -56,8 +56,8 @@ the own stop/restart and four-state scripts. Scan stitching, clock trees
 and global routing are scripted (run r03), but the clock trees miss the
 insertion and skew limits and timing after global routing misses by up to
 2.9 ns. Open: a balanced clock structure, detailed routing, GDS, the whole
-sign-off run, the idle power script on the final netlist, and the scan
-shift simulation. RTL freeze has not been declared. Open items stand in
+sign-off run, idle power within its limit (26.8% against 15% with the
+clock trees of r03), and the scan shift simulation. RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
 ## Layout of the repository
