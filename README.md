@@ -46,9 +46,9 @@ figure and the run that gave it.
 The figures of runs r01 and r02 and of the bench come from commit `f5bc79e`;
 later commits changed no RTL or constraint file. The figures of run r03 come
 from commit `05be231`, which added the scan, clock tree and global route
-stages; those stages are not part of CI. `make ci` passed on a clean clone
-of `ae98513` with an empty HOME (9 steps passed, 0 failed, about 40
-minutes).
+stages; those stages are not part of CI. The figures of run r04 come from
+commit `fedd356`. `make ci` passed on a clean clone of `7e1fd9f` with an
+empty HOME (9 steps passed, 0 failed, about 40 minutes).
 
 Closed: specification, reference model, full RTL, testbench, constraints
 for both modes, the flow through placement on the designed floorplan, and
