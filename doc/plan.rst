@@ -475,6 +475,13 @@ control checks in every bench run. Each enable flop sits beside its gate at
 the clock root, so the enable has 13.3 - 3.5 ns against the tree behind the
 gate.
 
+On the free branch, synthesis gates every register group of four or more
+flops that shares an enable. The framer's mini-slot tables (1,024 flops)
+load one slot at a time, so their enables are too narrow for that, and they
+sit behind a gate of their own that opens only on a grant or a table clear.
+An assertion checks in every bench run that the tables are clocked on no
+other cycle.
+
 axi_clk is core_clk divided by two with a root clock gate whose enable flop
 toggles every cycle, so the branch has the same tree and insertion delay as
 the other gated branches, and every pulse is a whole core_clk high phase.

@@ -426,6 +426,7 @@ module passaic_sctx #(
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n_sync),
     .link_rst_n        (core_link_rst_n),
+    .scan_en           (scan_en),
     .cfg_enable        (cfg_enable),
     .cfg_k             (cfg_k),
     .cfg_codes_log2    (cfg_codes_log2),

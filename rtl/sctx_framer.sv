@@ -7,6 +7,7 @@ module sctx_framer (
   input  logic                clk_core,
   input  logic                core_rst_n,
   input  logic                link_rst_n,
+  input  logic                scan_en,
 
   // Configuration
   input  logic                cfg_enable,
@@ -595,8 +596,22 @@ module sctx_framer (
 
   logic [1:0][1:0][63:0]      granted;
   logic [1:0][1:0][63:0][2:0] profile;
+  logic                       table_enable;
+  logic                       clk_table;
 
-  always_ff @(posedge clk_core or negedge link_rst_n) begin
+  // Each table bit has an enable of its own, too narrow for synthesis to
+  // gate, so the tables take one gate that opens on a grant or a clear and
+  // keeps them still between grants.
+  assign table_enable = grant || table_clear;
+
+  sctx_clock_gate u_table_gate (
+    .clk         (clk_core),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table)
+  );
+
+  always_ff @(posedge clk_table or negedge link_rst_n) begin
     if (!link_rst_n) begin
       granted <= '0;
       profile <= '0;
@@ -613,6 +628,13 @@ module sctx_framer (
           end
         end
       end
+    end
+  end
+
+  // Table clock only on a grant or a clear
+  always @(posedge clk_table) begin
+    if (link_rst_n && !scan_en) begin
+      assert (grant || table_clear);
     end
   end
 
