@@ -139,16 +139,19 @@ def run(command, log, cwd=ROOT, env=None, timeout=3600):
 # Netlist and models
 # --------------------------------------------------------------------------
 
+DATABASES = (("final.odb", True), ("grt.odb", True), ("cts.odb", True), ("place.odb", False))
+
+
 def pick_database(given):
     if given:
         if not os.path.exists(given):
             raise Failure("no database %s" % given)
-        return given, os.path.basename(given) == "cts.odb"
-    for name, has_tree in (("cts.odb", True), ("place.odb", False)):
+        return given, os.path.basename(given) != "place.odb"
+    for name, has_tree in DATABASES:
         path = os.path.join(ROOT, "build", "flow", name)
         if os.path.exists(path):
             return path, has_tree
-    raise Failure("neither build/flow/cts.odb nor build/flow/place.odb exists")
+    raise Failure("no database in build/flow (%s)" % ", ".join(name for name, _ in DATABASES))
 
 
 def export_netlist(odb, work):
@@ -438,8 +441,10 @@ def write_saif(path, duration, nets, names, cells, pins, ports):
 # Power
 # --------------------------------------------------------------------------
 
-def report_power(odb, saif, name, work):
+def report_power(odb, saif, name, work, spef=None):
     env = dict(os.environ, POWER_ODB=odb, POWER_SAIF=saif, POWER_SCOPE="passaic_sctx")
+    if spef:
+        env["POWER_SPEF"] = spef
     log = os.path.join(work, "power_%s.log" % name)
     output = run(["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
                   "flow/scripts/power.tcl"], log, env=env)
@@ -477,7 +482,10 @@ def annotation(output, log):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power")
-    parser.add_argument("--odb", help="database (default: build/flow/cts.odb, else place.odb)")
+    parser.add_argument("--odb", help="database (default: the latest of build/flow/%s)"
+                        % ", ".join(name for name, _ in DATABASES))
+    parser.add_argument("--spef", help="extracted parasitics of the database at typical"
+                        " (default: placement estimates)")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT,
                         help="idle limit in percent of full load (default %(default)s)")
     parser.add_argument("--out", default="build/power/idle",
@@ -491,6 +499,9 @@ def main():
     try:
         odb, has_tree = pick_database(options.odb)
         odb = os.path.abspath(odb)
+        spef = os.path.abspath(options.spef) if options.spef else None
+        if spef and not os.path.exists(spef):
+            raise Failure("no parasitics file %s" % spef)
         for name, (case, first, last) in RUNS.items():
             check_window(name, case, first, last)
 
@@ -533,7 +544,7 @@ def main():
             written = write_saif(design_saif, duration, nets, names, cells, pins, ports)
             if written == 0:
                 raise Failure("%s: no cell pin in the activity" % case)
-            groups, annotated, total, log = report_power(odb, design_saif, name, work)
+            groups, annotated, total, log = report_power(odb, design_saif, name, work, spef)
             share = 100.0 * annotated / total if total else 0.0
             if share < MIN_ANNOTATED_PCT:
                 raise Failure("%s: activity annotates %d of %d pins (%.1f%%), under %.0f%% (%s)"
@@ -571,8 +582,12 @@ def main():
     print("%-24s %10.2f %%   %s" % ("Limit", options.limit, verdict))
     print()
     print("The SRAM macros are excluded. Their pins carry no simulated activity.")
-    print("Note: estimate. Wire load is estimated from placement (no extracted parasitics)"
-          " and the SRAM macros have a typical view only.")
+    if spef:
+        print("Wire load from %s." % os.path.relpath(spef, ROOT))
+        print("Note: estimate. The SRAM macros have a typical view only.")
+    else:
+        print("Note: estimate. Wire load is estimated from placement (no extracted parasitics)"
+              " and the SRAM macros have a typical view only.")
     if not has_tree:
         print("Note: estimate. %s has no clock tree, so the clock buffers' power is missing"
               " from both figures and the clock power is under-counted."

@@ -7,10 +7,14 @@ include = "signoff/passaic_sctx.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's build folder; -D flow=FOLDER judges another build of it.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -30,11 +34,11 @@ sdc  = ["constraints/shift.sdc"]
 # the kit's LEFs lack, so that antenna repair protects the nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef  = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["u_fb_ch*_buf*_*.u_macro/addr0*", "u_fb_ch*_buf*_*.u_macro/wmask0*",

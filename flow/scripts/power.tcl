@@ -33,15 +33,21 @@ foreach macro $flow_macros {
 }
 read_sdc constraints/func.sdc
 
-foreach {layer resistance capacitance} $place_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+# Extracted parasitics where the routed database has them, else placement
+# estimates
+if {[info exists ::env(POWER_SPEF)]} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  foreach {layer resistance capacitance} $place_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} $place_via_rc {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met4
+  estimate_parasitics -placement
 }
-foreach {via resistance} $place_via_rc {
-  set_layer_rc -via $via -resistance $resistance
-}
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
-estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Activity and power
