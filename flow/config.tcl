@@ -140,9 +140,31 @@ set scan_port_buffer  sky130_fd_sc_hd__buf_4
 # Setup is repaired at the slow corner, hold at the fast one.
 set cts_corners           {ss_100C_1v60 ff_n40C_1v95}
 set cts_root_buffer       sky130_fd_sc_hd__clkbuf_16
+set cts_mux_cell          sky130_fd_sc_hd__mux2_8
+set cts_branch_buffer     sky130_fd_sc_hd__buf_16
+set cts_root_pitch        12.0
+set cts_tree_options      {}
 set cts_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size      30
 set cts_cluster_diameter  60
+
+# Yosys gates of up to one cluster drive their registers directly (count,
+# half perimeter in um)
+set cts_leaf_gate_size    40
+set cts_leaf_gate_span    300
+set cts_leaf_gate_cell    sky130_fd_sc_hd__sdlclkp_4
+set cts_split_buffer      sky130_fd_sc_hd__clkbuf_8
+
+# Branch balancing: a cell is added to an early group while its latest
+# sink trails the target by at least the step (ns at ss)
+set cts_balance_margin    0.05
+# Each leaf round raises the latest sink a little, so the leaves get two
+set cts_balance_rounds    {branches 6 leaves 2}
+set cts_balance_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 1.00
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+  sky130_fd_sc_hd__clkbuf_2        0.22
+}
 set cts_setup_margin      0.0
 set cts_hold_margin       0.05
 set cts_hold_buffer_percent 10
@@ -152,10 +174,45 @@ set cts_hold_buffer_percent 10
 # --------------------------------------------------------------------------
 # Capacity left to the router by layer. Stronger cuts on met1 and met2 ease
 # detailed routing beside the SRAMs.
-set grt_signal_layers     met1-met4
-set grt_clock_layers      met3-met4
-set grt_layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set grt_signal_layers         met1-met4
+set grt_clock_layers          met3-met4
+set grt_layer_adjustments     {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set grt_congestion_iterations 50
-set grt_diode_cell        sky130_fd_sc_hd__diode_2
-set grt_antenna_iterations 5
-set grt_antenna_margin    30
+
+# Repair at global-route parasitics. Setup works on the worst fifth of the
+# failing endpoints, and both repairs stop after a fixed number of passes.
+set grt_setup_margin        0.0
+set grt_setup_tns_percent   20
+set grt_setup_passes        50
+set grt_hold_margin         0.05
+set grt_hold_buffer_percent 5
+set grt_hold_passes         50
+
+set grt_diode_cell          sky130_fd_sc_hd__diode_2
+set grt_antenna_iterations  5
+set grt_antenna_margin      30
+
+# --------------------------------------------------------------------------
+# Detailed routing
+# --------------------------------------------------------------------------
+set route_signal_layers      met1-met4
+set route_clock_layers       met3-met4
+set route_end_iteration      64
+set route_rcx_rules          $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+# Each antenna round adds diodes and routes the touched nets again.
+set route_diode_cell         sky130_fd_sc_hd__diode_2
+set route_antenna_rounds     3
+set route_antenna_iterations 1
+set route_antenna_margin     10
+
+# --------------------------------------------------------------------------
+# Final database and views
+# --------------------------------------------------------------------------
+set final_decap_cells    {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                          sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set final_fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                          sky130_fd_sc_hd__fill_1}
+
+# Hand-off SDCs, one per mode
+set views_modes          {func constraints/func.sdc shift constraints/shift.sdc}
