@@ -109,7 +109,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/scripts/picture.py
 # --------------------------------------------------------------------------
 # Scan, clock trees and global routing
 # --------------------------------------------------------------------------
-.PHONY: scan cts grt check-scan clock-report clock-report-bad
+.PHONY: scan cts grt route final views check-scan clock-report clock-report-bad signoff scan-shift scan-shift-bad
 
 scan: $(FLOW_DIR)/scan.odb
 cts:  $(FLOW_DIR)/cts.odb
@@ -138,6 +138,50 @@ $(STAMPS)/grt: $(FLOW_DIR)/cts.odb FORCE
 $(FLOW_DIR)/grt.odb: $(STAMPS)/grt
 	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/grt.log flow/scripts/grt.tcl > /dev/null
 
+# Detailed routing and antenna repair
+route: $(FLOW_DIR)/route.odb
+
+$(STAMPS)/route: $(FLOW_DIR)/grt.odb FORCE
+	$(call stamp,route,$(FLOW_DIR)/grt.odb flow/scripts/route.tcl flow/scripts/common.tcl $(SDC_FILES),$(call settings,route) $(call settings,grt) $(call settings,cts) $(call settings,place))
+
+$(FLOW_DIR)/route.odb: $(STAMPS)/route
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/route.log flow/scripts/route.tcl > /dev/null
+
+# Filler, final database and GDS
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+$(STAMPS)/final: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,final,$(FLOW_DIR)/route.odb flow/scripts/final.tcl flow/scripts/common.tcl,$(call settings,final))
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/final
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/final.log flow/scripts/final.tcl > /dev/null
+
+# The stream takes its layer map from the PDK and every LEF by full path.
+KIT_GDS     := $(call config,flow_pdk)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS   := $(MACROS:%=$(call config,flow_macro_dir)/gds/%.gds)
+KLAYOUT_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/stream_gds.py
+	$(PYTHON_EXE) flow/scripts/stream_gds.py --def $(FLOW_DIR)/final.def --top passaic_sctx \
+	  --out $@.tmp --map $(KLAYOUT_MAP) \
+	  $(foreach lef,$(KIT_LEFS) $(MACROS:%=$(FLOW_DIR)/views/%.lef),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS) $(MACRO_GDS),--gds $(gds)) > $(LOGS)/stream_gds.log 2>&1
+	mv $@.tmp $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/scripts/layout_picture.py
+	$(PYTHON_EXE) flow/scripts/layout_picture.py --gds $(FLOW_DIR)/final.gds --out $@ \
+	  --layers $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
+# Hand-off views: abstract, netlist, parasitics, timing models, constraints
+views: $(FLOW_DIR)/handoff/done
+
+$(STAMPS)/handoff: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,handoff,$(FLOW_DIR)/final.odb flow/scripts/views.tcl flow/scripts/common.tcl constraints/func.sdc constraints/shift.sdc,$(call settings,views) $(call settings,route) $(call settings,cts))
+
+$(FLOW_DIR)/handoff/done: $(STAMPS)/handoff
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/views.log flow/scripts/views.tcl > /dev/null
+	touch $@
+
 # Floorplan, layer and scan checks on the stitched checkpoint
 check-scan: $(FLOW_DIR)/scan.odb
 	$(OPENROAD) -python -no_splash scripts/check_floorplan.py --config flow/config.tcl \
@@ -146,8 +190,10 @@ check-scan: $(FLOW_DIR)/scan.odb
 # Insertion delay and skew per domain at both corners
 CLOCK_CORNERS := $(foreach corner,$(call config,cts_corners),--corner $(corner))
 
-clock-report: $(FLOW_DIR)/cts.odb
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --odb $(FLOW_DIR)/cts.odb $(CLOCK_CORNERS) \
+CLOCK_ODB ?= $(FLOW_DIR)/cts.odb
+
+clock-report: $(CLOCK_ODB)
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --odb $(CLOCK_ODB) $(CLOCK_CORNERS) \
 	  --out $(FLOW_DIR)/clock | tee $(FLOW_DIR)/reports/clock.rpt
 
 # The report must fail against a skew limit that no tree meets.
@@ -173,9 +219,11 @@ ci-flow: $(FLOW_DIR)/place.odb
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-check-floorplan: $(FLOW_DIR)/place.odb
+PLACED_ODB ?= $(FLOW_DIR)/place.odb
+
+check-floorplan: $(PLACED_ODB)
 	$(OPENROAD) -python -no_splash scripts/check_floorplan.py --config flow/config.tcl \
-	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/place.odb
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(PLACED_ODB)
 
 # The floorplan check must fail on a deliberately bad floorplan: one west
 # macro turned, a MAC pin on the south edge and a cell in a halo.
@@ -191,6 +239,28 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Scan shift through every chain of the final netlist, and the same check on
+# a copy with chain 3 cut
+scan-shift: $(FLOW_DIR)/final.odb
+	$(NICE) $(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/final.v \
+	  --chains $(FLOW_DIR)/reports/scan.rpt --out $(FLOW_DIR)/scan_shift
+
+scan-shift-bad: $(FLOW_DIR)/final.odb
+	! $(NICE) $(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/final.v \
+	  --chains $(FLOW_DIR)/reports/scan.rpt --out $(FLOW_DIR)/scan_shift_bad --spoil 3 \
+	  > $(LOGS)/scan_shift_bad.log 2>&1
+	grep -qE "^3 .*FAIL.*trace breaks" $(LOGS)/scan_shift_bad.log
+	grep -q "^FAIL scan shift" $(LOGS)/scan_shift_bad.log
+	@echo "scan_shift.py failed on chain 3 of the cut netlist, as it must"
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+# Every stage from the checkout to GDS and views, the whole sign-off run in
+# both modes at every corner, then the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # --------------------------------------------------------------------------
 # Verification and CI

@@ -25,10 +25,13 @@ set flow_power        vccd1
 set flow_ground       vssd1
 set flow_sdc          constraints/flow.sdc
 
+# o21ai_0 abutting and2_0 or or3_1 broke npc.2 in 84 places of the routed
+# block, so synthesis and repair leave it out.
 set flow_dont_use {
   sky130_fd_sc_hd__probe_p_*
   sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__o21ai_0
 }
 
 # --------------------------------------------------------------------------

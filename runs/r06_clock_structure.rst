@@ -61,6 +61,24 @@ root, level and leaf 1.18 ns, to 3.72 ns. Each clock stage costs 0.3 to
 one level fewer in the large gated groups, or a copy of each large
 synthesis gate per register cluster.
 
+A third attempt, on the netlist with the framer's table gate (47,172
+cells), split every synthesis gate whose registers did not fit one group of
+24 within 200 um into copies, each an sdlclkp_4 among its registers with the
+same enable, so that no gated group kept a tree of its own. The figures are
+given below. The gain was 0.28 ns at the cost of 716 gate copies and 969
+delay cells, and insertion still missed at ss, because a copy driving 24
+registers takes 0.7 to 0.87 ns at ss and smaller groups deepen the tree in
+front of the copies by as much. The change was not taken into the flow.
+
+============= ========= ============== ==============
+Corner        Domain    Flow scripts   Gate copies
+                        (ns)           (ns)
+============= ========= ============== ==============
+ss_100C_1v60  core_clk  3.891 / 0.349  3.609 / 0.299
+ss_100C_1v60  axi_clk   3.803 / 0.163  3.500 / 0.173
+ss_100C_1v60  sym_clk   2.165 / 0.197  1.962 / 0.186
+============= ========= ============== ==============
+
 Balancing added 485 delay cells (924 in round one) and hold repair 71
 buffers (315). After the repair, setup at ss was -0.00 ns on core_clk and
 -0.14 ns on the sym reset bypass path, and hold at ff was +0.04 ns or

@@ -1,11 +1,12 @@
 # ==========================================================================
 # grt.tcl
-# Global routing, antenna repair and routed timing
+# Global routing, routed timing repair and antennas
 # ==========================================================================
 
 source flow/scripts/common.tcl
 
 read_db $build/cts.odb
+set block [ord::get_db_block]
 
 # The clock tree stage leaves a fast-corner copy of each SRAM view under its
 # own library name.
@@ -42,26 +43,97 @@ global_route -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Each repair is followed by legalization and a reroute of the nets it
+# changed. Setup is bounded in passes and in the share of failing endpoints,
+# since part of the miss comes from the clock trees.
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement -max_displacement $place_max_displacement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal \
+  -repair_tns $grt_setup_tns_percent -max_passes $grt_setup_passes
+repair_timing -hold -hold_margin $grt_hold_margin \
+  -max_buffer_percent $grt_hold_buffer_percent -max_passes $grt_hold_passes
+
+global_route -start_incremental
+detailed_placement -max_displacement $place_max_displacement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
 # The capture flops' dout nets are dont_touch, which stopped the repair
 # (ODB-0373). The flag is lifted for it and set again after, because a
 # jumper keeps their wire single and short.
 set held_nets {}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
     lappend held_nets $net
   }
 }
 
-# With diodes, 175 of them found no legal site (DPL-0036), so the repair
-# uses jumpers alone and the rest is reported.
+# Diodes beside the SRAM data faces fall in the capture fences, where the
+# legalizer admits no other cell, and 175 of them found no site (DPL-0036).
+# The fences are lifted for the repair and set again after, and every diode
+# that landed in one joins its group.
+set fences {}
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set box [lindex [$region getBoundaries] 0]
+  lappend fences [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$region getRegionInsts]]
+  set group [$block findGroup $name]
+  if {$group ne "NULL"} {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# The legalizer pads only the cell it moves, so diodes take a site of space
+# themselves to stay clear of conb_1.
+set_placement_padding -masters $grt_diode_cell -left 1 -right 1
 repair_antennas $grt_diode_cell -iterations $grt_antenna_iterations \
-  -ratio_margin $grt_antenna_margin -jumper_only
+  -ratio_margin $grt_antenna_margin
+
+foreach fence $fences {
+  lassign $fence name x0 y0 x1 y1 members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $grt_diode_cell} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lappend members $inst
+    }
+  }
+  foreach inst [lsort -unique $members] {
+    $region addInst $inst
+    $group addInst $inst
+  }
+}
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
+
+# Diodes load long nets that were close to the 1 ns transition limit, and
+# 565 diode pins broke it, so the design rules are repaired once more.
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement -max_displacement $place_max_displacement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_diodes.rpt
+
 check_antennas -report_file $reports/grt_antenna.rpt
 estimate_parasitics -global_routing
 
@@ -77,6 +149,8 @@ write_guides $build/grt.guide
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
+tee -file $reports/grt_area.rpt -quiet report_design_area
+
 set timing $reports/grt_timing.rpt
 set fh [open $timing w]
 puts $fh "Timing after global routing, propagated clocks, global-route parasitics"
@@ -91,4 +165,5 @@ foreach corner $cts_corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
+puts [exec cat $reports/grt_area.rpt]
 puts [exec cat $timing]

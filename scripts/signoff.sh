@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# signoff.sh
+# Whole build to GDS, sign-off run and own checks
+# ==========================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/signoff-own
+mkdir -p "$out"
+passed=0
+failed=0
+results=()
+
+# Run one check, log it, and count it
+check() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        results+=("PASS  $name ($((SECONDS - start)) s)")
+    else
+        failed=$((failed + 1))
+        results+=("FAIL  $name ($((SECONDS - start)) s), see $out/$name.log")
+    fi
+    echo "${results[-1]}"
+}
+
+# Stages to GDS and hand-off views
+start=$SECONDS
+if ! make --no-print-directory final views > "$out/flow.log" 2>&1; then
+    echo "FAIL  flow ($((SECONDS - start)) s): the build stopped, see $out/flow.log"
+    tail -n 20 "$out/flow.log"
+    exit 1
+fi
+echo "PASS  flow to GDS and views ($((SECONDS - start)) s)"
+
+# Sign-off, every check, both modes and every corner
+check signoff signoff run signoff/passaic_sctx.toml -j 8 --record
+grep -E '^SIGNOFF ' "$out/signoff.log" | tail -n 1
+
+# Own checks on the final database and netlist
+check scan-shift make --no-print-directory scan-shift
+check scan-shift-bad make --no-print-directory scan-shift-bad
+check four-state python3 scripts/four_state.py --out "$out/four_state"
+check stop-restart python3 scripts/stop_restart.py --out "$out/stop_restart"
+check idle-power python3 scripts/idle_power.py --odb build/flow/final.odb \
+    --spef build/flow/handoff/passaic_sctx.spef --out "$out/idle_power"
+check clock-report make --no-print-directory clock-report CLOCK_ODB=build/flow/final.odb
+check floorplan make --no-print-directory check-floorplan PLACED_ODB=build/flow/final.odb
+
+echo
+printf '%s\n' "${results[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
