@@ -103,7 +103,8 @@ functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` must be 0.
 ===========
 
 Byte addresses are given in the table below. Every register is 32 bits;
-writes honour ``wstrb``. The configuration registers are clocked by axi_clk
+writes honour ``wstrb``. Address bits 1 and 0 are ignored, so an access
+always covers the whole word. The configuration registers are clocked by axi_clk
 and cleared by the core reset. Accesses to registers of the core domain
 (column Domain) and to the tap window get SLVERR while the core domain is in
 reset, with read data 0.

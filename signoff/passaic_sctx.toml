@@ -56,6 +56,57 @@ stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
 
 # --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are whole words, so address bits 1 and 0 are ignored"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+# The top bit of a Gray count equals the binary count's top bit, and
+# synthesis keeps one register for both.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_chip_fifo0.read_gray[*]_reg", "u_chip_fifo0.write_gray[*]_reg",
+          "u_chip_fifo1.read_gray[*]_reg", "u_chip_fifo1.write_gray[*]_reg",
+          "u_frame_timing.frame_bin[3]_reg", "u_frame_timing.frame_count_gray[*]_reg",
+          "u_frame_timing.heartbeat_bin[1]_reg", "u_frame_timing.heartbeat_gray[*]_reg",
+          "u_frame_timing.position_bin[11]_reg", "u_frame_timing.position_gray[*]_reg",
+          "u_frame_timing.resync_request_reg", "u_framer.resync_ack_reg"]
+reason = "Gray-coded FIFO pointers, frame count, chip position and heartbeat, and the four-phase resynchronization levels, each bit through sctx_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "axi_rst_n", "sym_rst_n"]
+reason = "reset ports, asserted at once and released through sctx_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_framer.sym_hold_reg"]
+reason = "sym hold from the core-side heartbeat watchdog, asserted at once and released through the sym reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_frame_timing.frame_number[*]_reg"]
+to     = ["u_framer.frame_number_q[*]_reg"]
+reason = "frame number of the last strobe, held in a sym register and read after the synchronized frame count changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_chip_fifo0.entries[*]_reg", "u_chip_fifo1.entries[*]_reg"]
+reason = "chip FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_axi_regs.cfg_codes_log2[*]_reg", "u_axi_regs.cfg_k[*]_reg"]
+reason = "frame configuration, written only while CTRL.ENABLE is 0, when the sym side does not use it"
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 [power]
