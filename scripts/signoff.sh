@@ -7,24 +7,20 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=build/signoff-own
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-results=()
 
-# Run one check, log it, and count it
+# Run one check in the background, logging it and its exit status
+names=()
 check() {
     local name=$1
     shift
-    local start=$SECONDS
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        results+=("PASS  $name ($((SECONDS - start)) s)")
-    else
-        failed=$((failed + 1))
-        results+=("FAIL  $name ($((SECONDS - start)) s), see $out/$name.log")
-    fi
-    echo "${results[-1]}"
+    names+=("$name")
+    (
+        start=$SECONDS
+        "$@" > "$out/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" > "$out/$name.status"
+    ) &
 }
 
 # Stages to GDS and hand-off views
@@ -36,11 +32,9 @@ if ! make --no-print-directory final views > "$out/flow.log" 2>&1; then
 fi
 echo "PASS  flow to GDS and views ($((SECONDS - start)) s)"
 
-# Sign-off, every check, both modes and every corner
+# Sign-off, every check, both modes and every corner, beside the own checks
+# on the final database and netlist, which use a few threads each
 check signoff signoff run signoff/passaic_sctx.toml -j 8 --record
-grep -E '^SIGNOFF ' "$out/signoff.log" | tail -n 1
-
-# Own checks on the final database and netlist
 check scan-shift make --no-print-directory scan-shift
 check scan-shift-bad make --no-print-directory scan-shift-bad
 check four-state python3 scripts/four_state.py --out "$out/four_state"
@@ -49,8 +43,25 @@ check idle-power python3 scripts/idle_power.py --odb build/flow/final.odb \
     --spef build/flow/handoff/passaic_sctx.spef --out "$out/idle_power"
 check clock-report make --no-print-directory clock-report CLOCK_ODB=build/flow/final.odb
 check floorplan make --no-print-directory check-floorplan PLACED_ODB=build/flow/final.odb
+wait
 
-echo
-printf '%s\n' "${results[@]}"
+# Tally
+passed=0
+failed=0
+for name in "${names[@]}"; do
+    code=1
+    seconds=0
+    if [ -f "$out/$name.status" ]; then
+        read -r code seconds < "$out/$name.status"
+    fi
+    if [ "$code" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name ($seconds s), see $out/$name.log"
+    fi
+done
+grep -E '^SIGNOFF ' "$out/signoff.log" | tail -n 1
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
