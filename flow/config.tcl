@@ -201,7 +201,10 @@ set grt_antenna_margin      30
 set route_signal_layers      met1-met4
 set route_clock_layers       met3-met4
 set route_end_iteration      64
-set route_rcx_rules          $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# Extraction rules of the OpenROAD flow scripts' sky130hd platform, read
+# where they are installed. Without FLOW_HOME the extraction steps fail.
+set route_rcx_rules          [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "FLOW_HOME-unset"}] \
+                                platforms/sky130hd/rcx_patterns.rules]
 
 # Each antenna round adds diodes and routes the touched nets again.
 set route_diode_cell         sky130_fd_sc_hd__diode_2
