@@ -151,10 +151,12 @@ set cts_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 s
 set cts_cluster_size      30
 set cts_cluster_diameter  60
 
-# Yosys gates of up to one cluster drive their registers directly (count,
-# half perimeter in um)
-set cts_leaf_gate_size    40
-set cts_leaf_gate_span    300
+# Small Yosys gates drive their registers directly (count, half perimeter
+# in um). At 40 registers within 300 um their edges reached 0.58 ns at tt,
+# against sign-off's 150 ps, on 1,391 clock pins; at 8 within 60 um, 17
+# pins were over and insertion was unchanged.
+set cts_leaf_gate_size    8
+set cts_leaf_gate_span    60
 set cts_leaf_gate_cell    sky130_fd_sc_hd__sdlclkp_4
 set cts_split_buffer      sky130_fd_sc_hd__clkbuf_8
 

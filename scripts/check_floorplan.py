@@ -243,6 +243,11 @@ def check_macros(block, units, settings):
 # --------------------------------------------------------------------------
 # Halos, channels and fences
 # --------------------------------------------------------------------------
+# Filler, decap and diode cells of the routed database carry no logic and may
+# sit in channels and fences.
+PHYSICAL_ONLY = re.compile(r"^sky130_(fd|ef)_sc_hd__(fill|decap|diode|tapvpwrvgnd)_\d+$")
+
+
 def check_keepouts(block, units, settings, macros):
     halo_x, halo_y = (float(v) for v in settings["floorplan_halo"].split())
     fences = {}
@@ -274,6 +279,8 @@ def check_keepouts(block, units, settings, macros):
         master = inst.getMaster()
         if master.isBlock() or not inst.isPlaced() or master.getName() == settings["floorplan_tap_cell"]:
             continue
+        if PHYSICAL_ONLY.match(master.getName()):
+            continue
         box = units.box(inst.getBBox())
         region = inst.getRegion()
         if region is not None:
@@ -299,7 +306,8 @@ def check_keepouts(block, units, settings, macros):
         f"exclusive capture fences in the data channels: {len(frame_fences)} (target 8)")
     for name in frame_fences:
         region, boundaries = fences[name]
-        members = region.getRegionInsts()
+        members = [inst for inst in region.getRegionInsts()
+                   if not PHYSICAL_ONLY.match(inst.getMaster().getName())]
         macro_name = "u_fb_" + name[len("capture_"):] + ".u_macro"
         captured = 0
         for inst in members:

@@ -51,7 +51,7 @@ proc split_loads {net loads cell name x y} {
   }
   set pins [lmap iterm $loads {pin_name $iterm}]
   insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
-    -buffer_name $name -net_name $name
+    -buffer_name $name -net_name ${name}_net
   set new_net [[lindex $loads 0] getNet]
   place_at [[$new_net getFirstOutput] getInst] $x $y
   lappend ::branch_buffers [list [[$new_net getFirstOutput] getInst] $x $y]
@@ -409,7 +409,7 @@ dict for {branch roots} $branch_roots {
     }
     lassign [[[$current getFirstOutput] getInst] getLocation] x y
     insert_buffer -buffer_cell $cts_split_buffer -net [$current getName] \
-      -load_pins [lmap iterm $sinks {pin_name $iterm}] -buffer_name clock_leaf -net_name clock_leaf \
+      -load_pins [lmap iterm $sinks {pin_name $iterm}] -buffer_name clock_leaf -net_name clock_leaf_net \
       -location [list [to_um $x] [to_um $y]]
     incr split_count
   }
@@ -534,7 +534,7 @@ proc delay_pin {iterm cell count} {
   for {set index 0} {$index < $count} {incr index} {
     lassign [center [[$iterm getInst] getBBox]] x y
     insert_buffer -buffer_cell $cell -load_pins [pin_name $iterm] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name clock_delay -net_name clock_delay
+      -location [list [to_um $x] [to_um $y]] -buffer_name clock_delay -net_name clock_delay_net
   }
 }
 

@@ -49,7 +49,11 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# repair_design skips nets under case analysis. scan_mode is lifted for it,
+# because the tree stage moves the root muxes that its long net reaches.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement -max_displacement $place_max_displacement

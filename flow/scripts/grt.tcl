@@ -49,7 +49,11 @@ global_route -congestion_iterations $grt_congestion_iterations \
 # changed. Setup is bounded in passes and in the share of failing endpoints,
 # since part of the miss comes from the clock trees.
 estimate_parasitics -global_routing
+# repair_design skips nets under case analysis. scan_mode is lifted for it,
+# because the tree stage moves the root muxes that its long net reaches.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 global_route -start_incremental
 detailed_placement -max_displacement $place_max_displacement
@@ -128,7 +132,9 @@ foreach net $held_nets {
 # Diodes load long nets that were close to the 1 ns transition limit, and
 # 565 diode pins broke it, so the design rules are repaired once more.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 global_route -start_incremental
 detailed_placement -max_displacement $place_max_displacement
