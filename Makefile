@@ -194,6 +194,7 @@ CLOCK_ODB ?= $(FLOW_DIR)/cts.odb
 
 clock-report:
 	set -o pipefail; $(PYTHON) scripts/clock_report.py --odb $(CLOCK_ODB) $(CLOCK_CORNERS) \
+	  $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
 	  --out $(FLOW_DIR)/clock | tee $(FLOW_DIR)/reports/clock.rpt
 
 # The report must fail against a skew limit that no tree meets.

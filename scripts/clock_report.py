@@ -21,7 +21,7 @@ read_timing_views {corner}
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_wire_parasitics
-estimate_parasitics -placement
+{parasitics}
 report_worst_slack -max
 
 # Macros count by their clk0 pins alone, as port 1 is tied off
@@ -50,10 +50,11 @@ def fail_input(message):
     sys.exit(2)
 
 
-def dump(odb, corner, out, openroad):
+def dump(odb, corner, out, openroad, spef=None):
     tsv = out / f"clock_{corner}.tsv"
     script = out / f"clock_{corner}.tcl"
-    script.write_text(DUMP.format(odb=odb, corner=corner, tsv=tsv))
+    parasitics = f"read_spef {spef}" if spef else "estimate_parasitics -placement"
+    script.write_text(DUMP.format(odb=odb, corner=corner, tsv=tsv, parasitics=parasitics))
     log = out / f"clock_{corner}.log"
     with open(log, "w") as handle:
         result = subprocess.run([openroad, "-no_init", "-exit", str(script)],
@@ -94,6 +95,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the arrival dumps")
     parser.add_argument("--insertion", type=float, default=3.5, help="insertion delay limit (ns)")
     parser.add_argument("--skew", type=float, default=0.6, help="skew limit per domain (ns)")
+    parser.add_argument("--spef", help="extracted parasitics of the database (default: placement estimates)")
     parser.add_argument("--reuse", action="store_true", help="judge the dumps already in --out")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     args = parser.parse_args()
@@ -107,7 +109,7 @@ def main():
     print(f"{'corner':14} {'domain':9} {'sinks':>6} {'insertion':>10} {'limit':>6} "
           f"{'skew':>7} {'limit':>6}  result")
     for corner in args.corner:
-        tsv = out / f"clock_{corner}.tsv" if args.reuse else dump(args.odb, corner, out, args.openroad)
+        tsv = out / f"clock_{corner}.tsv" if args.reuse else dump(args.odb, corner, out, args.openroad, args.spef)
         domains, unclocked = read_arrivals(tsv)
         for name in DOMAINS:
             arrivals = domains[name]

@@ -41,7 +41,8 @@ check four-state python3 scripts/four_state.py --out "$out/four_state"
 check stop-restart python3 scripts/stop_restart.py --out "$out/stop_restart"
 check idle-power python3 scripts/idle_power.py --odb build/flow/final.odb \
     --spef build/flow/handoff/passaic_sctx.spef --out "$out/idle_power"
-check clock-report make --no-print-directory clock-report CLOCK_ODB=build/flow/final.odb
+check clock-report make --no-print-directory clock-report CLOCK_ODB=build/flow/final.odb \
+    CLOCK_SPEF=build/flow/handoff/passaic_sctx.spef
 check floorplan make --no-print-directory check-floorplan PLACED_ODB=build/flow/final.odb
 wait
 
