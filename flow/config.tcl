@@ -25,13 +25,15 @@ set flow_power        vccd1
 set flow_ground       vssd1
 set flow_sdc          constraints/flow.sdc
 
-# o21ai_0 abutting and2_0 or or3_1 broke npc.2 in 84 places of the routed
-# block, so synthesis and repair leave it out.
+# o21ai_0 and and2_0 broke npc.2 where they abut some neighbours (o21ai_1,
+# buf_1, a21boi_0, or3_1), in 84 and then 26 places of the routed block, so
+# synthesis and repair leave both out.
 set flow_dont_use {
   sky130_fd_sc_hd__probe_p_*
   sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__o21ai_0
+  sky130_fd_sc_hd__and2_0
 }
 
 # --------------------------------------------------------------------------
