@@ -30,6 +30,9 @@ corners, sdc,
 constrained,
 exceptions
 antenna        pass (0 nets)
+lvs            pass (17 minutes, SRAMs as black boxes)
+drc            26 ``npc.2`` markers (36 minutes), every one where and2_0
+               abuts o21ai_1, buf_1 or a21boi_0
 rtl, equiv,    error: the final netlist names 708 clock buffers and their
 structure,     nets alike (``clock_leafN``, ``clock_delayN``), which Yosys
 crossings,     refuses (``Cannot add cell ... a signal with the same name``)
@@ -49,6 +52,11 @@ clocks         fail: 1,391 clock pins over the 150 ps edge limit at tt
 electrical     fail: 282 slew violators at ss, worst the ``scan_mode`` net
                at the root and bypass muxes (1.44 ns)
 ============== ==========================================================
+
+The verdict was ``SIGNOFF FAIL``. Besides the faults above, four checks
+failed only because their pending rows had nothing under them (antenna,
+macros, goals and record), and the goals were met: chip rate 10.24 Mchip/s, strobe to first chip 2 cycles, spread 0.
+The whole sign-off run took 36 minutes, most of it in drc.
 
 The own checks were started beside the sign-off run as parallel make
 targets. Three of them raced on the flow's stamps, so one of them remade
@@ -88,4 +96,5 @@ for buffers and nets in the clock stage, small synthesis gates limited to
 from case analysis for ``repair_design`` after the tree, check targets
 without file prerequisites, and a floorplan check that skips physical-only
 cells. The shift-mode removal and hold misses, the equalizer setup miss,
-and idle clock power were not addressed.
+and idle clock power were not addressed. and2_0 was left out of synthesis
+only after run r09 had started, so r09 still carries it.
