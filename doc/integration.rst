@@ -15,21 +15,21 @@ hand-off views into ``build/flow/`` and ``build/flow/handoff/``. The views
 are given in the table below. Every view is generated, and none is
 committed.
 
-=================================== ==========================================
-File                                Contents
-=================================== ==========================================
-``final.gds``                       layout, kit cells and SRAM macros merged,
-                                    top cell ``passaic_sctx``
-``handoff/passaic_sctx.lef``        abstract: outline, pins on met2 and met3,
-                                    obstructions on met1 to met4, supply pins
-                                    ``vccd1`` and ``vssd1`` on met5
-``handoff/passaic_sctx.v``          final netlist, power pins left out
-``handoff/passaic_sctx.spef``       extracted parasitics, one nominal corner
+========================================== ============================================
+File                                       Contents
+========================================== ============================================
+``final.gds``                              layout, kit cells and SRAM macros merged,
+                                           top cell ``passaic_sctx``
+``handoff/passaic_sctx.lef``               abstract: outline, signal pins on met2 and
+                                           met3, obstructions on li1 to met5, supply
+                                           pins ``vccd1`` and ``vssd1`` on met5
+``handoff/passaic_sctx.v``                 final netlist, power pins left out
+``handoff/passaic_sctx.spef``              extracted parasitics, one nominal corner
 ``handoff/passaic_sctx_ss_100C_1v60.lib``  timing model at the slow corner
 ``handoff/passaic_sctx_ff_n40C_1v95.lib``  timing model at the fast corner
-``handoff/func.sdc``                constraints of the functional mode
-``handoff/shift.sdc``               constraints of the scan shift mode
-=================================== ==========================================
+``handoff/func.sdc``                       constraints of the functional mode
+``handoff/shift.sdc``                      constraints of the scan shift mode
+========================================== ============================================
 
 The timing models are written with propagated clocks from the routed
 block, one corner per session, without the port drivers of the block's own

@@ -8,8 +8,12 @@ Passaic-SCTX Runs
 =================
 
 Each run that decided something has a record beside this table. Slack is at
-ss_100C_1v60 with the flow's constraints. Area is the synthesized standard
-cell area, or the placed design area where placement was reached.
+ss_100C_1v60 with the flow's constraints, except in sign-off runs (r08 on),
+where it is the sign-off's worst functional-mode figure over every corner
+with extracted parasitics and hold is the worst functional hold. DRC counts
+router violations, or the kit deck's markers where a GDS was checked. Area
+is the synthesized standard cell area, or the design area where placement
+was reached.
 
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 Run   What                          Stage       WNS (ns) TNS (ns) Hold   Overflow  DRC   Area (um2)
@@ -22,4 +26,18 @@ r02   placement, scan_en buffered   placement   0.00     0.00     not    --     
 r03   scan chains, clock trees,     global      -2.92    not      -2.09  0         --    3,220,751
       global route                  route                read     (ff)
 r04   idle power on cts.odb: 26.8%  power       --       --       --     --        --    --
+r05   idle power by instance, table power       --       --       --     --        --    --
+      clock gate
+r06   clock roots at the centre,    clock tree  -0.00    not      +0.04  --        --    --
+      balancing (r03 netlist)                            read     (ff)
+r07   detailed route, GDS and decks detailed    -1.41    not      -2.03  0         84    3,220,751
+      on the r03 database           route                read     (ff)
+r08   first make signoff, clean     sign-off    -0.53    -1.70    +0.04  0         26    3,221,941
+      checkout of 3b0bc23                                         (ff)
+r09   second make signoff, clean    sign-off    -0.57    -1.35    +0.04  0         21    3,227,435
+      checkout of f75d261                                         (ff)
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
+
+``signoff.csv`` holds the main figures of the latest whole sign-off run
+(r09), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+later whole run is compared with it within 2%.

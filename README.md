@@ -8,86 +8,106 @@ codes (with code hopping), pre-equalized by a 24-tap complex FIR per channel
 and sent as 12-bit I and Q chips at 5.12 Mchip/s per channel. The block is
 flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 
-![Placed design](doc/figures/place.png)
+![Routed layout](doc/figures/final.png)
 
-The picture shows the placed design of run r02 (commit given in section
-"Status"): the channel 0 frame buffers in the west column, channel 1 in the
-east column, the tap SRAM at north centre, and the fenced read-capture flops
-(orange) in the data channels between the macros of each frame.
+The picture shows the routed metal (met1 to met5) of run r09: the channel 0
+frame buffers in the west column, channel 1 in the east column, the tap SRAM
+at north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through global placement
-with timing repair; clock trees, routing and the full sign-off run are open.
-The table gives each target of the specification against the latest measured
-figure and the run that gave it.
+The design is **not signed off**. `make signoff` has run from a clean
+checkout to GDS and a whole sign-off verdict in both modes at the slow,
+typical and fast corners (run r09). Its verdict was `SIGNOFF FAIL`: five checks were open with misses that stand in the pending list, and seven passed but failed only because their rows were still in that list (since removed). The table gives each target
+of the specification against the latest measured figure and the run that
+gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, every run on the RTL | pass | 10 of 10 pass | `signoff --only bench` |
-| Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 | `+case=workload` |
-| Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 | `+case=workload` |
-| RTL line / branch coverage | at least 90% / 90% | 98.3% / 97.3% | `signoff --only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | `signoff --only mutants` |
-| Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips | `scripts/stop_restart.py` |
-| Four-state reset: control outputs known | all | 40 of 40 | `scripts/four_state.py` |
-| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 ceiling | 47,091 | r01 |
-| Starting utilization at 1.4:1 | 46% | 46.0% (3104.5 x 2225.0 um die) | r02 |
-| Placed setup slack at ss_100C_1v60, ideal clocks | within 5% of each period | 0.00 ns worst (core_clk +0.03 ns) | r02 |
-| Setup and hold, every mode and corner, extracted | met | not run | open |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 5.71 / 2.61 ns at ss (axi_clk 4.98 / 0.34, sym_clk 3.33 / 0.20): fails | r03 |
-| Recovery and removal on every reset pin | met | recovery met at placement, ideal clocks | r02 |
-| Idle power over full load (standard cells, estimate) | at most 15% | 26.8% on the clock-tree database: fails (12.6% without trees) | r04 |
-| Static IR drop per rail | at most 3% | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| Bench, every run on the RTL | pass | 10 of 10 runs pass | r09 |
+| Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 | r09 |
+| Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 | r09 |
+| RTL line / branch coverage | at least 90% / 90% | 98.3% / 97.2% | r09 |
+| Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 | r09 |
+| Gate-level bench, synthesized and final netlist | pass | pass | r09 |
+| Equivalence, structure, crossings | pass | pass | r09 |
+| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,172 | r09 |
+| Starting utilization at 1.4:1 | 46% | 46.00% (3104.54 x 2224.96 um die) | r09 |
+| Setup, every mode and corner, extracted, 5% OCV | met | func: -0.57 ns at ss on 3 endpoints (`sym_rst_n` into the link synchronizer); shift: met | r09 |
+| Hold, every mode and corner | met | func: met (+0.04 ns at ff); shift: -0.19 ns on 37 synchronizer inputs | r09 |
+| Recovery and removal on every reset pin | met | func: recovery -0.39 ns at ss on 4 endpoints; shift: removal -0.83 ns on 23 reset synchronizer flops | r09 |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 4.280 / 0.468, axi_clk 4.103 / 0.268, sym_clk 2.331 / 0.266 ns at ss (extracted); all within limits at ff: insertion fails | r09 |
+| Clock edges, slew and capacitance | sign-off's limits | 58 clock pins over 150 ps at tt; 336 slew violators at ss (worst 1.27 ns) | r09 |
+| Idle power over full load (standard cells, estimate) | at most 15% | 19.94% (8.396 of 42.106 mW, extracted): fails | r09 |
+| Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles | r09 |
+| Four-state reset: control outputs known | all | 40 of 40 | r09 |
+| Scan shift through every chain, final netlist | pass | 8 chains, 11,097 flops, pass | r09 |
+| Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05%, supplies taken at every met5 pin | r09 |
+| DRC, LVS, antennas | clean | DRC 21 `npc.2` markers; LVS clean; 2 antenna nets | r09 |
+| RTL against the final netlist | pass | pass (proof, and random cycles where the proof was incomplete) | r09 |
 
 ## Status
 
-The figures of runs r01 and r02 and of the bench come from commit `f5bc79e`;
-later commits changed no RTL or constraint file. The figures of run r03 come
-from commit `05be231`, which added the scan, clock tree and global route
-stages; those stages are not part of CI. The figures of run r04 come from
-commit `fedd356`. `make ci` passed on a clean clone of `7e1fd9f` with an
-empty HOME (9 steps passed, 0 failed, about 40 minutes).
+RTL freeze is declared at commit `23a4a41`. The frozen netlist (47,172
+cells after synthesis, 0.595 mm2 with scan flops, 2.467 mm2 of macros)
+gives, at 46% starting utilization and 1.4:1, a core of 3084.30 um by
+2203.20 um and a die of 3104.54 um by 2224.96 um, 6,907,477 um2, to be
+locked as the goal on `die_area_um2`. Later RTL changes need a reason from
+a report, a review or a failing test.
 
-Closed: specification, reference model, full RTL, testbench, constraints
-for both modes, the flow through placement on the designed floorplan, and
-the own stop/restart and four-state scripts. Scan stitching, clock trees
-and global routing are scripted (run r03), but the clock trees miss the
-insertion and skew limits and timing after global routing misses by up to
-2.9 ns. Open: a balanced clock structure, detailed routing, GDS, the whole
-sign-off run, idle power within its limit (26.8% against 15% with the
-clock trees of r03), and the scan shift simulation. RTL freeze has not been declared. Open items stand in
-`signoff/pending`.
+The figures of run r09 come from a clean clone of commit `f75d261`; later
+commits add the records, the pending list, the README, the clock report on
+extracted parasitics, and leave and2_0 out of synthesis (not yet run).
+Runs r01 to r08 have their commits in their records. The bench, coverage
+and mutant figures are those of r09's sign-off run on the frozen RTL.
+
+Closed: specification, reference model, RTL, testbench, constraints for both
+modes, and a scripted flow from RTL to GDS and hand-off views
+(`make signoff`), with scan chains, balanced clock trees, routing on met1
+to met4, antenna repair, filler and GDS. In the whole run, routing,
+placement, grid, LVS, equivalence, structure, crossings, gate-level
+simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
+and so do the own scan shift, four-state, stop/restart and floorplan checks.
+
+Open, each in `signoff/pending` with its figure: clock insertion at ss
+(three clock structures tried, runs r03 and r06), idle power (19.94%), the
+`sym_rst_n` recovery and setup paths into the link synchronizer, removal
+and hold in the shift mode (the flow repairs the functional mode only),
+clock edges and slew at a few hundred pins, 21 `npc.2` markers (and2_0,
+now left out), and 2 antenna nets. No ECO stage has been run.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes (`integration.rst`), review table (`design_review.rst`), figures |
 | `rtl/` | SystemVerilog, one module per file; top `passaic_sctx` |
-| `tb/` | self-checking top-level testbench and its README |
+| `tb/` | self-checking top-level testbench, the scan shift bench and the README |
 | `model/` | Python reference model and the case generator |
-| `tests/` | generated cases (`cases/`, `stop_restart/`) and the four-state bench |
+| `tests/` | generated cases (`cases/`, `stop_restart/`), the four-state bench and the scan shift notes |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | own checks: floorplan and scan targets, stop/restart, four-state reset |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, stop/restart, four-state reset, clock insertion and skew, idle power; CI and sign-off drivers |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | run table and a record of each run that decided something |
+| `runs/` | run table, a record of each run that decided something, and the sign-off figures (`signoff.csv`) |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
-NumPy, and the sky130A PDK with the sky130 SRAM macros in `$PDK_ROOT`.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
+module, Python 3 with NumPy, and the sky130A PDK with the sky130 SRAM macros
+in `$PDK_ROOT`. The routing and view stages read the sky130hd extraction
+rules of the installed OpenROAD flow scripts (`$FLOW_HOME`) at run time.
 
 ## Commands
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | one flow stage each, with its checkpoint under `build/flow/` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; takes about two hours |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
+| `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
 | `make cases` | regenerates the bench cases from the model |
-| `make stop-restart`, `make four-state` | the own scripts |
+| `make stop-restart`, `make four-state` | the own simulations |
 
 `build/` is a working folder and is not committed.
