@@ -18,9 +18,11 @@ at north centre, and the logic in the centre between them.
 
 The design is **not signed off**. `make signoff` has run from a clean
 checkout to GDS and a whole sign-off verdict in both modes at the slow,
-typical and fast corners (run r09). Its verdict was `SIGNOFF FAIL`: five checks were open with misses that stand in the pending list, and seven passed but failed only because their rows were still in that list (since removed). The table gives each target
-of the specification against the latest measured figure and the run that
-gave it.
+typical and fast corners (run r09). Its verdict was `SIGNOFF FAIL`: five
+checks were open with misses that stand in the pending list, and seven
+passed but failed only because their rows were still in that list (since
+removed). The table gives each target of the specification against the
+latest measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,7 +60,10 @@ a report, a review or a failing test.
 The figures of run r09 come from a clean clone of commit `f75d261`; later
 commits add the records, the pending list, the README, the clock report on
 extracted parasitics, and leave and2_0 out of synthesis (not yet run).
-Runs r01 to r08 have their commits in their records. The bench, coverage
+The earlier runs come from these commits: r01 and r02 `f5bc79e`, r03
+`05be231`, r04 `fedd356`, r05 and r06 `802efd0` (r05's breakdown reads the
+r04 activity), r07 the scripts of `b9857ec` on the r03 database, and r08
+`3b0bc23`. The bench, coverage
 and mutant figures are those of r09's sign-off run on the frozen RTL.
 
 Closed: specification, reference model, RTL, testbench, constraints for both
