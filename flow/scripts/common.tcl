@@ -10,6 +10,10 @@ set reports $build/reports
 set views   $build/views
 file mkdir $reports
 
+# A development run beside another may pin a smaller count
+if {[info exists ::env(FLOW_THREADS)]} {
+  set flow_threads $::env(FLOW_THREADS)
+}
 set_thread_count $flow_threads
 
 # --------------------------------------------------------------------------
