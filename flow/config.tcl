@@ -103,6 +103,7 @@ set place_setup_margin    0.0
 set place_corner          ss_100C_1v60
 set place_port_buffer     sky130_fd_sc_hd__buf_4
 set place_max_displacement {800 400}
+set place_pinned_resets   {sym_rst_n}
 
 # Delay cells are kept for hold repair after the clock tree.
 set place_dont_use {

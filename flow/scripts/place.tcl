@@ -87,6 +87,43 @@ insert_buffer -buffer_cell $place_port_buffer -net scan_mode \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 global_placement -timing_driven -density $place_density
 restore_fences $fences
+
+# --------------------------------------------------------------------------
+# Reset synchronizers at their pins
+# --------------------------------------------------------------------------
+# sym_rst_n has little room under the one-period reset bound once its input
+# delay is taken, so its port buffer and the synchronizer it drives are
+# placed at the pin, not among the trees that the synchronizer feeds.
+set core [$block getCoreArea]
+foreach port $place_pinned_resets {
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row_y [expr {[$core yMin] + [to_dbu 8.0]}]
+  if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set row_y [expr {[$core yMax] - [to_dbu 8.0]}]
+  }
+  set cells {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    lappend cells $buffer
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend cells [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  set offset 0
+  foreach inst [lsort -unique $cells] {
+    $inst setLocation [expr {$pin_x + [to_dbu [expr {6.0 * $offset}]]}] $row_y
+    $inst setPlacementStatus PLACED
+    incr offset
+  }
+  puts "Placed at $port: [lmap inst [lsort -unique $cells] {$inst getName}]"
+}
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
