@@ -54,7 +54,9 @@
       "+case=taps",
       "+case=frame_errors",
       "+case=regs",
-      "+case=reset_valid"
+      "+case=reset_valid",
+      "+case=meet",
+      "+case=reset_release"
     ]
   },
   "spec": "doc/plan.rst",

@@ -99,3 +99,51 @@ R6     medium   After a core reset the hopping    Hop phase defined from the fra
                 state restarts out of step with   number at each frame.             ``hop_idle``
                 the timebase.
 ====== ======== ================================= ================================= ==========================
+
+3 Where requests meet
+=====================
+
+A reading of the interface as a bench author gave the cases below, where two
+requests meet on one address or resource, or a request falls on the first
+cycles after a reset. Their outcomes are given in section 2.2 of the
+interface. The runs and bench checks that cover each case are given in the
+table below. The checks are described in the testbench's README.
+
+================================== ==========================================
+Case                               Covered by
+================================== ==========================================
+Read and write of one register     ``meet`` (paired accesses to profile,
+waiting at one edge                status, unmapped, tap, ``ID``,
+                                   ``CH1_CFG``, ``FRAME`` and ``CTRL``
+                                   registers, refused and partial writes),
+                                   paired-access check
+Write address without its data and ``meet`` (profile and ``CH1_CFG``),
+a read                             paired-access check
+Tap window and tap loader on SRAM  ``meet`` (window reads and writes across
+port 0                             the copies of frames 3 and 5)
+Write to a selected or pending tap ``meet``, ``taps``
+set
+Write to a set that a channel has  ``meet`` (after three copies),
+left, read of a set during its     ``reset_release`` (after the copies
+copy                               that follow a core reset)
+Descriptor while the previous      ``meet`` (segments of channel 0 back to
+segment is still being encoded     back in frame 2, the first closing with a
+                                   shortened codeword), ``workload``
+Frame strobe during a              ``reset_release`` (core_clk stop that
+resynchronization                  leaves the chip FIFOs dry in frame 11)
+Strobe on the edge on which        ``reset_release`` (frame 4)
+``sym_rst_n`` rises
+First access after a core reset    ``CTRL`` read first after every core
+                                   reset, ``mac_tready`` check in every run,
+                                   ``reset_release``, ``reset_core``
+First access after an AXI reset    first-access check in ``reset_axi`` and
+                                   ``reset_release``
+First access after a sym reset     ``reset_release`` (segments and reads on
+                                   the edge that ends the reset)
+================================== ==========================================
+
+A write to a set whose copy is running after its channel has moved to
+another set, and a tap window access cut by a core reset, depend on the
+exact cycle of the other request. No run places them yet. A status read
+that meets a counted event is free in its order, and the case generator
+keeps reads clear of it.

@@ -61,21 +61,30 @@ scan_out            out   8      scan_clk  chain outputs
 --------------
 
 A word moves when ``mac_tvalid`` and ``mac_tready`` are both high at a
-rising edge of core_clk. ``mac_tready`` is low while the core domain is in
-reset and in its first cycle after release, and while the ingress skid
-buffer (four words) is full. The segment format and the acceptance rules are
-in the specification, sections 2.1 and 2.2.
+rising edge of core_clk. ``mac_tready`` is low while the ingress skid buffer
+(four words) is full, while ``core_rst_n`` is low, and on the first three
+rising edges of core_clk after ``core_rst_n`` rises (two for the reset
+synchronizer and one for the registered ready), so no word is taken on those
+edges. It is high by the fifth edge when the skid buffer has room, which it
+always has after a core reset. The segment format and the acceptance rules
+are in the specification, sections 2.1 and 2.2.
 
 1.2 AXI4-Lite slave
 -------------------
 
 The slave is clocked by axi_clk, which is forwarded on ``axi_clk_out``; the
 master must be clocked by it. It handles one access at a time. A write needs
-both address and data, which may come in either order or together. When a
-read and a write are both waiting at the same edge, the write is taken
-first. ``awready`` and ``wready`` rise together for one cycle when the write
-is taken, and ``arready`` for one cycle when the read is taken. The response
-follows at the earliest in the next cycle and is held until accepted.
+both address and data, which may come in either order or together, and it
+is waiting only once both are valid. ``awready`` and ``wready`` rise
+together for one cycle when the write is taken, and ``arready`` for one
+cycle when the read is taken. The response follows at the earliest in the
+next cycle and is held until accepted. Section 2.2 gives the order when a
+read and a write are waiting together.
+
+axi_clk stops while ``axi_rst_n`` is low and restarts after it rises. An
+access that is waiting when axi_clk restarts is taken (``awready`` and
+``wready``, or ``arready``, high) by the fifth rising edge of axi_clk after
+``axi_rst_n`` rises.
 
 The responses are OKAY (0), SLVERR (2) and DECERR (3). An access to an
 unmapped address gets DECERR, with read data 0. A write with SLVERR or
@@ -107,7 +116,10 @@ writes honour ``wstrb``. Address bits 1 and 0 are ignored, so an access
 always covers the whole word. The configuration registers are clocked by axi_clk
 and cleared by the core reset. Accesses to registers of the core domain
 (column Domain) and to the tap window get SLVERR while the core domain is in
-reset, with read data 0.
+reset, with read data 0. The core domain leaves reset on the second rising
+edge of core_clk after ``core_rst_n`` rises (the third if its synchronizer
+goes metastable), so an access whose address is taken on or after the third
+edge is answered as outside the reset.
 
 ======= =============== ===== ====== ====== ===============================
 Address Name            Type  Domain Reset  Fields
@@ -143,8 +155,8 @@ Some writes are refused with SLVERR and change nothing:
 * ``CHn_CFG`` with TAP_SET above 9 or HOP_SEED above 126;
 * ``PROFILE_A(p)`` with MOD above 5, T above 16, KBYTES of 0 or
   KBYTES + 2T above 255;
-* ``TAP(w)`` where w / 24 is the set selected by either channel, or the set
-  in either channel's tap registers while its loaded flag is set.
+* ``TAP(w)`` where w / 24 is the set selected by either channel, whether
+  already loaded or still pending, or the set that a tap copy is reading.
 
 A write to ``FRAME`` while ``CTRL.ENABLE`` is 1 is refused with SLVERR.
 Each check uses the register's value after the byte strobes are applied.
@@ -153,20 +165,34 @@ Each check uses the register's value after the byte strobes are applied.
 -----------------------
 
 The outcomes where two requests meet on one address or resource are given
-below.
+below. Where the table says that the order is free, either outcome is
+correct.
 
 ============================== ============================================
 Case                           Outcome
 ============================== ============================================
-AXI tap window and tap loader  The loader is served first; the AXI access
+Read and write waiting at one  The write is taken first. The read is taken
+edge                           after the write's response is accepted, so a
+                               read of the same register returns the value
+                               after the write.
+Write address without its data The read is taken. The write waits until its
+and a read                     data is valid.
+AXI tap window and tap loader  The loader is served first. The AXI access
 on SRAM port 0 in one cycle    waits one or more cycles and then completes.
-Read and write waiting at one  The write is taken first.
-edge
+Write to a tap set that either SLVERR, the SRAM is unchanged, whether the
+channel selects                set is loaded or its copy is still pending.
+Write to the set that a copy   SLVERR until the copy ends.
+is reading, after its channel
+has selected another
+Write to a set that a channel  Accepted. The channel's tap registers keep
+has left                       the copy already made.
+Read of a set during its copy  OKAY with the SRAM word.
 Write to ``TAP_SET`` while its The loader copies the set that is selected
 channel is loading             when its copy starts; a later change clears
                                the flag and is loaded at the next frame.
-Write to a selected or loaded  SLVERR, the SRAM is unchanged.
-tap set
+Descriptor while the previous  Taken. The segment is encoded after the
+segment of either channel is   previous one, whose parity, padding and
+still being encoded            context are complete first.
 Segment for a frame before     Consumed, not written, counted in
 the fill frame (late)          ``STAT_LATE``.
 Segment for a frame after the  Stalls the stream until the fill frame
@@ -175,16 +201,37 @@ Segment still being written at Not granted, counted in ``STAT_LATE``.
 its frame's commit
 Overlapping segments in one    The later one's symbols and profile win.
 frame
+Status event and a read of its Order free: the read returns the count
+counter in one cycle           before or after the event.
+Frame strobe during a          The strobe is checked as usual and valid
+resynchronization              stays low in its frame. A fault found at it
+                               is served by the handshake in progress or by
+                               one more after it, and output resumes at the
+                               first frame committed after the last
+                               handshake.
+Strobe during a sym reset      Ignored; valid low.
+Strobe on the edge on which    Order free: ignored, so that tracking starts
+``sym_rst_n`` rises or the two at the next strobe, or taken as the first
+edges after it                 strobe after the reset.
 Access during a core reset     Core registers and the tap window: SLVERR,
-                               read data 0. ``ID``: OKAY.
+                               read data 0. ``ID``: OKAY. A tap window
+                               access that is waiting for the SRAM when the
+                               reset starts answers SLVERR.
 Access during an AXI reset     No handshake; ``awready``, ``wready``,
                                ``arready``, ``bvalid`` and ``rvalid`` are
-                               low.
-First access after a reset     Completes normally: the AXI slave takes it
-ends                           in the first axi_clk cycle after its reset
-                               synchronizer releases, and core registers
-                               answer OKAY from the first core_clk cycle
-                               after the core reset synchronizer releases.
+                               low. An access in progress is abandoned
+                               without a response.
+First access after a core      Completes normally. Core registers and the
+reset                          tap window answer as outside the reset from
+                               the edge given in section 2.
+First access after an AXI      Taken within the bound of section 1.2, and
+reset                          completes normally.
+First access after a sym reset AXI accesses are not affected. A segment is
+                               accepted into the skid buffer and stalls
+                               until the first strobe after the reset makes
+                               the fill frame known.
 MAC word during a core reset   Not accepted (``mac_tready`` low).
-Strobe during a sym reset      Ignored; valid low.
+MAC word on the first edges    Not accepted until ``mac_tready`` rises
+after a core reset             (section 1.1). Words before the next one
+                               with ``mac_tuser`` high are then discarded.
 ============================== ============================================

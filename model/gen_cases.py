@@ -142,8 +142,19 @@ class Builder:
         return self._event(frame, position, "axiw", addr=addr, data=data, resp=None,
                            strobe=strobe)
 
-    def read(self, frame, position, addr):
-        return self._event(frame, position, "axir", addr=addr, data=None, resp=None)
+    def read(self, frame, position, addr, pairing=None):
+        return self._event(frame, position, "axir", addr=addr, data=None, resp=None,
+                           pairing=pairing)
+
+    def write_read(self, frame, position, addr, data, strobe=0xF):
+        """A write and a read of one address, presented on the same edge."""
+        self.write(frame, position, addr, data, strobe)
+        return self.read(frame, position, addr, pairing="with")
+
+    def read_write(self, frame, position, addr, data):
+        """A read presented with the address of a write whose data comes later."""
+        self.read(frame, position, addr, pairing="ahead")
+        return self.write(frame, position, addr, data)
 
     def reset(self, frame, position, domain, cycles, shift=0):
         return self._event(frame, position, "reset", domain=domain, cycles=cycles, shift=shift)
@@ -716,6 +727,139 @@ def reset_valid():
     return b.build()
 
 
+def meet():
+    """Requests that meet on one register, the tap SRAM port or the encoder."""
+    b = Builder("meet", 2, 3, 0x3A00, 9, seed=1212)
+    rng = b.rng
+    window = [tap_words(rng, 9, 1500), tap_words(rng, 14, 1200, junk=True)]
+    sets = [(1, tap_words(rng, 4, 1600)), (2, tap_words(rng, 10, 1400)),
+            (5, tap_words(rng, 1, 1800)), (6, window[0]),
+            (3, tap_words(rng, 23, 1400)), (9, tap_words(rng, 22, 1500)),
+            (4, tap_words(rng, 6, 1700))]
+    standard_setup(b, ch_cfg(1), ch_cfg(2, 1, 60), sets)
+
+    # a write and a read of one register on the same edge
+    profile7 = ADDR_PROFILE + 8 * 7
+    b.write_read(0, 20, profile7, model.profile_words(4, 0, 3, 90, 0, 0)[0])
+    b.write_read(0, 22, profile7 + 4, 0x00A15A5A, strobe=0x3)
+    b.write_read(0, 24, profile7, 0x00200006)
+    b.write_read(0, 26, ADDR_STAT_LATE, 0xFFFFFFFF)
+    b.write_read(0, 28, 0x018, 0x00000001)
+    b.write_read(0, 30, ADDR_TAP + 4 * (5 * 24 + 3), 0x07FF0001)
+    b.write_read(0, 32, ADDR_TAP + 4 * (1 * 24 + 3), 0x00000000)
+    b.write_read(0, 34, ADDR_ID, 0x00000000)
+    b.write_read(0, 36, ADDR_CH_CFG[1], ch_cfg(2, 1, 61))
+    b.write_read(0, 38, ADDR_FRAME, 1 | 1 << 8)
+    b.write_read(0, 40, ADDR_CTRL, 1)
+
+    # a read beside a write address whose data comes later
+    b.read_write(0, 42, profile7 + 4, 0x00B01234)
+    b.read_write(0, 44, ADDR_CH_CFG[1], ch_cfg(2, 1, 62))
+
+    # segments of one channel back to back, the first closing with parity to flush
+    x = b.burst(0, 2)
+    b.single(0, 1, 2, 0, 4, fill=0.6)
+    b.single(0, 3, 2, 4, 4)
+    b.single(1, 1, 2, 0, 16)
+    b.single(0, 5, 2, 8, 4, fill=0.5)
+    b.frame(2, (x, 12, 4))
+    b.frame(3, (x, 0, 8))
+    b.single(1, 6, 3, 0, 8)
+
+    # channel 0 moves to set 5 while the window is busy around its copy
+    b.write(3, 16, ADDR_CH_CFG[0], ch_cfg(5))
+    b.write(3, 17, ADDR_TAP + 4 * (5 * 24 + 7), 0x00000000)
+    b.write(3, 18, ADDR_TAP + 4 * (1 * 24 + 7), 0x00120034)
+    b.read(3, 19, ADDR_TAP + 4 * (1 * 24 + 7))
+    for k in range(model.TAPS):
+        b.read(3, 200, ADDR_TAP + 4 * (6 * 24 + k))
+        b.write(3, 200, ADDR_TAP + 4 * (7 * 24 + k), window[1][k])
+        b.read(3, 200, ADDR_TAP + 4 * (5 * 24 + k))
+    b.single(0, 4, 4, 0, 16)
+
+    # channel 0 leaves set 5 right after its copy, which is then free to write
+    b.write(4, 16, ADDR_CH_CFG[0], ch_cfg(4))
+    for k in range(8):
+        b.write(4, 17, ADDR_TAP + 4 * (5 * 24 + k), window[1][k])
+
+    # channel 1, idle, moves to set 7, which the window reads during the copy
+    b.write(5, 16, ADDR_CH_CFG[1], ch_cfg(7, 1, 61))
+    for k in range(model.TAPS):
+        b.write(5, 186, ADDR_TAP + 4 * (8 * 24 + k), window[1][k])
+        b.read(5, 186, ADDR_TAP + 4 * (7 * 24 + k))
+        b.write(5, 186, ADDR_TAP + 4 * (7 * 24 + k), 0x00000000)
+    b.single(1, 2, 6, 0, 16)
+    b.single(0, 0, 6, 0, 8, fill=0.8)
+    b.write(6, 16, ADDR_CH_CFG[1], ch_cfg(8, 1, 61))
+    for k in range(8):
+        b.write(6, 17, ADDR_TAP + 4 * (7 * 24 + k), window[0][k])
+
+    # Both channels move at one frame boundary, to sets whose last taps are
+    # large, so that each copy must land whole in its own channel.
+    b.write(7, 16, ADDR_CH_CFG[0], ch_cfg(9))
+    b.write(7, 17, ADDR_CH_CFG[1], ch_cfg(3, 1, 61))
+    b.read(7, 40, ADDR_STATE)
+    b.single(0, 2, 8, 0, 16)
+    b.single(1, 3, 8, 0, 16)
+
+    # channel 1 leaves set 3, the last set copied, which is then free to write
+    b.write(8, 16, ADDR_CH_CFG[1], ch_cfg(4, 1, 61))
+    for k in range(8):
+        b.write(8, 17, ADDR_TAP + 4 * (3 * 24 + k), window[0][k])
+    b.read(8, 17, ADDR_TAP + 4 * (3 * 24 + 7))
+    return b.build()
+
+
+def reset_release():
+    """Accesses, segments and strobes on the first cycles after each reset."""
+    b = Builder("reset_release", 2, 3, 0x5510, 17, seed=1313)
+    rng = b.rng
+    sets = [(3, tap_words(rng, 6, 1500)), (9, tap_words(rng, 2, 1700, junk=True)),
+            (4, tap_words(rng, 4, 1600))]
+    standard_setup(b, ch_cfg(3, 1, 9), ch_cfg(9), sets)
+
+    x = b.burst(0, 1)
+    b.frame(2, (x, 0, 16))
+    b.single(1, 5, 2, 0, 16)
+    b.frame(3, (x, 0, 10))
+    b.single(1, 2, 3, 4, 12)
+
+    # a sym reset that ends on the edge of the frame 4 strobe, with segments
+    # queued on that edge
+    b.reset(3, 200, "sym", b.length * 8 - 200 * 8)
+    b.single(0, 3, 7, 0, 16, send=(4, 0))
+    b.single(1, 0, 7, 0, 16, send=(4, 0))
+
+    # A segment still on the stream when a core reset ends. The odd length
+    # puts the core release on the other phase of axi_clk than the even
+    # resets of the other runs.
+    b.single(0, 3, 9, 0, 16, send=(8, 20))
+    b.reset(8, 21, "core", 41)
+    b.write(8, 40, ADDR_FRAME, 2 | 3 << 8)
+    standard_profiles(b, at=(8, 41))
+    b.write(8, 60, ADDR_CH_CFG[0], ch_cfg(3, 1, 9))
+    b.write(8, 60, ADDR_CH_CFG[1], ch_cfg(9))
+    b.write(8, 61, ADDR_CTRL, 1)
+
+    # An AXI reset, then a core_clk stop that leaves the chip FIFOs dry in
+    # frame 11, so that the frame 12 strobe comes while the sym side waits
+    # for the core to answer its resynchronization request.
+    # after the reset's tap copies, channel 1 leaves set 9, which is then free
+    b.write(10, 16, ADDR_CH_CFG[1], ch_cfg(4))
+    for k in range(8):
+        b.write(10, 17, ADDR_TAP + 4 * (9 * 24 + k), sets[0][1][k])
+    b.reset(10, 60, "axi", 20)
+    b.single(0, 2, 11, 0, 16)
+    b.single(1, 7, 11, 0, 16)
+    b.stop(11, 200, "core", round(300 * cases.CHIP_NS))
+    y = b.burst(1, 4)
+    b.frame(15, (y, 0, 16))
+    b.single(0, 5, 15, 0, 16)
+    b.frame(16, (y, 0, 16))
+    b.read(16, 100, ADDR_STAT_LATE)
+    return b.build()
+
+
 def idle():
     """Configuration and strobes with no segment, for the standby power run."""
     b = Builder("idle", 4, 2, 0x1240, 8, seed=1111)
@@ -726,7 +870,7 @@ def idle():
 
 
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
-         frame_errors, regs, reset_valid, idle]
+         frame_errors, regs, reset_valid, meet, reset_release, idle]
 
 
 # --------------------------------------------------------------------------

@@ -33,6 +33,9 @@ AXI_OP_LO = 0.3
 AXI_OP_HI = 1.0
 RESYNC_CHIPS = 8.0
 
+# Tap word whose write may or may not have landed at a given time
+UNSETTLED = object()
+
 # --------------------------------------------------------------------------
 # Registers
 # --------------------------------------------------------------------------
@@ -175,9 +178,12 @@ def _parse_event(tokens):
         return Event(frame, position, kind, addr=int(args[0], 16), data=int(args[1], 16),
                      resp=int(args[2], 16), strobe=strobe)
     if kind == "axir":
+        pairing = args[3] if len(args) == 4 else None
+        if pairing not in (None, "with", "ahead"):
+            raise ValueError("read pairing")
         data = None if args[1] == "x" else int(args[1], 16)
         return Event(frame, position, kind, addr=int(args[0], 16), data=data,
-                     resp=int(args[2], 16))
+                     resp=int(args[2], 16), pairing=pairing)
     if kind in ("reset", "stop"):
         if len(args) not in (2, 3):
             raise ValueError("%s record length" % kind)
@@ -205,7 +211,9 @@ def format_event(event):
         return text
     if event.kind == "axir":
         data = "x" if event.data is None else "%08x" % event.data
-        return head + " %03x %s %x" % (event.addr, data, event.resp)
+        text = head + " %03x %s %x" % (event.addr, data, event.resp)
+        pairing = getattr(event, "pairing", None)
+        return text + " " + pairing if pairing else text
     shift = " %d" % event.shift if getattr(event, "shift", 0) else ""
     if event.kind == "reset":
         return head + " %s %d" % (event.domain, event.cycles) + shift
@@ -327,7 +335,10 @@ class Evaluation:
                 if event.domain == "axi":
                     self.disruptions.append(Disruption("reset axi", start, end, None, None))
                     continue
-                if self._near_strobe(end, RESET_GUARD) or self._near_strobe(start, RESET_GUARD):
+                # A strobe on the cycles that end a sym reset may be ignored. The
+                # later strobe is taken, and the frames between must be idle.
+                near_end = self._near_strobe(end, RESET_GUARD) and event.domain != "sym"
+                if near_end or self._near_strobe(start, RESET_GUARD):
                     raise ScenarioError("%s reset edge too close to a strobe" % event.domain)
                 strobe = math.floor(end / self.length) + 1
                 self.disruptions.append(Disruption("reset " + event.domain, start, end,
@@ -362,9 +373,18 @@ class Evaluation:
         """Earliest and latest time of every AXI access, in file order."""
         low = high = -math.inf
         releases = sorted(d.end for d in self.disruptions if d.kind.startswith("reset"))
-        for event in self.case.events:
-            if event.kind not in ("axiw", "axir"):
-                continue
+        accesses = [e for e in self.case.events if e.kind in ("axiw", "axir")]
+        for index, event in enumerate(accesses):
+            # A paired read goes with the write just before it ("with") or
+            # just after it ("ahead"), and accesses are served in file order.
+            pairing = getattr(event, "pairing", None)
+            if pairing:
+                other = index - 1 if pairing == "with" else index + 1
+                if not (0 <= other < len(accesses)) or accesses[other].kind != "axiw" or \
+                        (accesses[other].frame, accesses[other].position) != \
+                        (event.frame, event.position):
+                    raise ScenarioError("read at %d %d is paired with no write"
+                                        % (event.frame, event.position))
             at = self.case.time(event.frame, event.position)
             # the bench reads ID and CTRL after every reset release
             bench_reads = sum(2 * AXI_OP_HI for r in releases if high < r <= at)
@@ -444,8 +464,12 @@ class Evaluation:
             elif low <= time:
                 if kind == "reset":
                     raise ScenarioError("configuration used during a core reset")
-                current = regs[addr] if kind == "reg" else taps.get(addr)
-                if current != value:
+                if kind == "tap":
+                    # only an error if a frame loads this word's set
+                    if taps.get(addr) != value:
+                        taps[addr] = UNSETTLED
+                    continue
+                if regs[addr] != value:
                     raise ScenarioError("configuration %03x changes while it is used" % addr)
         return regs, taps
 
@@ -748,6 +772,8 @@ class Evaluation:
                                     % frame)
         tap_set = regs[ADDR_CH_CFG[channel]] & 0xF
         words = [taps.get(tap_set * 24 + k) for k in range(model.TAPS)]
+        if UNSETTLED in words:
+            raise ScenarioError("tap set %d changes while frame %d loads it" % (tap_set, frame))
         if None in words:
             raise ScenarioError("tap set %d is used before it is written" % tap_set)
         self.tap_use[channel][frame] = tap_set

@@ -18,6 +18,9 @@ module passaic_sctx_tb;
   localparam int          CHIPS_PER_SPI    = 128;
   localparam int          CYCLES_PER_CHIP  = 8;
   localparam int          FIRST_CHIP_EDGE  = 2;
+  localparam int          TREADY_LOW_EDGES = 3;
+  localparam int          TREADY_HIGH_EDGE = 5;
+  localparam int          AXI_TAKE_EDGES   = 5;
   localparam logic [31:0] ID_VALUE         = 32'h5343_5458;
 
   // ------------------------------------------------------------------------
@@ -140,6 +143,8 @@ module passaic_sctx_tb;
     logic [11:0] address;
     logic [31:0] data;
     bit          data_any;
+    bit          paired;
+    bit          ahead;
     logic [1:0]  response;
     logic [3:0]  strobe;
     domain_t     domain;
@@ -153,6 +158,8 @@ module passaic_sctx_tb;
     logic [31:0] data;
     logic [3:0]  strobe;
     bit          data_any;
+    bit          paired;
+    bit          ahead;
     logic [1:0]  response;
     string       origin;
   } access_t;
@@ -358,11 +365,14 @@ module passaic_sctx_tb;
       "axiw", "axir": begin
         entry.kind = (words[3] == "axiw") ? EVENT_AXI_WRITE : EVENT_AXI_READ;
         entry.strobe = 4'hF;
-        if (!(words.size() == 7 || (words.size() == 8 && entry.kind == EVENT_AXI_WRITE))) begin
+        if (!(words.size() == 7 || (words.size() == 8 && (entry.kind == EVENT_AXI_WRITE || words[7] == "with"
+                                                           || words[7] == "ahead")))) begin
           parse_error(line, "AXI record needs address, data and response");
           return;
         end
-        if (words.size() == 8) begin
+        entry.paired = words.size() == 8 && entry.kind == EVENT_AXI_READ && words[7] == "with";
+        entry.ahead = words.size() == 8 && entry.kind == EVENT_AXI_READ && words[7] == "ahead";
+        if (words.size() == 8 && entry.kind == EVENT_AXI_WRITE) begin
           if (!parse_hex(words[7], number) || number > 32'hF) begin
             parse_error(line, "bad AXI write strobe");
             return;
@@ -550,6 +560,16 @@ module passaic_sctx_tb;
       if (key / 2 >= frames)
         parse_error(line_number, $sformatf("expect line for frame %0d of %0d", key / 2, frames));
 
+    // A paired read is presented on the same edge as the write just before it, or as the address of the write after it
+    foreach (events[i]) begin
+      if (events[i].paired && (i == 0 || events[i - 1].kind != EVENT_AXI_WRITE || events[i - 1].frame != events[i].frame
+                               || events[i - 1].position != events[i].position))
+        parse_error(events[i].line, "read paired with no write in the same slot");
+      if (events[i].ahead && (i + 1 == events.size() || events[i + 1].kind != EVENT_AXI_WRITE
+                              || events[i + 1].frame != events[i].frame || events[i + 1].position != events[i].position))
+        parse_error(events[i].line, "read ahead of no write in the same slot");
+    end
+
     // Segments and AXI accesses keep their file order, other events go by time
     foreach (events[i])
       case (events[i].kind)
@@ -604,6 +624,19 @@ module passaic_sctx_tb;
   int          axi_wait = 0;
   int          ready_delay = 0;
   int          accesses_started = 0;
+  access_t     axi_partner;
+  bit          partner_busy = 0;
+  bit          partner_aw_done = 0;
+  bit          partner_w_done = 0;
+  bit          partner_ar_done = 0;
+  bit          partner_taken = 0;
+  int          write_hold = 0;
+  access_t     write_side;
+  access_t     read_side;
+  bit          has_write = 0;
+  bit          has_read = 0;
+  int          axi_release_edges = -1;
+  int          core_release_edges = -1;
   bit          waiting_b = 0;
   bit          waiting_r = 0;
   bit          held_b = 0;
@@ -686,16 +719,16 @@ module passaic_sctx_tb;
   function automatic void push_reset_reads(string source, bit ctrl_cleared);
     access_t access;
 
+    // CTRL first, so that a core register is the first access after the release
     access = '{default: 0};
+    access.address = 12'h000;
+    access.data = ID_VALUE;
+    access.origin = $sformatf("ID read after %s reset", source);
+    axi_queue.push_front(access);
     access.address = 12'h004;
     access.data = 0;
     access.data_any = !ctrl_cleared;
     access.origin = $sformatf("CTRL read after %s reset", source);
-    axi_queue.push_front(access);
-    access.address = 12'h000;
-    access.data = ID_VALUE;
-    access.data_any = 0;
-    access.origin = $sformatf("ID read after %s reset", source);
     axi_queue.push_front(access);
   endfunction
 
@@ -723,6 +756,7 @@ module passaic_sctx_tb;
     end
     core_rst_n = 1;
     axi_rst_n = 1;
+    core_release_edges = 1;
     first_reset_done = 1;
 
     forever begin
@@ -761,6 +795,7 @@ module passaic_sctx_tb;
         core_reset_left--;
         if (core_reset_left == 0) begin
           core_rst_n = 1;
+          core_release_edges = 0;
           resets_done++;
           push_reset_reads("core", 1);
         end
@@ -781,6 +816,7 @@ module passaic_sctx_tb;
         axi_reset_left--;
         if (axi_reset_left == 0) begin
           axi_rst_n = 1;
+          axi_release_edges = 0;
           resets_done++;
           push_reset_reads("AXI", 0);
         end
@@ -799,6 +835,18 @@ module passaic_sctx_tb;
 
       #1;
       sampled_tready = mac_tready;
+
+      // Ready after a core reset, counted in edges that this sample is for
+      if (core_release_edges >= 0 && core_gate) begin
+        core_release_edges++;
+        if (core_release_edges <= TREADY_LOW_EDGES && mac_tready !== 1'b0)
+          fail_note($sformatf("mac_tready is high for edge %0d after core_rst_n rises", core_release_edges));
+        if (core_release_edges == TREADY_HIGH_EDGE) begin
+          if (mac_tready !== 1'b1)
+            fail_note($sformatf("mac_tready is still low for edge %0d after core_rst_n rises", core_release_edges));
+          core_release_edges = -1;
+        end
+      end
 
       // Outputs held by a reset
       if (core_checks_on && !core_rst_n && mac_tready !== 1'b0)
@@ -834,11 +882,43 @@ module passaic_sctx_tb;
         axi_abort = 0;
         if (axi_busy)
           fail_note($sformatf("%s: abandoned by an AXI reset", axi_current.origin));
+        if (partner_busy)
+          fail_note($sformatf("%s: abandoned by an AXI reset", axi_partner.origin));
         axi_busy = 0;
+        partner_busy = 0;
         held_b = 0;
         held_r = 0;
         {sampled_awready, sampled_wready, sampled_bvalid, sampled_arready, sampled_rvalid} = 0;
       end
+
+      // First address taken after an AXI reset
+      if (axi_release_edges >= 0) begin
+        axi_release_edges++;
+        if ((s_axi_awvalid && sampled_awready) || (s_axi_arvalid && sampled_arready)) begin
+          axi_release_edges = -1;
+        end else if (axi_release_edges >= AXI_TAKE_EDGES) begin
+          fail_note($sformatf("no access taken within %0d axi_clk edges after axi_rst_n rises", AXI_TAKE_EDGES));
+          axi_release_edges = -1;
+        end
+      end
+
+      // The partner of a paired access waits until the access in progress has been answered and its response taken
+      partner_taken = 0;
+      if (partner_busy && !axi_partner.write && s_axi_arvalid && sampled_arready) begin
+        partner_ar_done = 1;
+        partner_taken = 1;
+      end
+      if (partner_busy && axi_partner.write && s_axi_awvalid && sampled_awready) begin
+        partner_aw_done = 1;
+        partner_taken = 1;
+      end
+      if (partner_busy && axi_partner.write && s_axi_wvalid && sampled_wready) begin
+        partner_w_done = 1;
+        partner_taken = 1;
+      end
+      if (partner_taken && axi_busy)
+        fail_note($sformatf("%s: %0s taken before the %0s presented with it completed", axi_partner.origin,
+                            axi_partner.write ? "write" : "read", axi_partner.write ? "read" : "write"));
 
       // Responses at the last rising edge, held until taken and never ahead of the address
       waiting_b = axi_busy && axi_current.write && aw_done && w_done;
@@ -867,12 +947,23 @@ module passaic_sctx_tb;
         held_rdata = sampled_rdata;
       end
 
+      if (!axi_busy && partner_busy) begin
+        axi_current = axi_partner;
+        axi_busy = 1;
+        axi_wait = 0;
+        aw_done = !axi_partner.write || partner_aw_done;
+        w_done = !axi_partner.write || partner_w_done;
+        ar_done = axi_partner.write || partner_ar_done;
+        partner_busy = 0;
+        ready_delay = 0;
+      end
+
       // Address and data handshakes at the last rising edge
-      if (s_axi_awvalid && sampled_awready)
+      if (s_axi_awvalid && sampled_awready && !(partner_busy && axi_partner.write))
         aw_done = 1;
-      if (s_axi_wvalid && sampled_wready)
+      if (s_axi_wvalid && sampled_wready && !(partner_busy && axi_partner.write))
         w_done = 1;
-      if (s_axi_arvalid && sampled_arready)
+      if (s_axi_arvalid && sampled_arready && !(partner_busy && !axi_partner.write))
         ar_done = 1;
 
       if (axi_busy) begin
@@ -893,17 +984,32 @@ module passaic_sctx_tb;
         ar_done = axi_current.write;
         ready_delay = (accesses_started % 4 == 3) ? 2 : 0;
         accesses_started++;
-      end else if (ready_delay > 0 && (axi_current.write ? sampled_bvalid : sampled_rvalid)) begin
-        ready_delay--;
+        // Second access of a pair. A write behind a read marked ahead holds its data back two cycles.
+        if (axi_queue.size() > 0 && ((axi_current.write && axi_queue[0].paired)
+                                     || (axi_current.ahead && axi_queue[0].write))) begin
+          axi_partner = axi_queue.pop_front();
+          partner_busy = 1;
+          {partner_aw_done, partner_w_done, partner_ar_done} = 3'b000;
+          write_hold = axi_partner.write ? 2 : 0;
+        end
+      end else begin
+        if (ready_delay > 0 && (axi_current.write ? sampled_bvalid : sampled_rvalid))
+          ready_delay--;
+        if (write_hold > 0)
+          write_hold--;
       end
 
-      s_axi_awvalid = axi_busy && !aw_done;
-      s_axi_wvalid  = axi_busy && !w_done;
-      s_axi_arvalid = axi_busy && !ar_done;
-      s_axi_awaddr  = (axi_busy && axi_current.write) ? axi_current.address : 12'h0;
-      s_axi_wdata   = (axi_busy && axi_current.write) ? axi_current.data : 32'h0;
-      s_axi_wstrb   = (axi_busy && axi_current.write) ? axi_current.strobe : 4'h0;
-      s_axi_araddr  = (axi_busy && !axi_current.write) ? axi_current.address : 12'h0;
+      has_write  = (axi_busy && axi_current.write) || (partner_busy && axi_partner.write);
+      has_read   = (axi_busy && !axi_current.write) || (partner_busy && !axi_partner.write);
+      write_side = (partner_busy && axi_partner.write) ? axi_partner : axi_current;
+      read_side  = (partner_busy && !axi_partner.write) ? axi_partner : axi_current;
+      s_axi_awvalid = (axi_busy && !aw_done) || (partner_busy && axi_partner.write && !partner_aw_done);
+      s_axi_wvalid  = ((axi_busy && !w_done) || (partner_busy && axi_partner.write && !partner_w_done)) && write_hold == 0;
+      s_axi_arvalid = (axi_busy && !ar_done) || (partner_busy && !axi_partner.write && !partner_ar_done);
+      s_axi_awaddr  = has_write ? write_side.address : 12'h0;
+      s_axi_wdata   = has_write ? write_side.data : 32'h0;
+      s_axi_wstrb   = has_write ? write_side.strobe : 4'h0;
+      s_axi_araddr  = has_read ? read_side.address : 12'h0;
       s_axi_bready  = axi_busy && axi_current.write && aw_done && w_done && ready_delay == 0;
       s_axi_rready  = axi_busy && !axi_current.write && ar_done && ready_delay == 0;
 
@@ -938,6 +1044,8 @@ module passaic_sctx_tb;
         access.data = entry.data;
         access.strobe = entry.strobe;
         access.data_any = entry.data_any;
+        access.paired = entry.paired;
+        access.ahead = entry.ahead;
         access.response = entry.response;
         access.origin = origin;
         axi_queue.push_back(access);
@@ -1278,12 +1386,12 @@ module passaic_sctx_tb;
       case_loaded = 1;
 
       wait (first_reset_done);
-      wait (axi_queue.size() == 0 && !axi_busy);
+      wait (axi_queue.size() == 0 && !axi_busy && !partner_busy);
       setup_done = 1;
 
       wait (run_done);
       repeat (2 * AXI_WAIT_CYCLES) begin
-        if (axi_queue.size() == 0 && !axi_busy && mac_queue.size() == 0 && !mac_busy)
+        if (axi_queue.size() == 0 && !axi_busy && !partner_busy && mac_queue.size() == 0 && !mac_busy)
           break;
         @(negedge core_free);
       end
