@@ -406,6 +406,32 @@ sym reset output resumes at the first frame committed after the first strobe
 following the reset, and a burst that was cut must be sent again from an
 open segment.
 
+The logic that either reset must clear is on two link resets, one in each
+domain. It holds both ends of the chip FIFOs, production, the fill frame and
+mini-slot tables, the frame check and the resynchronization handshake. Each
+link reset has a two-flop synchronizer of its own, which is cleared by the
+inputs in the table below and released two cycles of its own clock after the
+last of them rises.
+
+=========== ======== ====================================================
+Link reset  Clock    Cleared by
+=========== ======== ====================================================
+core link   core_clk ``core_rst_n``, synchronized sym reset
+sym link    sym_clk  synchronized core reset, synchronized sym reset,
+                     sym hold
+=========== ======== ====================================================
+
+The other domain's reset is taken after its synchronizer, never from its
+port, so ``sym_rst_n`` reaches only the sym reset synchronizer and
+``core_rst_n`` only the core and core link synchronizers. Assertion still
+needs no clock, because a synchronizer clears both its flops asynchronously,
+and a link reset asserts with the other domain's clock stopped. The path
+from a reset port to its synchronizers is held to one core_clk period, and
+so is the synchronized reset from its synchronizer to the other domain's
+link synchronizer, by the bound on crossings between sym_clk and the core
+clocks (section 6). A link reset therefore asserts within two core_clk
+periods of its port.
+
 3 Throughput
 ============
 
@@ -482,6 +508,14 @@ sit behind a gate of their own that opens only on a grant or a table clear.
 An assertion checks in every bench run that the tables are clocked on no
 other cycle.
 
+The read-capture register of each SRAM wrapper (32 flops, 288 in all) sits
+behind a gate of its own as well. A flop beside the gate registers the
+macro's read (enabled and not writing), so the gate opens exactly on the
+cycle after a read, and the register holds its data until the next read.
+The flops keep ``dout0`` as their only D input. Two assertions check in
+every bench run that the capture clock pulses on every cycle after a read
+and on no other cycle. The macros' ``clk0`` pins stay on the free branch.
+
 axi_clk is core_clk divided by two with a root clock gate whose enable flop
 toggles every cycle, so the branch has the same tree and insertion delay as
 the other gated branches, and every pulse is a whole core_clk high phase.
@@ -492,9 +526,13 @@ registers are clocked by axi_clk and reset by the core reset.
 
 There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
 ``scan_en`` are 1, the clock muxes at the core and sym roots select
-scan_clk, every clock gate passes the clock through its test enable
-(``scan_en``), and the reset synchronizers are bypassed so the reset ports
-drive the trees directly.
+scan_clk, and every clock gate passes the clock through its test enable
+(``scan_en``). Every reset synchronizer is bypassed, the link synchronizers
+included, so each reset port drives its domain's trees directly. The core
+and sym link trees then follow ``core_rst_n`` and ``sym_rst_n`` together,
+and the sym hold is kept off the sym link tree because it comes from a
+functional flop. In this mode the reset ports are timed as ordinary inputs
+against scan_clk, with the port budgets of ``constraints/shift.sdc``.
 
 6 Crossings
 ===========
@@ -521,9 +559,11 @@ Sym hold                         core to sym  asynchronous assertion, release
                                               through the sym reset synchronizer
 Frame configuration (K, C)       axi to sym   static: written only while
                                               ``CTRL.ENABLE`` is 0
-Reset ports                      outside      reset synchronizers; core and sym
-                                              resets also reach the other
-                                              side's FIFO end
+Reset ports                      outside      reset synchronizers of their own
+                                              domain
+Synchronized core and sym        both ways    asynchronous assertion, release
+resets                                        through the other domain's link
+                                              synchronizer
 ================================ ============ ==================================
 
 No crossing uses a toggle, because a stopped clock would miss an even number

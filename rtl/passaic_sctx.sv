@@ -200,14 +200,15 @@ module passaic_sctx #(
   );
 
   sctx_sram_256x32 u_tap_sram (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (tap_sram_enable),
-    .write  (tap_sram_write),
-    .mask   (tap_sram_mask),
-    .addr   (tap_sram_addr),
-    .wdata  (tap_sram_wdata),
-    .rdata  (tap_rd_data)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (tap_sram_enable),
+    .write   (tap_sram_write),
+    .mask    (tap_sram_mask),
+    .addr    (tap_sram_addr),
+    .wdata   (tap_sram_wdata),
+    .rdata   (tap_rd_data)
   );
 
   // ==========================================================================
@@ -509,91 +510,99 @@ module passaic_sctx #(
   end
 
   sctx_sram_512x32 u_fb_ch0_buf0_a (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[0]),
-    .write  (fb_write[0]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[0]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[0])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[0]),
+    .write   (fb_write[0]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[0]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[0])
   );
 
   sctx_sram_512x32 u_fb_ch0_buf0_b (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[1]),
-    .write  (fb_write[1]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[1]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[1])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[1]),
+    .write   (fb_write[1]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[1]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[1])
   );
 
   sctx_sram_512x32 u_fb_ch0_buf1_a (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[2]),
-    .write  (fb_write[2]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[2]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[2])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[2]),
+    .write   (fb_write[2]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[2]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[2])
   );
 
   sctx_sram_512x32 u_fb_ch0_buf1_b (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[3]),
-    .write  (fb_write[3]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[3]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[3])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[3]),
+    .write   (fb_write[3]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[3]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[3])
   );
 
   sctx_sram_512x32 u_fb_ch1_buf0_a (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[4]),
-    .write  (fb_write[4]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[4]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[4])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[4]),
+    .write   (fb_write[4]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[4]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[4])
   );
 
   sctx_sram_512x32 u_fb_ch1_buf0_b (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[5]),
-    .write  (fb_write[5]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[5]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[5])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[5]),
+    .write   (fb_write[5]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[5]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[5])
   );
 
   sctx_sram_512x32 u_fb_ch1_buf1_a (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[6]),
-    .write  (fb_write[6]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[6]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[6])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[6]),
+    .write   (fb_write[6]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[6]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[6])
   );
 
   sctx_sram_512x32 u_fb_ch1_buf1_b (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n_sync),
-    .enable (fb_enable[7]),
-    .write  (fb_write[7]),
-    .mask   (fb_wr_mask),
-    .addr   (fb_addr[7]),
-    .wdata  (fb_wr_data),
-    .rdata  (fb_rdata[7])
+    .clk     (clk_core),
+    .rst_n   (core_rst_n_sync),
+    .scan_en (scan_en),
+    .enable  (fb_enable[7]),
+    .write   (fb_write[7]),
+    .mask    (fb_wr_mask),
+    .addr    (fb_addr[7]),
+    .wdata   (fb_wr_data),
+    .rdata   (fb_rdata[7])
   );
 
   // Read select follows the data through the macro and its capture register

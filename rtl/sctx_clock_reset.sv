@@ -56,13 +56,16 @@ module sctx_clock_reset (
   // ==========================================================================
 
   logic axi_gate_rst_n;
-  logic link_rst_n;
+  logic core_link_in_n;
   logic sym_link_in_n;
 
-  assign link_rst_n = core_rst_n & sym_rst_n;
+  // A link synchronizer takes the other domain's synchronized reset, not its
+  // port, so that sym_rst_n reaches u_reset_sym alone. The other domain's
+  // synchronizer clears asynchronously, so assertion still needs no clock.
+  assign core_link_in_n = core_rst_n & sym_rst_n_sync;
 
   // The hold is a functional flop, so it is kept off the reset tree in shift
-  assign sym_link_in_n = link_rst_n & ~(sym_hold & ~scan_mode);
+  assign sym_link_in_n = sym_rst_n_sync & core_rst_n_sync & ~(sym_hold & ~scan_mode);
 
   sctx_reset_sync u_reset_core (
     .clk       (clk_core),
@@ -94,7 +97,7 @@ module sctx_clock_reset (
 
   sctx_reset_sync u_reset_core_link (
     .clk       (clk_core),
-    .rst_n     (link_rst_n),
+    .rst_n     (core_link_in_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_link_rst_n)
   );

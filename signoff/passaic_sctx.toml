@@ -91,6 +91,12 @@ from   = ["u_framer.sym_hold_reg"]
 reason = "sym hold from the core-side heartbeat watchdog, asserted at once and released through the sym reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_clock_reset.u_reset_core.stage2_reg", "u_clock_reset.u_reset_sym.stage2_reg"]
+reason = "synchronized core and sym resets, each clearing the other domain's link synchronizer at once and released through it"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_frame_timing.frame_number[*]_reg"]
 to     = ["u_framer.frame_number_q[*]_reg"]
