@@ -146,32 +146,36 @@ set scan_port_buffer  sky130_fd_sc_hd__buf_4
 # Setup is repaired at the slow corner, hold at the fast one.
 set cts_corners           {ss_100C_1v60 ff_n40C_1v95}
 set cts_root_buffer       sky130_fd_sc_hd__clkbuf_16
+set cts_port_buffer       sky130_fd_sc_hd__buf_16
+set cts_trunk_buffer      sky130_fd_sc_hd__buf_16
 set cts_mux_cell          sky130_fd_sc_hd__mux2_8
 set cts_branch_buffer     sky130_fd_sc_hd__buf_16
+set cts_gate_buffer       sky130_fd_sc_hd__clkbuf_16
+set cts_gate_group        16
+set cts_root_gate_cell    sky130_fd_sc_hd__sdlclkp_4
 set cts_root_pitch        12.0
 set cts_tree_options      {}
 set cts_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size      30
 set cts_cluster_diameter  60
+set cts_bypass_fanout     8
 
-# Small Yosys gates drive their registers directly (count, half perimeter
-# in um). At 40 registers within 300 um their edges reached 0.58 ns at tt,
-# against sign-off's 150 ps, on 1,391 clock pins; at 8 within 60 um, 17
-# pins were over and insertion was unchanged.
-set cts_leaf_gate_size    8
-set cts_leaf_gate_span    60
+# Yosys gates sit in the root cluster, 16 to a group buffer, and each
+# drives a trunk buffer to its own tree. A tree buffer that only forks is
+# bypassed while its driver keeps to 8 loads; at 12 the deepest gate tree
+# was 0.10 ns later.
 set cts_leaf_gate_cell    sky130_fd_sc_hd__sdlclkp_4
 set cts_split_buffer      sky130_fd_sc_hd__clkbuf_8
 
-# Branch balancing: a cell is added to an early group while its latest
-# sink trails the target by at least the step (ns at ss)
+# Balancing: a cell is added to an early group while its latest sink
+# trails the target by at least the step, which is the cell's late delay
+# at ss (ns)
 set cts_balance_margin    0.05
-# Each leaf round raises the latest sink a little, so the leaves get two
-set cts_balance_rounds    {branches 6 leaves 2}
+set cts_balance_rounds    {trees 6 leaves 2}
 set cts_balance_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 1.00
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-  sky130_fd_sc_hd__clkbuf_2        0.22
+  sky130_fd_sc_hd__clkdlybuf4s50_1 1.05
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.65
+  sky130_fd_sc_hd__clkbuf_2        0.30
 }
 set cts_setup_margin      0.0
 set cts_hold_margin       0.05

@@ -1,6 +1,6 @@
 # ==========================================================================
 # clock_tree.tcl
-# Clock roots, branch trees and branch balancing
+# Clock roots, gate cluster, trees and balancing
 # ==========================================================================
 
 set block [ord::get_db_block]
@@ -28,7 +28,11 @@ proc is_clock_gate {inst} {
 }
 
 proc is_clock_buffer {inst} {
-  return [regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s)} [[$inst getMaster] getName]]
+  return [regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s|buf)_} [[$inst getMaster] getName]]
+}
+
+proc is_sink {iterm} {
+  return [expr {[[$iterm getMTerm] getName] in {CLK clk0} && ![is_clock_gate [$iterm getInst]]}]
 }
 
 # Loads of a net other than its driver
@@ -44,6 +48,52 @@ proc net_loads {net} {
   return $loads
 }
 
+# Mean location of the given pins, in um
+proc pins_center {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [center [[$iterm getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [to_um [expr {$sum_x / $count}]] [to_um [expr {$sum_y / $count}]]]
+}
+
+# Cells added inside an exclusive fence join it. The capture fences hold
+# the flops between the SRAMs, and a tree buffer left outside the fence
+# group was moved out of the channel, up to 556 um from its flops.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [center [$inst getBBox]] x y
+    foreach entry $boxes {
+      lassign $entry region x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $region addInst $inst
+        set group [$block findGroup [$region getName]]
+        if {$group ne "NULL"} {
+          $group addInst $inst
+        }
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
 # Buffer with its own net in front of the given loads
 proc split_loads {net loads cell name x y} {
   if {$loads eq {}} {
@@ -54,16 +104,19 @@ proc split_loads {net loads cell name x y} {
     -buffer_name $name -net_name ${name}_net
   set new_net [[lindex $loads 0] getNet]
   place_at [[$new_net getFirstOutput] getInst] $x $y
-  lappend ::branch_buffers [list [[$new_net getFirstOutput] getInst] $x $y]
+  lappend ::cluster_cells [list [[$new_net getFirstOutput] getInst] $x $y]
   return $new_net
 }
 
 # --------------------------------------------------------------------------
 # Root cluster
 # --------------------------------------------------------------------------
+# The cluster sits at the core centre. The mean location of the clock
+# sinks, 150 um higher, gave a 0.06 ns later tree.
 set core     [$block getCoreArea]
 set center_x [to_um [expr {([$core xMin] + [$core xMax]) / 2}]]
 set center_y [to_um [expr {([$core yMin] + [$core yMax]) / 2}]]
+puts [format "Root cluster at %.1f %.1f" $center_x $center_y]
 
 set core_mux [$block findInst u_clock_reset.u_mux_core.u_cell]
 set sym_mux  [$block findInst u_clock_reset.u_mux_sym.u_cell]
@@ -80,11 +133,15 @@ foreach iterm [net_loads [[$core_mux findITerm X] getNet]] {
 }
 puts "Root gates: [lmap gate $root_gates {$gate getName}]"
 
+set cluster_cells {}
 place_at $core_mux $center_x $center_y
+lappend cluster_cells [list $core_mux $center_x $center_y]
 set offset 0.0
 foreach gate $root_gates {
+  $gate swapMaster [master $cts_root_gate_cell]
   set x [expr {$center_x + $cts_root_pitch * (1 + $offset)}]
   place_at $gate $x [expr {$center_y + 2.72}]
+  lappend cluster_cells [list $gate $x [expr {$center_y + 2.72}]]
   set enable_net [[$gate findITerm GATE] getNet]
   foreach iterm [$enable_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -104,22 +161,13 @@ foreach {port name} {core_clk clk_core_port sym_clk clk_sym_port} {
   lassign [center [$bterm getBBox]] x y
   set x [to_um $x]
   set y [expr {min(max([to_um $y], [to_um [$core yMin]] + 4.0), [to_um [$core yMax]] - 4.0)}]
-  split_loads [$bterm getNet] [net_loads [$bterm getNet]] $cts_root_buffer $name $x $y
+  split_loads [$bterm getNet] [net_loads [$bterm getNet]] $cts_port_buffer $name $x $y
 }
 
 # The sym mux goes to the middle of its own registers
-set sum_x 0.0
-set sum_y 0.0
-set count 0
-foreach iterm [net_loads [[$sym_mux findITerm X] getNet]] {
-  lassign [[$iterm getInst] getLocation] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr count
-}
-set sym_x [to_um [expr {$sum_x / $count}]]
-set sym_y [to_um [expr {$sum_y / $count}]]
+lassign [pins_center [net_loads [[$sym_mux findITerm X] getNet]]] sym_x sym_y
 place_at $sym_mux $sym_x $sym_y
+lappend cluster_cells [list $sym_mux $sym_x $sym_y]
 
 # --------------------------------------------------------------------------
 # SRAM clock pins
@@ -138,12 +186,15 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
-# Branch roots
+# Branches
 # --------------------------------------------------------------------------
-# Every branch root (the free branch at the core mux, each root gate and
-# the sym mux) drives two buffers of its own: one for the Yosys gates and
-# one for the registers. Each gets a tree, so direct registers can be
-# delayed at their root to meet the sub-gated ones.
+# Every branch root (the core mux for the free branch, each root gate and
+# the sym mux) drives one buffer for its registers and one buffer for each
+# group of its Yosys gates. The free branch reaches its group buffers
+# through one more buffer, which stands in for a root gate and keeps the
+# mux load low. The gates are placed in the cluster beside their buffers,
+# and each drives its own tree, so no path has two gates in series with a
+# tree between them.
 set branches {}
 set free_loads {}
 foreach iterm [net_loads [[$core_mux findITerm X] getNet]] {
@@ -151,20 +202,20 @@ foreach iterm [net_loads [[$core_mux findITerm X] getNet]] {
     lappend free_loads $iterm
   }
 }
-lappend branches [list free core_clk [[$core_mux findITerm X] getNet] $free_loads $center_x $center_y]
+lappend branches [list free core_clk [[$core_mux findITerm X] getNet] $free_loads $center_x [expr {$center_y - 2.72}]]
 foreach gate $root_gates {
   regexp {u_gate_(\w+)} [$gate getName] -> branch
   set domain [expr {$branch eq "axi" ? "axi_clk" : "core_clk"}]
   lassign [$gate getLocation] x y
   set net [[$gate findITerm GCLK] getNet]
-  lappend branches [list $branch $domain $net [net_loads $net] [to_um $x] [expr {[to_um $y] - 2.72}]]
+  lappend branches [list $branch $domain $net [net_loads $net] [to_um $x] [expr {[to_um $y] - 5.44}]]
 }
 set sym_net [[$sym_mux findITerm X] getNet]
-lappend branches [list sym sym_clk $sym_net [net_loads $sym_net] $sym_x [expr {$sym_y + 2.72}]]
+lappend branches [list sym sym_clk $sym_net [net_loads $sym_net] $sym_x [expr {$sym_y - 2.72}]]
 
 set clock_nets {}
-set branch_roots {}
-set branch_buffers {}
+set tree_roots {}
+set register_roots {}
 foreach entry $branches {
   lassign $entry branch domain net loads x y
   set gates {}
@@ -180,82 +231,43 @@ foreach entry $branches {
       lappend others $iterm
     }
   }
-  set gate_net     [split_loads $net $gates $cts_branch_buffer clk_${branch}_gates $x $y]
+  set gate_net $net
+  if {$branch eq "free" && $gates ne {}} {
+    set gate_net [split_loads $net $gates $cts_gate_buffer clk_free_root $x [expr {$y + 2.72}]]
+  }
+  set group_count [expr {([llength $gates] + $cts_gate_group - 1) / $cts_gate_group}]
+  for {set index 0} {$index < $group_count} {incr index} {
+    set group [lrange $gates [expr {$index * $cts_gate_group}] [expr {($index + 1) * $cts_gate_group - 1}]]
+    split_loads $gate_net $group $cts_gate_buffer clk_${branch}_gates $x [expr {$y - 2.72 * $index}]
+  }
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    $gate swapMaster [master $cts_leaf_gate_cell]
+    place_at $gate $x $y
+    lappend cluster_cells [list $gate $x $y]
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output ne "NULL" && [net_loads $output] ne {}} {
+      lappend clock_nets [$output getName]
+      lappend tree_roots [list $domain $gate]
+    }
+  }
   set register_net [split_loads $net $registers $cts_branch_buffer clk_${branch}_registers [expr {$x + 5.0}] $y]
   split_loads $net $others $cts_branch_buffer clk_${branch}_output [expr {$x + 10.0}] $y
-  foreach branch_net [list $gate_net $register_net] {
-    if {$branch_net ne {}} {
-      lappend clock_nets [$branch_net getName]
-    }
+  if {$register_net ne {}} {
+    lappend clock_nets [$register_net getName]
+    dict set register_roots $branch [list $domain $register_net]
   }
-  dict set branch_roots $branch [list $domain $gate_net $register_net]
   puts [format "Branch %-6s %-8s %4d gates %5d registers" $branch $domain [llength $gates] [llength $registers]]
 }
-
-# --------------------------------------------------------------------------
-# Yosys gates
-# --------------------------------------------------------------------------
-# A gate whose registers fit one leaf cluster is upsized and drives them
-# without a tree. It is placed at the register nearest their center, since
-# the center itself can fall on an SRAM. Larger gates get a tree.
-set leaf_gate_count 0
-set large_gates {}
-foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst] || [string match u_clock_reset.* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads [net_loads $net]
-  set xs {}
-  set ys {}
-  set best {}
-  set sum_x 0.0
-  set sum_y 0.0
-  set nested 0
-  foreach iterm $loads {
-    lassign [center [[$iterm getInst] getBBox]] x y
-    lappend xs [to_um $x]
-    lappend ys [to_um $y]
-    set sum_x [expr {$sum_x + [to_um $x]}]
-    set sum_y [expr {$sum_y + [to_um $y]}]
-    if {[is_clock_gate [$iterm getInst]]} {
-      set nested 1
-    }
-  }
-  set span 0.0
-  if {$loads ne {}} {
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  }
-  if {!$nested && [llength $loads] > 0 && [llength $loads] <= $cts_leaf_gate_size
-      && $span <= $cts_leaf_gate_span} {
-    $inst swapMaster [master $cts_leaf_gate_cell]
-    set count [llength $loads]
-    set middle_x [expr {$sum_x / $count}]
-    set middle_y [expr {$sum_y / $count}]
-    set best_distance {}
-    foreach x $xs y $ys {
-      set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best_distance $distance
-        set best [list $x $y]
-      }
-    }
-    place_at $inst {*}$best
-    incr leaf_gate_count
-  } else {
-    lappend clock_nets [$net getName]
-    lappend large_gates $inst
-  }
-}
-puts "Yosys gates: $leaf_gate_count as leaf drivers, [llength $large_gates] with trees"
 puts "Clock nets: [llength $clock_nets]"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement $place_max_displacement
+foreach entry $cluster_cells {
+  lassign $entry inst
+  lassign [$inst getLocation] x y
+  lset cluster_cells [lsearch -exact -index 0 $cluster_cells $inst] [list $inst [to_um $x] [to_um $y]]
+}
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
@@ -271,10 +283,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   {*}$cts_tree_options \
   -apply_ndr none -dont_use_dummy_load
 
-# The builder moves a buffer that drives its root net to the middle of the
-# sinks. The branch buffers are put back beside their roots, so the root
-# gates see short nets.
-foreach entry $branch_buffers {
+# The builder moves a cell that drives its root net to the middle of the
+# sinks. The cluster is put back, so the roots see short nets.
+foreach entry $cluster_cells {
   place_at {*}$entry
 }
 
@@ -290,49 +301,115 @@ proc bypass_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
-# Trees start at the root
-# The builder's root buffer of each tree takes the place of the branch
-# buffer beside the root, which saves one stage on every path.
+# Register trees start at the root
+# The builder's root buffer of each register tree takes the place of the
+# register buffer beside the root, which saves one stage on every path. A
+# root that drives flops itself stays among them.
 proc tree_at_root {net} {
-  if {$net eq {}} {
-    return {}
-  }
   set loads [net_loads $net]
   if {[llength $loads] != 1 || ![is_clock_buffer [[lindex $loads 0] getInst]]} {
     return $net
   }
   set branch_buffer [[$net getFirstOutput] getInst]
   set tree_root [[lindex $loads 0] getInst]
+  foreach iterm [net_loads [[$tree_root findITerm X] getNet]] {
+    if {[is_sink $iterm]} {
+      return $net
+    }
+  }
   lassign [$branch_buffer getLocation] x y
   bypass_buffer $branch_buffer
   $tree_root setLocation $x $y
   return [[$tree_root findITerm X] getNet]
 }
 
-dict for {branch roots} $branch_roots {
-  lassign $roots domain gate_net register_net
-  dict set branch_roots $branch [list $domain [tree_at_root $gate_net] [tree_at_root $register_net]]
+dict for {branch entry} $register_roots {
+  lassign $entry domain net
+  set net [tree_at_root $net]
+  dict set register_roots $branch [list $domain $net]
+  lappend tree_roots [list $domain [[$net getFirstOutput] getInst]]
 }
 
-# Large Yosys gates drive their first level
-# A gate is upsized and takes the place of its tree's root buffer where
-# that root drives two buffers at most. A gate driving a wide first level
-# is slower than the stage it saves.
-foreach gate $large_gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set loads [net_loads $output]
+# Gate trees start at the gate
+# A gate in the cluster cannot drive the long net to its tree, so a trunk
+# buffer is put beside it. It is made in the database directly, because
+# insert_buffer needs parasitics (EST-0104) and the builder's nets have
+# none yet.
+set trunk_count 0
+foreach entry $tree_roots {
+  lassign $entry domain gate
+  if {![is_clock_gate $gate]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [net_loads $net]
   if {[llength $loads] != 1 || ![is_clock_buffer [[lindex $loads 0] getInst]]} {
     continue
   }
-  set tree_root [[lindex $loads 0] getInst]
-  if {[llength [net_loads [[$tree_root findITerm X] getNet]]] > 2} {
-    continue
-  }
-  lassign [$tree_root getLocation] x y
-  bypass_buffer $tree_root
-  $gate swapMaster [master $cts_leaf_gate_cell]
-  $gate setLocation $x $y
+  set trunk [odb::dbInst_create $block [master $cts_trunk_buffer] clock_trunk_$trunk_count]
+  set trunk_net [odb::dbNet_create $block clock_trunk_net_$trunk_count]
+  $trunk_net setSigType CLOCK
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $trunk_net
+  [$trunk findITerm A] connect $net
+  [$trunk findITerm X] connect $trunk_net
+  lassign [$gate getLocation] x y
+  place_at $trunk [expr {[to_um $x] + 5.0}] [to_um $y]
+  incr trunk_count
 }
+puts "Trunk buffers: $trunk_count"
+
+# Tree levels that only fork
+# A buffer that drives only buffers is bypassed where its driver then
+# keeps to the fanout limit, and its driver takes its loads. This takes
+# out the builder's root behind each trunk buffer and most of its forks in
+# pairs. The loads of a register tree's root are kept, as they are far
+# from the cluster.
+proc forks_only {buffer} {
+  set loads [net_loads [[$buffer findITerm X] getNet]]
+  foreach load $loads {
+    if {![is_clock_buffer [$load getInst]]} {
+      return 0
+    }
+  }
+  return [llength $loads]
+}
+
+set bypass_count 0
+foreach entry $tree_roots {
+  lassign $entry domain driver
+  set net [expr {[is_clock_gate $driver] ? [[$driver findITerm GCLK] getNet] : [[$driver findITerm X] getNet]}]
+  set pending [list $net]
+  set top 1
+  while {$pending ne {}} {
+    set pending [lassign $pending current]
+    set again [expr {!$top}]
+    while {$again} {
+      set again 0
+      set loads [net_loads $current]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![is_clock_buffer $inst]} {
+          continue
+        }
+        set forks [forks_only $inst]
+        if {$forks > 0 && [llength $loads] - 1 + $forks <= $cts_bypass_fanout} {
+          bypass_buffer $inst
+          incr bypass_count
+          set again 1
+          break
+        }
+      }
+    }
+    foreach iterm [net_loads $current] {
+      if {[is_clock_buffer [$iterm getInst]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    set top 0
+  }
+}
+puts "Bypassed fork buffers: $bypass_count"
 
 # Leaves of a register tree: buffers below the root that drive any flop
 proc tree_leaves {net} {
@@ -360,7 +437,7 @@ proc tree_leaves {net} {
 foreach entry $macro_clocks {
   lassign $entry inst root_net
   set branch [expr {$root_net eq "clk_sym" ? "sym" : "free"}]
-  set register_net [lindex [dict get $branch_roots $branch] 2]
+  set register_net [lindex [dict get $register_roots $branch] 1]
   lassign [center [[$inst findITerm clk0] getBBox]] pin_x pin_y
   set best {}
   set best_distance {}
@@ -380,14 +457,22 @@ foreach entry $macro_clocks {
   puts "Macro [$inst getName]: clk0 on [$leaf_net getName], [format %.0f [to_um $best_distance]] um from [$best getName]"
 }
 
-# Flops and clk0 pins on a buffer that also drives buffers get a leaf
-# buffer of their own. Otherwise the leaf pass cannot delay them and they
-# set the skew.
+# Driver of a tree root's net
+proc root_net {driver} {
+  if {[is_clock_gate $driver]} {
+    return [[$driver findITerm GCLK] getNet]
+  }
+  return [[$driver findITerm X] getNet]
+}
+
+# Sinks on a gate output, or beside buffers on a tree net, get a leaf
+# buffer of their own at their middle. A gate in the cluster cannot drive
+# far sinks itself, and the leaf pass can only delay sinks behind a leaf.
 estimate_parasitics -placement
 set split_count 0
-dict for {branch roots} $branch_roots {
-  lassign $roots domain gate_net register_net
-  set pending [lsearch -all -inline -not [list $gate_net $register_net] {}]
+foreach entry $tree_roots {
+  lassign $entry domain driver
+  set pending [list [root_net $driver]]
   while {$pending ne {}} {
     set pending [lassign $pending current]
     set sinks {}
@@ -398,24 +483,23 @@ dict for {branch roots} $branch_roots {
         lappend pending [[$inst findITerm X] getNet]
         set drives_tree 1
       } elseif {[is_clock_gate $inst]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
         set drives_tree 1
-      } elseif {[[$iterm getMTerm] getName] in {CLK clk0}} {
+      } elseif {[is_sink $iterm]} {
         lappend sinks $iterm
       }
     }
-    if {!$drives_tree || $sinks eq {}} {
+    if {$sinks eq {} || (!$drives_tree && ![is_clock_gate [[$current getFirstOutput] getInst]])} {
       continue
     }
-    lassign [[[$current getFirstOutput] getInst] getLocation] x y
     insert_buffer -buffer_cell $cts_split_buffer -net [$current getName] \
       -load_pins [lmap iterm $sinks {pin_name $iterm}] -buffer_name clock_leaf -net_name clock_leaf_net \
-      -location [list [to_um $x] [to_um $y]]
+      -location [pins_center $sinks]
     incr split_count
   }
 }
 puts "Split leaf buffers: $split_count"
 
+puts "Cells joining fences: [join_fences]"
 detailed_placement -max_displacement $place_max_displacement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -433,32 +517,12 @@ proc tree_sinks {net} {
       set inst [$iterm getInst]
       if {[is_clock_buffer $inst]} {
         lappend pending [[$inst findITerm X] getNet]
-      } elseif {[is_clock_gate $inst]} {
-        continue
-      } elseif {[[$iterm getMTerm] getName] in {CLK clk0}} {
+      } elseif {[is_sink $iterm]} {
         lappend sinks $iterm
       }
     }
   }
   return $sinks
-}
-
-# Yosys gates below a net through clock buffers
-proc tree_gates {net} {
-  set gates {}
-  set pending [list $net]
-  while {$pending ne {}} {
-    set pending [lassign $pending current]
-    foreach iterm [net_loads $current] {
-      set inst [$iterm getInst]
-      if {[is_clock_buffer $inst]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } elseif {[is_clock_gate $inst]} {
-        lappend gates $inst
-      }
-    }
-  }
-  return $gates
 }
 
 proc arrival_range {sinks} {
@@ -472,57 +536,54 @@ proc arrival_range {sinks} {
   return [list $earliest $latest]
 }
 
-# A group is a set of sinks with the pin ahead of which its delay goes: a
-# register root buffer's input or a Yosys gate's CLK
-proc balance_groups {} {
-  global branch_roots
+# A group is the set of sinks of one tree with the pin ahead of which its
+# delay goes: the input of the tree's first buffer. Delay behind a gate
+# stops with the gate, so in idle only the delay cells of the free-running
+# register trees switch.
+proc tree_groups {} {
+  global tree_roots
   set groups {}
-  dict for {branch roots} $branch_roots {
-    lassign $roots domain gate_net register_net
-    if {$register_net ne {}} {
-      set driver [[$register_net getFirstOutput] getInst]
-      lappend groups [list $domain [$driver findITerm A] [tree_sinks $register_net]]
+  foreach entry $tree_roots {
+    lassign $entry domain driver
+    set net [root_net $driver]
+    set loads [net_loads $net]
+    if {[llength $loads] == 1 && [is_clock_buffer [[lindex $loads 0] getInst]]} {
+      set pin [lindex $loads 0]
+    } elseif {[is_clock_gate $driver]} {
+      set pin [$driver findITerm CLK]
+    } else {
+      set pin [$driver findITerm A]
     }
-    if {$gate_net ne {}} {
-      foreach gate [tree_gates $gate_net] {
-        lappend groups [list $domain [$gate findITerm CLK] [tree_sinks [[$gate findITerm GCLK] getNet]]]
-      }
-    }
+    lappend groups [list $domain $pin [tree_sinks $net]]
   }
   return $groups
 }
 
-# Second pass groups: every leaf buffer, below gates too
+# Second pass groups: every leaf buffer
 proc leaf_groups {} {
-  global branch_roots
+  global tree_roots
   set groups {}
-  dict for {branch roots} $branch_roots {
-    lassign $roots domain gate_net register_net
-    set pending [lsearch -all -inline -not [list $gate_net $register_net] {}]
+  foreach entry $tree_roots {
+    lassign $entry domain driver
+    set pending [list [root_net $driver]]
     while {$pending ne {}} {
       set pending [lassign $pending current]
       foreach iterm [net_loads $current] {
         set inst [$iterm getInst]
-        if {[is_clock_gate $inst]} {
-          set output [[$inst findITerm GCLK] getNet]
-          if {[tree_gates $output] eq {} && [tree_sinks $output] eq [net_loads $output]} {
-            lappend groups [list $domain [$inst findITerm CLK] [tree_sinks $output]]
-          } else {
-            lappend pending $output
+        if {![is_clock_buffer $inst]} {
+          continue
+        }
+        set output [[$inst findITerm X] getNet]
+        set leaf 1
+        foreach load [net_loads $output] {
+          if {[is_clock_buffer [$load getInst]] || [is_clock_gate [$load getInst]]} {
+            set leaf 0
           }
-        } elseif {[is_clock_buffer $inst]} {
-          set output [[$inst findITerm X] getNet]
-          set leaf 1
-          foreach load [net_loads $output] {
-            if {[is_clock_buffer [$load getInst]] || [is_clock_gate [$load getInst]]} {
-              set leaf 0
-            }
-          }
-          if {$leaf} {
-            lappend groups [list $domain [$inst findITerm A] [tree_sinks $output]]
-          } else {
-            lappend pending $output
-          }
+        }
+        if {$leaf} {
+          lappend groups [list $domain [$inst findITerm A] [tree_sinks $output]]
+        } else {
+          lappend pending $output
         }
       }
     }
@@ -559,25 +620,38 @@ proc report_groups {groups} {
   return $ranges
 }
 
-# Early groups get one delay cell a round until their latest sink is
-# within the step of the domain's latest. The core and axi domains share
-# one target, as they exchange data.
-proc balance_round {groups} {
-  global cts_balance_cells cts_balance_margin
-  set rows {}
+# Latest sink of each target domain. The core and axi domains share one
+# target, as they exchange data.
+proc balance_targets {groups} {
+  set targets {}
   foreach group $groups {
     lassign $group domain pin sinks
-    lassign [arrival_range $sinks] earliest latest
+    if {$sinks eq {}} {
+      continue
+    }
+    set latest [lindex [arrival_range $sinks] 1]
     set target_domain [expr {$domain eq "sym_clk" ? "sym_clk" : "core_clk"}]
-    lappend rows [list $target_domain $pin $latest]
-    if {![info exists target($target_domain)] || $latest > $target($target_domain)} {
-      set target($target_domain) $latest
+    if {![dict exists $targets $target_domain] || $latest > [dict get $targets $target_domain]} {
+      dict set targets $target_domain $latest
     }
   }
+  return $targets
+}
+
+# Early groups get one delay cell a round until their latest sink is
+# within the step of the target. The target is held for the whole pass,
+# so that a cell slower than its step cannot raise it.
+proc balance_round {groups targets} {
+  global cts_balance_cells cts_balance_margin
   set inserted 0
-  foreach row $rows {
-    lassign $row target_domain pin latest
-    set need [expr {$target($target_domain) - $cts_balance_margin - $latest}]
+  foreach group $groups {
+    lassign $group domain pin sinks
+    if {$sinks eq {}} {
+      continue
+    }
+    set latest [lindex [arrival_range $sinks] 1]
+    set target [dict get $targets [expr {$domain eq "sym_clk" ? "sym_clk" : "core_clk"}]]
+    set need [expr {$target - $cts_balance_margin - $latest}]
     foreach {cell step} $cts_balance_cells {
       if {$need >= $step} {
         delay_pin $pin $cell 1
@@ -589,9 +663,8 @@ proc balance_round {groups} {
   return $inserted
 }
 
-# Branch roots and gates first, then the leaves for the spread inside
-# each tree
-set groups [balance_groups]
+# Tree roots first, then the leaves for the spread inside each tree
+set groups [tree_groups]
 report_groups $groups
 set rows {}
 foreach group $groups {
@@ -603,13 +676,15 @@ foreach group $groups {
 foreach row [lrange [lsort -real -index 0 -decreasing $rows] 0 4] {
   puts [format "Late group %-45s %4d sinks  latest %.3f" [lindex $row 1] [lindex $row 2] [lindex $row 0]]
 }
-foreach pass {branches leaves} {
+foreach pass {trees leaves} {
   if {$pass eq "leaves"} {
     set groups [leaf_groups]
   }
+  set targets [balance_targets $groups]
   set total 0
   for {set round 1} {$round <= [dict get $cts_balance_rounds $pass]} {incr round} {
-    set inserted [balance_round $groups]
+    set inserted [balance_round $groups $targets]
+    join_fences
     detailed_placement -max_displacement $place_max_displacement
     estimate_parasitics -placement
     puts "Balance $pass round $round: $inserted delay cells"
