@@ -147,11 +147,21 @@ $(STAMPS)/route: $(FLOW_DIR)/grt.odb FORCE
 $(FLOW_DIR)/route.odb: $(STAMPS)/route
 	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/route.log flow/scripts/route.tcl > /dev/null
 
+# ECO on the routed database: shift and functional repair, antennas
+.PHONY: eco
+eco: $(FLOW_DIR)/eco.odb
+
+$(STAMPS)/eco: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/common.tcl constraints/func.sdc constraints/shift.sdc,$(call settings,eco) $(call settings,route) $(call settings,grt) $(call settings,cts) $(call settings,place))
+
+$(FLOW_DIR)/eco.odb: $(STAMPS)/eco
+	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/eco.log flow/scripts/eco.tcl > /dev/null
+
 # Filler, final database and GDS
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
-$(STAMPS)/final: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,final,$(FLOW_DIR)/route.odb flow/scripts/final.tcl flow/scripts/common.tcl,$(call settings,final))
+$(STAMPS)/final: $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp,final,$(FLOW_DIR)/eco.odb flow/scripts/final.tcl flow/scripts/common.tcl,$(call settings,final))
 
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/final.log flow/scripts/final.tcl > /dev/null

@@ -222,6 +222,34 @@ set route_antenna_iterations 1
 set route_antenna_margin     10
 
 # --------------------------------------------------------------------------
+# ECO on the routed database
+# --------------------------------------------------------------------------
+# The flow repairs the functional mode only, so the ECO repairs hold and
+# removal in shift as well. Reset pins that the hold repair leaves short of
+# removal get delay cells, one a round. Buffers below size 4 are left out of
+# the design repair, which sizes new nets without parasitics.
+set eco_shift_hold_margin   0.10
+set eco_removal_cell        sky130_fd_sc_hd__dlygate4sd3_1
+set eco_removal_rounds      4
+set eco_hold_margin         0.02
+set eco_hold_buffer_percent 1
+set eco_hold_passes         20
+set eco_setup_margin        0.0
+set eco_setup_passes        10
+set eco_slew_margin         20
+set eco_cap_margin          10
+set eco_dont_use {
+  sky130_fd_sc_hd__buf_1
+  sky130_fd_sc_hd__buf_2
+  sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkbuf_2
+}
+
+set eco_antenna_rounds      3
+set eco_antenna_iterations  2
+set eco_antenna_margin      10
+
+# --------------------------------------------------------------------------
 # Final database and views
 # --------------------------------------------------------------------------
 set final_decap_cells    {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

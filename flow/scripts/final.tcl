@@ -5,7 +5,7 @@
 
 source flow/scripts/common.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # The netlist is written ahead of the filler, which has no logic.
 write_verilog $build/final.v

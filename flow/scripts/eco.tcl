@@ -1,0 +1,536 @@
+# ==========================================================================
+# eco.tcl
+# Timing, slew and antenna ECO on the routed database
+# ==========================================================================
+
+source flow/scripts/common.tcl
+
+set mode  [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set logs  $build/logs
+file mkdir $logs
+
+# --------------------------------------------------------------------------
+# Timing views and constraints
+# --------------------------------------------------------------------------
+# A session holds the constraints of one mode. The fast corner reads the
+# SRAM copies that the clock tree stage left.
+proc read_eco_views {spef} {
+  global cts_corners flow_cell_lib flow_macros views
+  define_corners {*}$cts_corners
+  foreach corner $cts_corners {
+    read_liberty -corner $corner [format $flow_cell_lib $corner]
+    foreach macro $flow_macros {
+      set view $views/$macro.$corner.lib
+      if {![file exists $view]} {
+        set view $views/$macro.lib
+      }
+      read_liberty -corner $corner $view
+    }
+  }
+  foreach corner $cts_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Parasitics come first, so that the port budgets are taken at the
+# extracted tree arrivals, as sign-off takes them.
+proc read_mode_sdc {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+# Worst slack and failing endpoints by check and corner
+proc slack_summary {} {
+  global cts_corners
+  set lines {}
+  foreach corner $cts_corners {
+    foreach side {max min} {
+      set worst {}
+      set misses {}
+      foreach end [sta::find_timing_paths -path_delay $side -scenes $corner \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        set role [$end check_role]
+        set slack [expr {[$end slack] * 1e9}]
+        if {![dict exists $worst $role] || $slack < [dict get $worst $role]} {
+          dict set worst $role $slack
+        }
+      }
+      foreach end [sta::find_timing_paths -path_delay $side -scenes $corner \
+                     -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+        set role [$end check_role]
+        set slack [expr {[$end slack] * 1e9}]
+        dict incr misses $role
+        if {![dict exists $worst $role] || $slack < [dict get $worst $role]} {
+          dict set worst $role $slack
+        }
+      }
+      foreach role [lsort [dict keys $worst]] {
+        set count [expr {[dict exists $misses $role] ? [dict get $misses $role] : 0}]
+        lappend lines [format "%-14s %-4s %-16s %9.3f %6d" $corner $side $role [dict get $worst $role] $count]
+      }
+    }
+  }
+  return $lines
+}
+
+# Slew and capacitance violators, those on SRAM pins counted apart, since
+# sign-off holds the SRAM address and mask pins to the SDC limit instead
+proc electrical_summary {} {
+  set lines {}
+  foreach check {max_slew max_capacitance max_fanout} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    set all 0
+    set sram 0
+    foreach line [split $text \n] {
+      if {[string match "*VIOLATED*" $line]} {
+        incr all
+        if {[string match "*u_macro/*" $line]} {
+          incr sram
+        }
+      }
+    }
+    lappend lines [format "%-16s %6d violators, %d on SRAM pins" $check $all $sram]
+  }
+  return $lines
+}
+
+proc report_mode {file title} {
+  global cts_corners mode
+  set fh [open $file w]
+  puts $fh "$title ($mode)"
+  puts $fh ""
+  puts $fh [format "%-14s %-4s %-16s %9s %6s" corner path check "worst ns" misses]
+  puts $fh [join [slack_summary] \n]
+  puts $fh ""
+  puts $fh [join [electrical_summary] \n]
+  puts $fh ""
+  close $fh
+  sta::redirect_file_append_begin $file
+  foreach corner $cts_corners {
+    puts "== setup at $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+    puts "== hold at $corner"
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  puts [exec head -40 $file]
+}
+
+# --------------------------------------------------------------------------
+# Netlist edits
+# --------------------------------------------------------------------------
+# Cells, pin connections and nets, kept to find what a repair changed
+proc netlist_snapshot {block} {
+  set cells {}
+  set pins {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set cells $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set pins [list $name [[$iterm getMTerm] getName]] [$net getName]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    dict set nets [$net getName] 1
+  }
+  return [list $cells $pins $nets]
+}
+
+# The edits as commands that another session replays
+proc write_edits {before after file} {
+  lassign $before cells0 pins0 nets0
+  lassign $after cells1 pins1 nets1
+  set fh [open $file w]
+  puts $fh "# Generated by eco.tcl (shift-mode session): netlist edits to replay"
+  dict for {name -} $nets1 {
+    if {![dict exists $nets0 $name]} {
+      puts $fh [list eco_net $name]
+    }
+  }
+  dict for {name cell} $cells1 {
+    if {![dict exists $cells0 $name]} {
+      puts $fh [list eco_cell $name {*}$cell]
+    } elseif {[lindex $cell 0] ne [lindex [dict get $cells0 $name] 0]} {
+      puts $fh [list eco_resize $name [lindex $cell 0]]
+    }
+  }
+  dict for {pin net} $pins0 {
+    if {![dict exists $pins1 $pin] && [dict exists $cells1 [lindex $pin 0]]} {
+      puts $fh [list eco_disconnect {*}$pin]
+    }
+  }
+  dict for {pin net} $pins1 {
+    if {![dict exists $pins0 $pin] || [dict get $pins0 $pin] ne $net} {
+      puts $fh [list eco_connect {*}$pin $net]
+    }
+  }
+  dict for {name cell} $cells0 {
+    if {![dict exists $cells1 $name]} {
+      puts $fh [list eco_remove $name]
+    }
+  }
+  close $fh
+}
+
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master x y orient} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc eco_resize {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc eco_disconnect {name pin} {
+  [[[ord::get_db_block] findInst $name] findITerm $pin] disconnect
+}
+
+proc eco_connect {name pin net} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [[ord::get_db_block] findNet $net]
+}
+
+proc eco_remove {name} {
+  odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+}
+
+# Cells that are new or of another master, and the nets whose pins changed
+proc changed_since {before block} {
+  lassign $before cells0 pins0
+  lassign [netlist_snapshot $block] cells1 pins1
+  set cells {}
+  set nets {}
+  dict for {name cell} $cells1 {
+    if {![dict exists $cells0 $name] || [lindex $cell 0] ne [lindex [dict get $cells0 $name] 0]} {
+      lappend cells $name
+    }
+  }
+  dict for {pin net} $pins1 {
+    if {![dict exists $pins0 $pin] || [dict get $pins0 $pin] ne $net} {
+      lappend nets $net
+      if {[dict exists $pins0 $pin]} {
+        lappend nets [dict get $pins0 $pin]
+      }
+    }
+  }
+  dict for {pin net} $pins0 {
+    if {![dict exists $pins1 $pin]} {
+      lappend nets $net
+    }
+  }
+  foreach name $cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [list [lsort -unique $cells] [lsort -unique $nets]]
+}
+
+# Failing removal pins at both corners, by the net that drives them
+proc removal_misses {margin} {
+  global cts_corners
+  set groups {}
+  foreach corner $cts_corners {
+    foreach end [sta::find_timing_paths -path_delay min -scenes $corner \
+                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+      if {[$end check_role] ne "removal"} {
+        continue
+      }
+      set pin [$end pin]
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $pin]
+      if {![dict exists $groups $net] || $name ni [dict get $groups $net]} {
+        dict lappend groups $net $name
+      }
+    }
+  }
+  return $groups
+}
+
+proc report_removal {title} {
+  global cts_corners
+  foreach corner $cts_corners {
+    set count 0
+    foreach end [sta::find_timing_paths -path_delay min -scenes $corner \
+                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+      if {[$end check_role] eq "removal"} {
+        incr count
+      }
+    }
+    puts [format "Removal %s at %s: %d pins miss" $title $corner $count]
+  }
+}
+
+# ==========================================================================
+# Shift-mode session
+# ==========================================================================
+if {$mode eq "shift"} {
+  source flow/scripts/eco_shift.tcl
+  exit
+}
+
+# ==========================================================================
+# Functional-mode session
+# ==========================================================================
+# --------------------------------------------------------------------------
+# Shift-mode repair
+# --------------------------------------------------------------------------
+# Its own session, since a session holds one mode's constraints
+set openroad [info nameofexecutable]
+exec env ECO_MODE=shift ECO_STEP=repair $openroad -no_init -exit \
+  -log $logs/eco_shift.log flow/scripts/eco.tcl > /dev/null
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+read_eco_views $build/route.spef
+read_mode_sdc constraints/func.sdc
+report_mode $reports/eco_func_before.rpt "Functional mode before the ECO, extracted parasitics"
+set before [netlist_snapshot $block]
+set_wire_parasitics
+
+# --------------------------------------------------------------------------
+# Incremental route and replayed edits
+# --------------------------------------------------------------------------
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+source $build/eco_shift_edits.tcl
+global_connect
+
+# --------------------------------------------------------------------------
+# Functional repair
+# --------------------------------------------------------------------------
+# Only new and resized cells move in legalization. The rest are locked for
+# the legalizer and placed again after it. Padding applies to the moved
+# cells alone, which keeps them a site clear of conb_1 and of the other
+# npc.2 neighbours.
+proc legalize_changes {before} {
+  global place_max_displacement
+  set block [ord::get_db_block]
+  set changed [lindex [changed_since $before $block] 0]
+  puts "ECO: legalizing [llength $changed] new or resized cells"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement $place_max_displacement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The design repair works on the extracted parasitics, since estimates miss
+# the slew that the diodes cause. New nets have none there, so the repair
+# sized clkbuf_1 for 500 um of fb_rdata wire that legalization made when it
+# moved the buffer out of a capture fence (3.6 ns at ss). Small buffers are
+# left out, and a second pass on placement estimates mends stretched nets.
+# scan_mode is lifted for it, as in the flow.
+set_dont_use [concat $flow_dont_use $eco_dont_use]
+
+# scan_clk is data in this mode, so the repair would resize its buffers and
+# skew the shift-mode ports. Its nets up to the root muxes are kept.
+set scan_clk_nets [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+while {$scan_clk_nets ne {}} {
+  set net [lindex $scan_clk_nets 0]
+  set scan_clk_nets [lrange $scan_clk_nets 1 end]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match *buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend scan_clk_nets [$output getNet]
+      }
+    }
+  }
+}
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+legalize_changes $before
+estimate_parasitics -placement
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+legalize_changes $before
+set_case_analysis 0 [get_ports scan_mode]
+
+# Timing is repaired on the extracted parasitics again, read anew. Edited
+# nets have none there.
+foreach corner $cts_corners {
+  read_spef -corner $corner $build/route.spef
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal \
+  -max_passes $eco_setup_passes -verbose
+repair_timing -hold -hold_margin $eco_hold_margin \
+  -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose
+legalize_changes $before
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+lassign [changed_since $before $block] changed_cells changed_nets
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+set route_args [list \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $reports/eco_drc.rpt \
+  -verbose 1]
+
+# In a new session the router found reset pins without access point
+# (DRT-1231) near the edits, on nets that the ECO did not touch, and a
+# second route in the same session did not recover. The wires of every
+# reset net are destroyed ahead of the route, which keeps their guides.
+set reset_nets {}
+foreach inst [$block getInsts] {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend reset_nets [$iterm getNet]
+    }
+  }
+}
+set destroyed 0
+set guided 0
+foreach net [lsort -unique $reset_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+    if {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+}
+puts "ECO: wires destroyed on $destroyed reset nets, $guided with guides"
+
+detailed_route {*}$route_args
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+# As in the route stage, the capture fences and dont_touch flags are lifted
+# for the diodes and set again after.
+set fences {}
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set box [lindex [$region getBoundaries] 0]
+  lappend fences [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$region getRegionInsts]]
+  set group [$block findGroup $name]
+  if {$group ne "NULL"} {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
+
+set round 0
+while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
+  incr round
+  puts "Antenna round $round"
+  if {[catch {repair_antennas $route_diode_cell -iterations $eco_antenna_iterations \
+                -ratio_margin $eco_antenna_margin} inserted]} {
+    puts "Antenna repair stopped: $inserted"
+    break
+  }
+  if {!$inserted} {
+    break
+  }
+  detailed_route {*}$route_args
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+
+foreach fence $fences {
+  lassign $fence name x0 y0 x1 y1 members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $route_diode_cell} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lappend members $inst
+    }
+  }
+  foreach inst [lsort -unique $members] {
+    $region addInst $inst
+    $group addInst $inst
+  }
+}
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# --------------------------------------------------------------------------
+# Checkpoint
+# --------------------------------------------------------------------------
+global_connect
+write_db $build/eco.odb.tmp
+check_placement -verbose
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $route_rcx_rules
+write_spef $build/eco.spef.tmp
+file rename -force $build/eco.spef.tmp $build/eco.spef
+file rename -force $build/eco.odb.tmp $build/eco.odb
+
+# --------------------------------------------------------------------------
+# Both modes again
+# --------------------------------------------------------------------------
+# No repair of one mode may break the other, so both are timed again on the
+# extracted ECO database.
+foreach corner $cts_corners {
+  read_spef -corner $corner $build/eco.spef
+}
+report_mode $reports/eco_func_after.rpt "Functional mode after the ECO, extracted parasitics"
+exec env ECO_MODE=shift ECO_STEP=check $openroad -no_init -exit \
+  -log $logs/eco_shift_check.log flow/scripts/eco.tcl > /dev/null
+puts [exec head -20 $reports/eco_shift_after.rpt]
+
+tee -file $reports/eco_area.rpt -quiet report_design_area
+puts [exec cat $reports/eco_area.rpt]
