@@ -192,6 +192,25 @@ $(FLOW_DIR)/handoff/done: $(STAMPS)/handoff
 	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/views.log flow/scripts/views.tcl > /dev/null
 	touch $@
 
+# Manifest of the views with checksums. RUN_NAME names the run in the
+# run table.
+.PHONY: manifest views-bad
+STA      ?= sta
+RUN_NAME ?= unnamed
+
+manifest: $(FLOW_DIR)/handoff/done
+	$(PYTHON) scripts/manifest.py --flow $(FLOW_DIR) --run $(RUN_NAME) views
+
+# The stand-alone SDC check must fail on the functional constraints as
+# written, since they source the installed sign-off procedures.
+views-bad: $(FLOW_DIR)/handoff/done
+	! VIEWS_CHECK=constraints/func.sdc $(STA) -no_init -exit flow/scripts/views.tcl \
+	  > $(LOGS)/views_bad.log 2>&1
+	grep -q "^FAIL constraints/func.sdc sources no file" $(LOGS)/views_bad.log
+	grep -q "^FAIL constraints/func.sdc calls no sign-off procedure" $(LOGS)/views_bad.log
+	grep -q "^FAIL constraints/func.sdc reads into a fresh session" $(LOGS)/views_bad.log
+	@echo "the SDC check failed on constraints/func.sdc, as it must"
+
 # Floorplan, layer and scan checks on the stitched checkpoint
 check-scan: $(FLOW_DIR)/scan.odb
 	$(OPENROAD) -python -no_splash scripts/check_floorplan.py --config flow/config.tcl \

@@ -257,5 +257,18 @@ set final_decap_cells    {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky
 set final_fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
                           sky130_fd_sc_hd__fill_1}
 
-# Hand-off SDCs, one per mode
+# Hand-off SDCs, one per mode, with port budgets at the sign-off corners
 set views_modes          {func constraints/func.sdc shift constraints/shift.sdc}
+set views_sdc_corners    $cts_corners
+
+# Timing models and parasitics, one per corner. The SRAMs' typical view
+# matches tt_025C_1v80 only.
+set views_corners        {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set views_macro_corner   tt_025C_1v80
+set views_rc_tech_lef    $flow_pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__%s.tlef
+set views_rc_lefs        {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+
+# Forwarded clock ports of the timing models, with the port they come from,
+# and clocks made inside, with the clock that the models refer them to
+set views_forwarded_clocks {axi_clk_out core_clk}
+set views_model_clocks     {axi_clk core_clk}

@@ -46,6 +46,20 @@ check clock-report make --no-print-directory clock-report CLOCK_ODB=build/flow/f
 check floorplan make --no-print-directory check-floorplan PLACED_ODB=build/flow/final.odb
 wait
 
+# Hand-off files from the stop/restart and idle power results, and the
+# manifest of the views. RUN_NAME names the run in the run table.
+run=${RUN_NAME:-unnamed}
+if python3 scripts/manifest.py --flow build/flow --run "$run" results \
+        --stop-restart "$out/stop-restart.log" --idle-power "$out/idle-power.log" \
+        --power-work "$out/idle_power" > "$out/handoff.log" 2>&1 &&
+    python3 scripts/manifest.py --flow build/flow --run "$run" views >> "$out/handoff.log" 2>&1; then
+    echo "PASS  hand-off results and manifest of run $run"
+    handoff=0
+else
+    echo "FAIL  hand-off results and manifest, see $out/handoff.log"
+    handoff=1
+fi
+
 # Tally
 passed=0
 failed=0
@@ -64,5 +78,6 @@ for name in "${names[@]}"; do
     fi
 done
 grep -E '^SIGNOFF ' "$out/signoff.log" | tail -n 1
+failed=$((failed + handoff))
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
