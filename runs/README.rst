@@ -36,6 +36,12 @@ r08   first make signoff, clean     sign-off    -0.53    -1.70    +0.04  0      
       checkout of 3b0bc23                                         (ff)
 r09   second make signoff, clean    sign-off    -0.57    -1.35    +0.04  0         21    3,227,435
       checkout of f75d261                                         (ff)
+r10   clock trees: gate cluster,    clock tree  -0.00    not      +0.05  --        --    --
+      trunk buffers (r09 netlist)                          read     (ff)
+r11   ECO stage on the r09 routed   sign-off    -0.26    not      +0.08  --        not   3,229,037
+      database                      timing               read     (ff)             run
+r12   RTL after freeze: link        floorplan   --       --       --     --        --    47,382 cells
+      resets, capture gates
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
