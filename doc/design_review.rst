@@ -147,3 +147,37 @@ another set, and a tap window access cut by a core reset, depend on the
 exact cycle of the other request. No run places them yet. A status read
 that meets a counted event is free in its order, and the case generator
 keeps reads clear of it.
+
+4 Review of the changes after the freeze
+========================================
+
+Two changes after the RTL freeze, the link resets taken from the other
+domain's synchronized reset and the read-capture clock gates, were reviewed
+in the same way by a reviewer who had only the requirements, the
+specification and the interface. No fault was shown in the capture gates.
+The findings on the link resets are given in the table below.
+
+====== ======== ================================= ================================= ==========================
+ID     Severity Failing case                      Fix                               Covered by
+====== ======== ================================= ================================= ==========================
+F1     medium   The frame check on the sym link   Specification: the strobes on the ``reset_release`` (strobe
+                leaves reset two sym_clk edges    edge on which ``sym_rst_n`` rises on the rising edge) only;
+                after the timebase. A strobe on   and the four after it, and in the no run places a strobe
+                the third or fourth edge after    first two sym_clk edges after a   on each of the edges
+                ``sym_rst_n`` rises is taken by   core reset ends, are free in
+                the timebase and the core but not their order, and the first frame
+                checked, so the first frame is    may be dropped with a
+                dropped.                          resynchronization.
+F2     medium   The specification named the sym   Sections 2.12 and 6 name the sym  stop/restart test (sym_clk
+                reset synchronizer for the hold's link synchronizer; the hold never stops)
+                release, which would clear the    reaches the sym reset
+                heartbeat and never release.      synchronizer.
+F3     medium   Read as written, a link           The other domain's reset is taken scan shift script through
+                synchronizer's clear could come   at its synchronizer's scan bypass every chain
+                from a shifting flop in shift.    output, which is the port in
+                                                  shift.
+F4     low      "Asserts within two core_clk      Bound restated with two           reset-port and crossing
+                periods" left out two             clear-to-output delays and the    bounds in timing
+                clear-to-output delays and the    tree.
+                link tree.
+====== ======== ================================= ================================= ==========================

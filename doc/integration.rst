@@ -255,13 +255,10 @@ cleared by ``core_rst_n`` and the synchronized sym reset, and the sym link
 synchronizer by the synchronized core and sym resets and the sym hold. The
 other domain's reset is always taken after its synchronizer, so each reset
 port reaches only the synchronizers of its own domain. A link reset asserts
-within two core_clk periods of either port, whether the other clock runs or
-not, and is released two cycles of its own clock after the last of its
-inputs rises, so both ends of the link leave reset only after both domains
-have. **Integrator: this paragraph follows section 2.13 of the specification
-as of commit 2575628. The views of run r09 still hold the earlier link
-resets, on which both reset ports reached both link synchronizers, so the
-paragraph must be checked again against the release run.**
+within two core_clk periods, two clear-to-output delays and its tree's
+insertion delay of either port, whether the other clock runs or not, and is
+released two cycles of its own clock after the last of its inputs rises, so
+both ends of the link leave reset only after both domains have.
 
 The chip need keep no order between the three resets, and may assert and
 release them together at power-up. After a core reset the configuration must

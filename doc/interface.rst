@@ -211,8 +211,17 @@ resynchronization              stays low in its frame. A fault found at it
                                handshake.
 Strobe during a sym reset      Ignored; valid low.
 Strobe on the edge on which    Order free: ignored, so that tracking starts
-``sym_rst_n`` rises or the two at the next strobe, or taken as the first
-edges after it                 strobe after the reset.
+``sym_rst_n`` rises or the     at the next strobe, or taken as the first
+four edges after it            strobe after the reset. The frame check
+                               leaves reset two sym_clk edges after the
+                               timebase, so a strobe on the third or fourth
+                               edge can be taken by the timebase and the
+                               core but not checked, and that frame is then
+                               dropped with a resynchronization.
+Strobe in the first two        Order free in the same way: the frame check
+sym_clk edges after the core   leaves reset two sym_clk edges after the
+domain leaves a core reset     core domain does, so the first frame can be
+                               dropped with a resynchronization.
 Access during a core reset     Core registers and the tap window: SLVERR,
                                read data 0. ``ID``: OKAY. A tap window
                                access that is waiting for the SRAM when the

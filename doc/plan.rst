@@ -367,8 +367,10 @@ While sym_clk is stopped the core sees the heartbeat stand still. After
 eight core_clk cycles without a step it drops production and holds the sym
 side of both FIFOs and the frame check in reset, which takes effect at once,
 with sym_clk stopped, because the reset is asserted asynchronously. When the
-heartbeat moves again the hold is released through the sym-side reset
-synchronizer, and the sym side restarts as after a reset. A stop of sym_clk
+heartbeat moves again the hold is released through the sym link
+synchronizer, and the sym side of the link restarts as after a reset. The
+hold never reaches the sym reset synchronizer, so the timebase and its
+heartbeat run on through it. A stop of sym_clk
 must last at least eight sym_clk cycles to be detected; a shorter one is seen
 only at the next strobe, and that frame's remaining chips may leave up to
 that many cycles late.
@@ -421,16 +423,21 @@ sym link    sym_clk  synchronized core reset, synchronized sym reset,
                      sym hold
 =========== ======== ====================================================
 
-The other domain's reset is taken after its synchronizer, never from its
-port, so ``sym_rst_n`` reaches only the sym reset synchronizer and
-``core_rst_n`` only the core and core link synchronizers. Assertion still
-needs no clock, because a synchronizer clears both its flops asynchronously,
-and a link reset asserts with the other domain's clock stopped. The path
+The other domain's reset is taken at the output of its synchronizer's scan
+bypass, never from its port, so ``sym_rst_n`` reaches only the sym reset
+synchronizer and ``core_rst_n`` only the core and core link synchronizers.
+In shift that output is the other reset port itself, so no shifting flop
+drives a clear pin. Assertion still needs no clock, because a synchronizer
+clears both its flops asynchronously, and a link reset asserts with the
+other domain's clock stopped. Two bounds hold the assertion path: the path
 from a reset port to its synchronizers is held to one core_clk period, and
-so is the synchronized reset from its synchronizer to the other domain's
-link synchronizer, by the bound on crossings between sym_clk and the core
-clocks (section 6). A link reset therefore asserts within two core_clk
-periods of its port.
+the path from a synchronizer's output to the other domain's link
+synchronizer is held to one core_clk period by the bound on crossings
+between sym_clk and the core clocks (section 6). A link reset therefore
+asserts within two core_clk periods, two clear-to-output delays and its
+tree's insertion delay of the port. The frame check on the sym link leaves
+reset two sym_clk cycles after the sym timebase, and the interface gives
+the strobes that this makes free in their order.
 
 3 Throughput
 ============
@@ -556,7 +563,7 @@ Chip FIFO entries                core to sym  flop array, read behind the
 Resynchronization request and    both ways    four-phase levels through
 acknowledge                                   two-flop synchronizers
 Sym hold                         core to sym  asynchronous assertion, release
-                                              through the sym reset synchronizer
+                                              through the sym link synchronizer
 Frame configuration (K, C)       axi to sym   static: written only while
                                               ``CTRL.ENABLE`` is 0
 Reset ports                      outside      reset synchronizers of their own
