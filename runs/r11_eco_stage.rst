@@ -147,3 +147,10 @@ Not run: the stage through make (the rules were written but not exercised),
 DRC and LVS on the new GDS, the gate-level and equivalence checks on the
 new netlist, and the hand-off views. The removal padding ran only in the
 trial named above.
+
+After this run the stage was changed in three ways, none yet run on a
+database: the scan_clk nets and buffers up to the root muxes are held in
+the functional session, the design repair's slew margin went from 10% to
+20% so that the 1.02 to 1.05 ns ``din0`` pins are repaired, and the shift
+hold margin went from 0.05 to 0.10 ns so that the ff removal and hold
+margins exceed the gap between the two extractions.

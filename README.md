@@ -110,7 +110,8 @@ rules of the installed OpenROAD flow scripts (`$FLOW_HOME`) at run time.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; takes about two hours |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
+| `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
 | `make cases` | regenerates the bench cases from the model |
 | `make stop-restart`, `make four-state` | the own simulations |
