@@ -42,6 +42,8 @@ r11   ECO stage on the r09 routed   sign-off    -0.26    not      +0.08  --     
       database                      timing               read     (ff)             run
 r12   RTL after freeze: link        floorplan   --       --       --     --        --    47,382 cells
       resets, capture gates
+r13   release make signoff, clean   eco (not    -1.39    not      -0.37  0         0     3,237,229
+      checkout of 481a24e           finished)   (route)  read     (ss)             (route)
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

@@ -53,33 +53,46 @@ latest measured figure and the run that gave it.
 RTL freeze is declared at commit `23a4a41`. The frozen netlist (47,172
 cells after synthesis, 0.595 mm2 with scan flops, 2.467 mm2 of macros)
 gives, at 46% starting utilization and 1.4:1, a core of 3084.30 um by
-2203.20 um and a die of 3104.54 um by 2224.96 um, 6,907,477 um2, to be
-locked as the goal on `die_area_um2`. Later RTL changes need a reason from
-a report, a review or a failing test.
+2203.20 um and a die of 3104.54 um by 2224.96 um, 6,907,477 um2, now locked
+as the goal on `die_area_um2` (at most 6,910,000 um2). Two RTL changes
+followed the freeze, each with its reason in `runs/r12_rtl_after_freeze.rst`:
+the link synchronizers take the other domain's synchronized reset (sign-off
+timing of r09), and the read-capture flops sit behind clock gates (idle
+power of r05 and r09). They grow the netlist to 47,382 cells.
 
-The figures of run r09 come from a clean clone of commit `f75d261`; later
-commits add the records, the pending list, the README, the clock report on
-extracted parasitics, and leave and2_0 out of synthesis (not yet run).
-The earlier runs come from these commits: r01 and r02 `f5bc79e`, r03
-`05be231`, r04 `fedd356`, r05 and r06 `802efd0` (r05's breakdown reads the
-r04 activity), r07 the scripts of `b9857ec` on the r03 database, and r08
-`3b0bc23`. The bench, coverage
-and mutant figures are those of r09's sign-off run on the frozen RTL.
+The table above holds the figures of the last whole run that finished, r09,
+from a clean clone of commit `f75d261`. Work since then was judged on the
+databases of r09 and of a development run of the current scripts, as given
+below. These are stage figures, not sign-off figures.
+
+| Change | Figure before | Figure after | Run |
+|---|---|---|---|
+| Bench with the runs `meet` and `reset_release` (requests that meet, first access after each reset) | 10 of 10 | 12 of 12 pass, coverage 98.32% / 97.24%, mutants 29/30 and 19/20 | r12 |
+| Link resets from the synchronized resets, sym reset synchronizer at its pin | `sym_rst_n` setup -0.57 ns at ss (sign-off) | +1.43 ns, recovery +1.89 ns at ss on the routed database of r13 (OpenROAD extraction) | r13 |
+| Clock structure of r10 (gate cluster, trunk buffers, balancing at tree inputs), tree stage | core_clk 3.862 ns, idle 17.27% | 3.726 ns, idle 15.47% (r09 netlist); 3.625 ns and idle 11.14% with the read-capture gates | r10 |
+| ECO stage on the routed database (shift hold and removal, slew, antennas) | shift removal -0.83 ns, 336 slew pins, 2 antenna nets (sign-off) | +0.15 ns, 29 slew pins, 0 antenna nets (sign-off on the r09 database) | r11 |
+| Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
+
+The release run r13 (`make signoff` from a clean clone of `481a24e`) did
+not finish in the time available. It reached the ECO stage after a global
+and detailed route that took four times as long as in r09, because the gate
+cluster of the r10 structure fills 95% of the area within 40 um of the core
+centre (`runs/r13_release_run.rst`). The cluster needs spacing before the
+next run.
 
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
 (`make signoff`), with scan chains, balanced clock trees, routing on met1
-to met4, antenna repair, filler and GDS. In the whole run, routing,
+to met4, antenna repair, an ECO stage, filler and GDS. In run r09, routing,
 placement, grid, LVS, equivalence, structure, crossings, gate-level
 simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
 and so do the own scan shift, four-state, stop/restart and floorplan checks.
 
-Open, each in `signoff/pending` with its figure: clock insertion at ss
-(three clock structures tried, runs r03 and r06), idle power (19.94%), the
-`sym_rst_n` recovery and setup paths into the link synchronizer, removal
-and hold in the shift mode (the flow repairs the functional mode only),
-clock edges and slew at a few hundred pins, 21 `npc.2` markers (and2_0,
-now left out), and 2 antenna nets. No ECO stage has been run.
+Open, each in `signoff/pending` with its latest figure: clock insertion at
+ss (four clock structures tried, runs r03, r06 and r10), idle power, the
+functional setup and slew that the ECO stage leaves, and the clock edges at
+tt. No whole run has yet shown the changes since r09 together, so the
+design is not released.
 
 ## Layout of the repository
 
