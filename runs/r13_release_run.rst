@@ -70,7 +70,36 @@ The figures after repair are on the edited netlist before its reroute,
 with the edited nets unextracted. The reroute of the ECO began at 45,883
 violations and was still converging when this record was written.
 
-3 Sign-off
+3 Own checks on the routed database
+===================================
+
+The clock report and the idle power script were run by hand on a copy of
+the routed database (``route.odb``, before the ECO) with the route stage's
+extracted parasitics (``route.spef``). Their figures are given below
+against the final database of run r09.
+
+=================================== ===================== =====================
+Figure                              r09 (final, SPEF)     r13 (route, SPEF)
+=================================== ===================== =====================
+core_clk insertion / skew at ss     4.280 / 0.468 ns      4.535 / 1.035 ns
+axi_clk insertion / skew at ss      4.103 / 0.268 ns      4.015 / 0.359 ns
+sym_clk insertion / skew at ss      2.331 / 0.266 ns      1.999 / 0.199 ns
+core_clk insertion / skew at ff     1.704 / 0.248 ns      1.783 / 0.442 ns
+Idle / full load at tt              8.396 / 42.106 mW     4.871 / 39.006 mW
+Idle power ratio (limit 15%)        19.94%                12.49%
+Idle clock power                    5.793 mW              3.279 mW
+=================================== ===================== =====================
+
+Idle power now meets its limit, from the read-capture gates and the
+balancing moved to the tree inputs. Insertion delay at ss is worse than in
+r09 and core_clk skew now misses 0.6 ns: the tree-stage estimate (3.625 ns)
+rose by 25% at extraction where r09's rose by 10%, and the latest sink
+(``u_spreader.g_part[1].g_level[3].rows[78]_reg``) lies behind a trunk that
+leaves the crowded cluster. The fourth structure therefore misses the
+insertion limit by more than the second did after routing; it wins on idle
+power and clock edges at the tree stage.
+
+4 Sign-off
 ==========
 
 The run did not reach the sign-off command or the own checks before the

@@ -71,6 +71,7 @@ below. These are stage figures, not sign-off figures.
 | Link resets from the synchronized resets, sym reset synchronizer at its pin | `sym_rst_n` setup -0.57 ns at ss (sign-off) | +1.43 ns, recovery +1.89 ns at ss on the routed database of r13 (OpenROAD extraction) | r13 |
 | Clock structure of r10 (gate cluster, trunk buffers, balancing at tree inputs), tree stage | core_clk 3.862 ns, idle 17.27% | 3.726 ns, idle 15.47% (r09 netlist); 3.625 ns and idle 11.14% with the read-capture gates | r10 |
 | ECO stage on the routed database (shift hold and removal, slew, antennas) | shift removal -0.83 ns, 336 slew pins, 2 antenna nets (sign-off) | +0.15 ns, 29 slew pins, 0 antenna nets (sign-off on the r09 database) | r11 |
+| Idle power and clock report on the routed database of r13, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | idle 12.49% (4.871 of 39.006 mW, meets 15%); core_clk 4.535 / 1.035 ns, axi_clk 4.015 / 0.359 ns at ss (insertion and core skew miss) | r13 |
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
 
 The release run r13 (`make signoff` from a clean clone of `481a24e`) did
@@ -88,10 +89,11 @@ placement, grid, LVS, equivalence, structure, crossings, gate-level
 simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
 and so do the own scan shift, four-state, stop/restart and floorplan checks.
 
-Open, each in `signoff/pending` with its latest figure: clock insertion at
-ss (four clock structures tried, runs r03, r06 and r10), idle power, the
-functional setup and slew that the ECO stage leaves, and the clock edges at
-tt. No whole run has yet shown the changes since r09 together, so the
+Open, each in `signoff/pending` with its latest figure: clock insertion and
+core_clk skew at ss (four clock structures tried, runs r03, r06 and r10),
+the functional setup and slew that the ECO stage leaves, and the clock
+edges at tt. Idle power meets its limit on the routed database of r13, but
+not yet on a final database. No whole run has yet shown the changes since r09 together, so the
 design is not released.
 
 ## Layout of the repository
