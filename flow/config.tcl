@@ -154,6 +154,7 @@ set cts_gate_buffer       sky130_fd_sc_hd__clkbuf_16
 set cts_gate_group        16
 set cts_root_gate_cell    sky130_fd_sc_hd__sdlclkp_4
 set cts_root_pitch        12.0
+set cts_cluster_padding   6
 set cts_tree_options      {}
 set cts_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size      30

@@ -262,6 +262,12 @@ foreach entry $branches {
 puts "Clock nets: [llength $clock_nets]"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The cluster packed to 95% within 40 um of the centre (run r13), so the
+# router crawled there and the datapath was pushed out. Its cells keep
+# free sites beside them.
+set_placement_padding -masters [list $cts_leaf_gate_cell $cts_gate_buffer $cts_trunk_buffer] \
+  -left $cts_cluster_padding -right $cts_cluster_padding
 detailed_placement -max_displacement $place_max_displacement
 foreach entry $cluster_cells {
   lassign $entry inst
