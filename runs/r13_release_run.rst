@@ -50,6 +50,13 @@ the axi_clk gate enables by OpenROAD's extraction. The cluster needs
 spacing (placement padding or a spread over a larger area) before the next
 run.
 
+After the run, six free sites were set beside each cluster gate and buffer
+(``cts_cluster_padding``) and the tree stage was run again on this run's
+scan database. The cells within 40 um of the centre then fill 69% and those
+within 80 um 71%, core_clk insertion at the tree stage rose from 3.625 to
+3.768 ns at ss, and setup after the stage's repair was met. Routing with it
+has not been run.
+
 2 ECO stage
 ===========
 
