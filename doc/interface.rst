@@ -88,7 +88,8 @@ access that is waiting when axi_clk restarts is taken (``awready`` and
 
 The responses are OKAY (0), SLVERR (2) and DECERR (3). An access to an
 unmapped address gets DECERR, with read data 0. A write with SLVERR or
-DECERR changes nothing. Read-only fields ignore writes, which get OKAY.
+DECERR changes nothing, except a tap window write cut by a core reset
+(section 2.2). Read-only fields ignore writes, which get OKAY.
 
 1.3 Frame timing and chip outputs
 ---------------------------------
@@ -225,7 +226,12 @@ domain leaves a core reset     core domain does, so the first frame can be
 Access during a core reset     Core registers and the tap window: SLVERR,
                                read data 0. ``ID``: OKAY. A tap window
                                access that is waiting for the SRAM when the
-                               reset starts answers SLVERR.
+                               reset starts answers SLVERR, and a write
+                               then changes nothing. A write that had
+                               reached the SRAM but was not yet answered
+                               when the reset started can answer SLVERR
+                               with its word written, so software writes
+                               a tap word again after a cut write.
 Access during an AXI reset     No handshake; ``awready``, ``wready``,
                                ``arready``, ``bvalid`` and ``rvalid`` are
                                low. An access in progress is abandoned

@@ -380,8 +380,10 @@ module sctx_axi_regs (
   logic tap_issue_d1;
   logic tap_issue_d2;
 
-  // The loader owns the port whenever it reads
-  assign tap_issue = tap_pending && !tap_issued && !tap_rd_en;
+  // The loader owns the port whenever it reads. An access still waiting
+  // when a core reset starts is answered SLVERR, so it must not reach the
+  // SRAM during the reset.
+  assign tap_issue = tap_pending && !tap_issued && !tap_rd_en && !core_in_reset;
 
   assign tap_sram_enable = tap_rd_en || tap_issue;
   assign tap_sram_write  = !tap_rd_en && tap_issue && access_write;
