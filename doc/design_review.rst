@@ -144,9 +144,27 @@ First access after a sym reset     ``reset_release`` (segments and reads on
 
 A write to a set whose copy is running after its channel has moved to
 another set, and a tap window access cut by a core reset, depend on the
-exact cycle of the other request. No run places them yet. A status read
-that meets a counted event is free in its order, and the case generator
-keeps reads clear of it.
+exact cycle of the other request, so their runs sweep that cycle.
+``tap_left`` moves channel 0 off a set at an offset that steps half a chip
+slot per frame from the commit point to the strobe, and passes. Three of its
+moves fall in a copy, the writes that follow them in the copy are refused,
+and no copy takes a written word. ``tap_reset`` starts a core reset at an
+offset that steps across the tap copies after the commit point, two sym_clk
+cycles per frame and then one per frame inside the first copy, and passes.
+A status read that meets a counted event is free in its order, and the case
+generator keeps reads clear of it.
+
+``tap_reset`` found a fault in ``sctx_axi_regs``. The core reset clears the
+core_clk side of the window's SRAM handshake (``tap_issued`` and
+``tap_done``) but not ``tap_pending``, which is on axi_clk. A write still
+waiting behind the loader when the reset started was therefore issued to the
+SRAM during the reset and answered SLVERR. ``tap_issue`` now also waits for
+the core domain to leave reset. A write that has reached the SRAM but is not
+yet answered when the reset starts still answers SLVERR with its word
+written, which section 2.2 of the interface now allows. Where the model
+cannot rule that out, the run accepts either word when the write is read
+back. With the fix taken out, the run fails in the five frames where the
+reset falls inside the first copy.
 
 4 Review of the changes after the freeze
 ========================================
@@ -160,14 +178,14 @@ The findings on the link resets are given in the table below.
 ====== ======== ================================= ================================= ==========================
 ID     Severity Failing case                      Fix                               Covered by
 ====== ======== ================================= ================================= ==========================
-F1     medium   The frame check on the sym link   Specification: the strobes on the ``reset_release`` (strobe
-                leaves reset two sym_clk edges    edge on which ``sym_rst_n`` rises on the rising edge) only;
-                after the timebase. A strobe on   and the four after it, and in the no run places a strobe
-                the third or fourth edge after    first two sym_clk edges after a   on each of the edges
-                ``sym_rst_n`` rises is taken by   core reset ends, are free in
-                the timebase and the core but not their order, and the first frame
-                checked, so the first frame is    may be dropped with a
-                dropped.                          resynchronization.
+F1     medium   The frame check on the sym link   Specification: the strobes on the ``strobe_sym`` (strobe on
+                leaves reset two sym_clk edges    edge on which ``sym_rst_n`` rises each edge from one before
+                after the timebase. A strobe on   and the four after it, and in the the rise to six after it),
+                the third or fourth edge after    first two sym_clk edges after a   ``strobe_core`` (core
+                ``sym_rst_n`` rises is taken by   core reset ends, are free in      release stepped across the
+                the timebase and the core but not their order, and the first frame  strobe), ``reset_release``
+                checked, so the first frame is    may be dropped with a             (strobe on the rising
+                dropped.                          resynchronization.                edge)
 F2     medium   The specification named the sym   Sections 2.12 and 6 name the sym  stop/restart test (sym_clk
                 reset synchronizer for the hold's link synchronizer; the hold never stops)
                 release, which would clear the    reaches the sym reset

@@ -3,6 +3,7 @@
 # Writes the bench test cases from the reference model
 # ==========================================================================
 
+import math
 import os
 import random
 import sys
@@ -860,6 +861,154 @@ def reset_release():
     return b.build()
 
 
+def strobe_sym():
+    """A strobe on each edge from one before sym_rst_n rises to six after it.
+
+    Each point is a sym reset from frame R that rises EDGE edges before the strobe
+    of frame R + 1, with a segment of each channel for R + 2 queued after that
+    strobe. An edge of -1 puts the strobe inside the reset."""
+    b = Builder("strobe_sym", 1, 3, 0x6C40, 35, seed=1414)
+    rng = b.rng
+    sets = [(6, tap_words(rng, 3, 1600)), (8, tap_words(rng, 12, 1400, junk=True))]
+    standard_setup(b, ch_cfg(6, 1, 20), ch_cfg(8), sets)
+    b.single(0, 2, 1, 0, 10)
+    b.single(1, 6, 1, 4, 8)
+
+    span = 8 * b.length
+    start = 40
+    rotation = [2, 4, 6, 5, 1, 3, 7, 2]
+    for point, edge in enumerate(range(-1, 7)):
+        frame = 2 + 4 * point
+        b.reset(frame, start, "sym", span - 8 * start - edge)
+        b.single(0, rotation[point], frame + 2, 0, 10, send=(frame + 1, SEND_POSITION))
+        b.single(1, rotation[(point + 1) % len(rotation)], frame + 2, 4, 8,
+                 send=(frame + 1, SEND_POSITION))
+        if edge < 0:
+            # both segments are late, because the strobe inside the reset is ignored
+            b.read(frame + 3, 60, ADDR_STAT_LATE)
+    return b.build()
+
+
+def strobe_core():
+    """Core resets whose release sweeps across a strobe in steps of one core_clk cycle.
+
+    Each reset starts in frame A and ends near the strobe of A + 1, which is free
+    in its order when it falls on the first two sym_clk edges after the core
+    domain leaves reset. The configuration is written again in A + 1, so ENABLE
+    takes effect at the strobe of A + 2 and A + 3 is the first frame sent."""
+    b = Builder("strobe_core", 1, 3, 0x1D30, 92, seed=1515)
+    rng = b.rng
+    sets = [(2, tap_words(rng, 5, 1500)), (7, tap_words(rng, 9, 1700, junk=True))]
+    configs = [ch_cfg(2), ch_cfg(7, 1, 77)]
+    standard_setup(b, configs[0], configs[1], sets)
+    b.single(0, 5, 1, 0, 10)
+    b.single(1, 1, 1, 2, 6)
+
+    start = 40
+    cycles = round((b.length - start) * cases.CORE_PER_CHIP)
+    for point, step in enumerate(range(-16, 2)):
+        frame = 2 + 5 * point
+        b.reset(frame, start, "core", cycles + step)
+        b.write(frame + 1, 4, ADDR_FRAME, b.case.k | b.case.codes_log2 << 8)
+        standard_profiles(b, at=(frame + 1, 5))
+        b.write(frame + 1, 6, ADDR_CH_CFG[0], configs[0])
+        b.write(frame + 1, 6, ADDR_CH_CFG[1], configs[1])
+        b.write(frame + 1, 7, ADDR_CTRL, 1)
+        profile = (2, 4, 6, 1)[point % 4]
+        b.single(0, profile, frame + 3, 0, 10)
+        b.single(1, profile, frame + 3, 6, 8)
+    return b.build()
+
+
+def tap_left():
+    """Writes to a tap set whose copy may still run after its channel has left it.
+
+    Sets 1 and 2 hold the same words. In every frame channel 0 moves from set 1
+    to set 2 before the commit point, and back to set 1 at an offset that steps
+    half a chip slot per frame from the commit point to the strobe, so that it
+    falls in the copy of set 2 wherever the loader places it. Set 2 is written
+    at once after the move. Channel 0 sends in every frame, so a copy that
+    takes a written word shows in its chips."""
+    commit = model.CODES - cases.COMMIT_LEAD
+    offsets = [(slot, delayed) for slot in range(-2, cases.COMMIT_LEAD) for delayed in (0, 1)]
+    b = Builder("tap_left", 1, 3, 0x2E80, len(offsets) + 2, seed=1616)
+    rng = b.rng
+    same = tap_words(rng, 8, 1600)
+    fresh = tap_words(rng, 14, 1200, junk=True)
+    sets = [(1, same), (2, same), (5, tap_words(rng, 2, 1500))]
+    standard_setup(b, ch_cfg(1), ch_cfg(5), sets)
+    written = range(23, 15, -1)
+
+    # A copy of 24 words takes at least 24 core_clk cycles and the move steps by
+    # about 7, so one write after a move must be refused.
+    b.case.second = 1
+
+    b.single(0, 2, 1, 0, 12)
+    for point, (slot, delayed) in enumerate(offsets):
+        frame = 1 + point
+        position = commit + slot
+        for k in written:
+            b.write(frame, 10, ADDR_TAP + 4 * (2 * 24 + k), same[k])
+        b.write(frame, 30, ADDR_CH_CFG[0], ch_cfg(2))
+
+        # an ID read ahead of the move delays it by half a slot
+        if delayed:
+            b.read(frame, position, ADDR_ID)
+        b.write(frame, position, ADDR_CH_CFG[0], ch_cfg(1))
+        for k in written:
+            b.write(frame, position, ADDR_TAP + 4 * (2 * 24 + k), fresh[k])
+        b.read(frame, position, ADDR_TAP + 4 * (2 * 24 + written[0]))
+        b.read(frame, position, ADDR_TAP + 4 * (2 * 24 + written[-1]))
+        b.single(0, (2, 6, 4, 5)[point % 4], frame + 1, 0, 12)
+    return b.build()
+
+
+def tap_reset():
+    """Tap window accesses cut by a core reset during the tap copies that follow it.
+
+    Every frame carries one core reset near the commit point. The configuration
+    written after each reset clears the loaded flags, so both channels copy their
+    sets after the next commit point. In the first 20 frames the reset steps two
+    sym_clk cycles per frame from a slot before the commit point, with its burst
+    of window accesses two slots ahead of it. In the next 16 it steps one sym_clk
+    cycle per frame across the first copy, with the burst queued behind it."""
+    b = Builder("tap_reset", 1, 3, 0x4410, 38, seed=1717)
+    rng = b.rng
+    selected = [(3, tap_words(rng, 4, 1500)), (4, tap_words(rng, 11, 1300))]
+    free = {5: tap_words(rng, 6, 1700), 6: tap_words(rng, 1, 1800, junk=True),
+            7: tap_words(rng, 17, 1400), 8: tap_words(rng, 9, 1600),
+            9: tap_words(rng, 20, 1500, junk=True)}
+    standard_setup(b, ch_cfg(3), ch_cfg(4), selected + sorted(free.items()))
+    commit = b.commit_position()
+    cycles = 60
+    after = math.ceil(cycles / cases.CORE_PER_CHIP) + 4
+
+    points = []
+    for point in range(20):
+        slot, shift = divmod(2 * point, 8)
+        points.append((commit + slot - 3, commit + slot - 1, shift))
+    for step in range(1, 17):
+        slot, shift = divmod(step, 8)
+        points.append((commit + 1, commit + 1 + slot, shift))
+
+    for point, (burst, position, shift) in enumerate(points):
+        frame = point
+        words = [5 * 24 + 3 * point + n for n in range(3)]
+        reads = [3 * 24 + point % 24, 4 * 24 + (point + 7) % 24, 3 * 24 + (point + 13) % 24]
+        for word, other in zip(words, reads):
+            b.write(frame, burst, ADDR_TAP + 4 * word, rng.getrandbits(32))
+            b.read(frame, burst, ADDR_TAP + 4 * other)
+        b.reset(frame, position, "core", cycles, shift)
+
+        b.write(frame, position + after, ADDR_FRAME, b.case.k | b.case.codes_log2 << 8)
+        b.write(frame, position + after, ADDR_CH_CFG[0], ch_cfg(3))
+        b.write(frame, position + after, ADDR_CH_CFG[1], ch_cfg(4))
+        b.write(frame, position + after, ADDR_CTRL, 1)
+        for word in words:
+            b.read(frame, position + after + 1, ADDR_TAP + 4 * word)
+    return b.build()
+
+
 def idle():
     """Configuration and strobes with no segment, for the standby power run."""
     b = Builder("idle", 4, 2, 0x1240, 8, seed=1111)
@@ -870,7 +1019,8 @@ def idle():
 
 
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
-         frame_errors, regs, reset_valid, meet, reset_release, idle]
+         frame_errors, regs, reset_valid, meet, reset_release, strobe_sym, strobe_core,
+         tap_left, tap_reset, idle]
 
 
 # --------------------------------------------------------------------------

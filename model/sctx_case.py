@@ -23,6 +23,10 @@ CORE_PER_CHIP = CHIP_NS / CORE_NS
 COMMIT_LEAD = 64
 SYNC_CHIPS = 0.5
 
+# A strobe this many sym_clk edges or fewer after sym_rst_n rises is free in
+# its order, and one later in the same chip slot is taken.
+FREE_EDGES = 4
+
 # Guard bands around events whose cycle timing the frame-level model does not
 # follow. A case that lands inside one is refused rather than guessed.
 COMMIT_GUARD = 6.0
@@ -33,8 +37,31 @@ AXI_OP_LO = 0.3
 AXI_OP_HI = 1.0
 RESYNC_CHIPS = 8.0
 
+# A tap window access waits while the loader copies a set for each channel,
+# about 30 core_clk cycles each, so the first one in a copy window may be late
+# by this much.
+COPY_WAIT = 2 * 40 / CORE_PER_CHIP
+
+# With production idle, the first copy after a commit starts between the two
+# COPY_START bounds, in chip slots after the commit point, and reads one word
+# per core_clk cycle. A window write is answered within ANSWER_CYCLES of
+# reaching the SRAM.
+COPY_START = (0.75, 1.25)
+ANSWER_CYCLES = 8
+
 # Tap word whose write may or may not have landed at a given time
 UNSETTLED = object()
+
+
+class TwoWords:
+    """Tap word after a write with two outcomes: the new word if the write
+    answered OKAY, the old one if it answered SLVERR. A loose word can be read
+    either way, whatever the write answered."""
+
+    def __init__(self, new, old):
+        self.new = new
+        self.old = old
+        self.loose = False
 
 # --------------------------------------------------------------------------
 # Registers
@@ -110,6 +137,7 @@ class Case:
         self.events = []
         self.expects = []
         self.header = []
+        self.second = 0
 
     @property
     def slots(self):
@@ -148,6 +176,8 @@ def parse(text):
                 case.header = pending
             elif head == "setup":
                 case.setup.append((int(tokens[1], 16), int(tokens[2], 16)))
+            elif head == "second":
+                case.second = int(tokens[1])
             elif head == "at":
                 case.events.append(_parse_event(tokens))
             elif head == "expect":
@@ -164,6 +194,19 @@ def parse(text):
     return case
 
 
+def _choices(text):
+    """One hexadecimal value, or a tuple of the outcomes that a '/' separates."""
+    values = tuple(int(word, 16) for word in text.split("/"))
+    if len(values) > 2:
+        raise ValueError("more than two outcomes")
+    return values[0] if len(values) == 1 else values
+
+
+def _choice_text(value, width):
+    values = value if isinstance(value, tuple) else (value,)
+    return "/".join("%0*x" % (width, v) for v in values)
+
+
 def _parse_event(tokens):
     frame, position, kind = int(tokens[1]), int(tokens[2]), tokens[3]
     args = tokens[4:]
@@ -176,14 +219,17 @@ def _parse_event(tokens):
     if kind == "axiw":
         strobe = int(args[3], 16) if len(args) > 3 else 0xF
         return Event(frame, position, kind, addr=int(args[0], 16), data=int(args[1], 16),
-                     resp=int(args[2], 16), strobe=strobe)
+                     resp=_choices(args[2]), strobe=strobe)
     if kind == "axir":
         pairing = args[3] if len(args) == 4 else None
         if pairing not in (None, "with", "ahead"):
             raise ValueError("read pairing")
-        data = None if args[1] == "x" else int(args[1], 16)
+        data = None if args[1] == "x" else _choices(args[1])
+        resp = _choices(args[2])
+        if isinstance(data, tuple) and isinstance(resp, tuple) and len(data) != len(resp):
+            raise ValueError("outcome count")
         return Event(frame, position, kind, addr=int(args[0], 16), data=data,
-                     resp=int(args[2], 16), pairing=pairing)
+                     resp=resp, pairing=pairing)
     if kind in ("reset", "stop"):
         if len(args) not in (2, 3):
             raise ValueError("%s record length" % kind)
@@ -205,13 +251,13 @@ def format_event(event):
     if event.kind == "seg":
         return head + " %x " % len(event.words) + " ".join("%08x" % w for w in event.words)
     if event.kind == "axiw":
-        text = head + " %03x %08x %x" % (event.addr, event.data, event.resp)
+        text = head + " %03x %08x %s" % (event.addr, event.data, _choice_text(event.resp, 1))
         if event.strobe != 0xF:
             text += " %x" % event.strobe
         return text
     if event.kind == "axir":
-        data = "x" if event.data is None else "%08x" % event.data
-        text = head + " %03x %s %x" % (event.addr, data, event.resp)
+        data = "x" if event.data is None else _choice_text(event.data, 8)
+        text = head + " %03x %s %s" % (event.addr, data, _choice_text(event.resp, 1))
         pairing = getattr(event, "pairing", None)
         return text + " " + pairing if pairing else text
     shift = " %d" % event.shift if getattr(event, "shift", 0) else ""
@@ -238,6 +284,8 @@ def format_case(case):
     lines.append("timebase %d %d %04x %d" % (case.k, case.codes_log2, case.minislot0,
                                              case.frames))
     lines += ["setup %03x %08x" % (addr, data) for addr, data in case.setup]
+    if case.second:
+        lines.append("second %d" % case.second)
     lines += [format_event(e) for e in case.events]
     lines += [format_expect(e) for e in case.expects]
     return "\n".join(lines) + "\n"
@@ -298,6 +346,10 @@ class Disruption:
         self.end = end
         self.first = first
         self.last = last
+        self.early = last
+        self.near = None
+        self.may = range(0)
+        self.idle = range(0)
 
 
 class Evaluation:
@@ -309,6 +361,7 @@ class Evaluation:
         self._disruptions()
         self._axi_times()
         self._config_history()
+        self._windows()
         self._segments()
         self._frames()
         self._axi_reads()
@@ -335,14 +388,23 @@ class Evaluation:
                 if event.domain == "axi":
                     self.disruptions.append(Disruption("reset axi", start, end, None, None))
                     continue
-                # A strobe on the cycles that end a sym reset may be ignored. The
-                # later strobe is taken, and the frames between must be idle.
-                near_end = self._near_strobe(end, RESET_GUARD) and event.domain != "sym"
-                if near_end or self._near_strobe(start, RESET_GUARD):
+                if self._near_strobe(start, RESET_GUARD):
                     raise ScenarioError("%s reset edge too close to a strobe" % event.domain)
                 strobe = math.floor(end / self.length) + 1
-                self.disruptions.append(Disruption("reset " + event.domain, start, end,
-                                                   event.frame, strobe))
+                d = Disruption("reset " + event.domain, start, end, event.frame, strobe)
+                if event.domain == "sym":
+                    # A release in the chip slot before a strobe is followed to the edge
+                    rise = (event.frame * self.length + event.position) * 8 + event.shift \
+                        + event.cycles
+                    ahead = -rise % (8 * self.length)
+                    if ahead < 8:
+                        d.near = "free" if ahead <= FREE_EDGES else "taken"
+                        d.early = (rise + ahead) // (8 * self.length)
+                elif self._near_strobe(end, RESET_GUARD):
+                    # The core cannot tell which side of the release the strobe fell
+                    d.near = "core"
+                    d.last = d.early = round(end / self.length) + 1
+                self.disruptions.append(d)
             elif event.kind == "stop":
                 end = start + event.ns / CHIP_NS
                 if self._near_strobe(end, RESET_GUARD) or self._near_strobe(start, RESET_GUARD):
@@ -356,9 +418,37 @@ class Evaluation:
                 self.disruptions.append(Disruption(event.kind, start, start, event.frame,
                                                    event.frame + 2))
         self.windows = [d for d in self.disruptions if d.first is not None]
+
+    def _windows(self):
+        """Frames that may be dropped, and frames that must be idle, for each disruption."""
         self.may = set()
         for d in self.windows:
-            self.may.update(range(d.first, d.last + 2))
+            if d.near == "free":
+                # the frame after the free strobe is sent or dropped, the one after that
+                # follows it and holds no segment of its own
+                d.may = range(d.first, d.last + 2)
+                d.idle = [f for f in range(d.first + 1, d.last + 2) if f != d.last]
+            elif d.near == "taken":
+                d.may = range(d.first, d.last + 1)
+                d.idle = range(d.first + 1, d.last + 1)
+            elif d.near == "core":
+                gated = self._enable_strobe(d.end)
+                settle = d.last + 1 if gated is None else max(d.last, gated)
+                d.may = range(d.first, settle + 1)
+                d.idle = range(d.first + 1, settle + 1)
+            else:
+                d.may = range(d.first, d.last + 2)
+                d.idle = range(d.first + 1, d.last + 2)
+            self.may.update(d.may)
+
+    def _enable_strobe(self, after):
+        """Strobe at which the first ENABLE rise after a time takes effect."""
+        rises = [r for r in self._enable_rises() if r > after]
+        if not rises:
+            return None
+        if self._near_strobe(rises[0], RESET_GUARD):
+            raise ScenarioError("ENABLE rises too close to a strobe")
+        return math.floor(rises[0] / self.length) + 1
 
     def _resets(self, domain):
         return [d for d in self.disruptions if d.kind == "reset " + domain]
@@ -374,6 +464,7 @@ class Evaluation:
         low = high = -math.inf
         releases = sorted(d.end for d in self.disruptions if d.kind.startswith("reset"))
         accesses = [e for e in self.case.events if e.kind in ("axiw", "axir")]
+        waited = set()
         for index, event in enumerate(accesses):
             # A paired read goes with the write just before it ("with") or
             # just after it ("ahead"), and accesses are served in file order.
@@ -390,6 +481,12 @@ class Evaluation:
             bench_reads = sum(2 * AXI_OP_HI for r in releases if high < r <= at)
             low = max(at, low + AXI_OP_LO)
             high = max(at, high + AXI_OP_HI) + bench_reads
+            if register_kind(event.addr) == "tap":
+                frame = math.floor((high + COMMIT_LEAD + RESET_GUARD) / self.length)
+                if frame not in waited and self.commit(frame) - RESET_GUARD <= high \
+                        and low <= frame * self.length + RESET_GUARD:
+                    waited.add(frame)
+                    high += COPY_WAIT
             event.time_lo, event.time_hi = low, high
             for d in self.disruptions:
                 if d.kind == "reset axi" and d.start - AXI_GUARD <= high \
@@ -400,21 +497,58 @@ class Evaluation:
                 raise ScenarioError("AXI access at %d %d meets a core_clk stop"
                                     % (event.frame, event.position))
 
-    def _core_reset_state(self, low, high):
-        """True inside a core reset, False outside, error on an edge."""
+    def _core_reset_state(self, low, high, tap=False):
+        """True inside a core reset, False outside. On an edge, "edge" for a tap
+        window access and an error for any other."""
+        state, _ = self._core_reset_at(low, high)
+        if state == "edge" and not tap:
+            raise ScenarioError("AXI access on the edge of a core reset")
+        return state
+
+    def _core_reset_at(self, low, high):
         for d in self._resets("core"):
             inside = d.start + RESET_GUARD <= low and high + RESET_GUARD <= d.end
             outside = high + RESET_GUARD <= d.start or d.end + AXI_GUARD <= low
             if inside:
-                return True
+                return True, d
             if not outside:
-                raise ScenarioError("AXI access on the edge of a core reset")
-        return False
+                return "edge", d
+        return False, None
+
+    def _selections(self, channel, start, end):
+        """Tap sets that a channel selects at some time in a span, from the writes so far."""
+        address = ADDR_CH_CFG[channel]
+        current = 0
+        sets = set()
+        for kind, low, high, addr, value in self.writes:
+            if kind == "tap" or (kind == "reg" and addr != address):
+                continue
+            value = 0 if kind == "reset" else value & 0xF
+            if high < start:
+                current = value
+            elif low <= end:
+                sets.add(value)
+        return sets | {current}
+
+    def _copy_sources(self, low, high):
+        """Tap sets that a copy may be reading at some time in [low, high].
+
+        A copy for frame F runs between the commit of F and its strobe, and reads
+        the set selected when it starts."""
+        sources = set()
+        for frame in range(self.case.frames + 2):
+            start = self.commit(frame) - RESET_GUARD
+            end = frame * self.length + RESET_GUARD
+            if start <= high and low <= end:
+                for channel in range(2):
+                    sources |= self._selections(channel, start, min(end, high))
+        return sources
 
     def _config_history(self):
         """Applies every AXI write in order, fills in the write responses."""
         self.writes = []
         self.tap_ram = {}
+        self.cut = []
         regs = self._reset_registers()
         for addr, data in self.case.setup:
             resp = self._write(regs, addr, data, 0xF, -math.inf, -math.inf, False)
@@ -436,12 +570,60 @@ class Evaluation:
                 # accesses are served in order, so a read sees every earlier write
                 event.snapshot = (dict(regs), dict(self.tap_ram))
                 continue
-            in_reset = self._core_reset_state(event.time_lo, event.time_hi)
+            in_reset = self._core_reset_state(event.time_lo, event.time_hi,
+                                              register_kind(event.addr) == "tap")
             event.expected_resp = self._write(regs, event.addr, event.data, event.strobe,
                                               event.time_lo, event.time_hi, in_reset)
             event.expected_data = None
         for d in pending:
             apply_reset(d)
+        self._cut_writes()
+
+    def _cut_writes(self):
+        """Loosens the tap writes cut by a core reset that may have reached the SRAM.
+
+        A write that reached the SRAM but was not answered when the reset started
+        can answer SLVERR with its word written. The model follows the access only
+        to within a chip slot or so, and can rule this out only while the loader
+        surely holds port 0 from ANSWER_CYCLES before the reset to its start. A
+        write cut there was still waiting and changes nothing if refused."""
+        for word, low, high in self.cut:
+            _, reset = self._core_reset_at(low, high)
+            if low < reset.start + RESET_GUARD and not self._loader_holds(reset):
+                word.loose = True
+
+    def _loader_holds(self, reset):
+        """True when the loader surely reads the tap SRAM for ANSWER_CYCLES
+        before a core reset starts.
+
+        Only the first commit after an earlier core reset is followed. Both loaded
+        flags are then clear and production is idle, so the first copy starts
+        within COPY_START of the commit point."""
+        frame = math.floor((reset.start + COMMIT_LEAD) / self.length)
+        offset = reset.start - self.commit(frame)
+        busy = (COPY_START[1] + ANSWER_CYCLES / CORE_PER_CHIP,
+                COPY_START[0] + model.TAPS / CORE_PER_CHIP)
+        if not busy[0] <= offset <= busy[1]:
+            return False
+
+        earlier = [d for d in self._resets("core") if d.start < reset.start]
+        if not earlier:
+            return False
+        last = max(earlier, key=lambda d: d.start)
+        if not self.commit(frame - 1) + RESET_GUARD <= last.end \
+                <= (frame - 1) * self.length - RESET_GUARD:
+            return False
+        for d in self.disruptions:
+            if d is not last and d is not reset and d.kind != "reset axi" \
+                    and d.start <= reset.start and d.end >= last.start:
+                return False
+
+        # a configuration write in flight at the commit leaves it unsure
+        try:
+            plain, gated = self._tracking_from(self.commit(frame))
+        except ScenarioError:
+            return False
+        return max(plain, gated) <= frame - 1
 
     @staticmethod
     def _reset_registers():
@@ -449,8 +631,9 @@ class Evaluation:
         regs[ADDR_FRAME] = FRAME_RESET
         return regs
 
-    def _registers_at(self, time):
-        """Configuration registers at a time, or error near a change."""
+    def _registers_at(self, time, loose=(None, 0)):
+        """Configuration registers at a time, or error near a change. A change of
+        only the loose bits of one register keeps the older value."""
         regs = self._reset_registers()
         taps = {}
         for kind, low, high, addr, value in self.writes:
@@ -468,6 +651,8 @@ class Evaluation:
                     # only an error if a frame loads this word's set
                     if taps.get(addr) != value:
                         taps[addr] = UNSETTLED
+                    continue
+                if addr == loose[0] and not (regs[addr] ^ value) & ~loose[1]:
                     continue
                 if regs[addr] != value:
                     raise ScenarioError("configuration %03x changes while it is used" % addr)
@@ -494,6 +679,9 @@ class Evaluation:
             if d.end <= time:
                 since = max(since, d.end)
         plain = max(0, math.floor(since / self.length) + 1) if since > -math.inf else 0
+        for d in self._resets("core") + self._resets("sym"):
+            if d.end == since:
+                plain = max(plain, d.last)
         regs, _ = self._registers_at(time)
         rises = [r for r in self._enable_rises() if r <= time]
         if not regs[ADDR_CTRL] & 1 or not rises:
@@ -502,9 +690,11 @@ class Evaluation:
         gated = max(0, math.floor(rise / self.length) + 1) if rise > -math.inf else 0
         return plain, gated
 
-    def _check_enabled(self, segment, time):
+    def _check_enabled(self, segment, time, free=False):
         regs, _ = self._registers_at(time)
         plain, gated = self._tracking_from(time)
+        if free:
+            gated = -math.inf
         if not regs[ADDR_CTRL] & 1 or time < gated * self.length + SYNC_CHIPS:
             raise ScenarioError("segment at %d %d before the core is enabled and tracking"
                                 % (segment.event.frame, segment.event.position))
@@ -515,7 +705,7 @@ class Evaluation:
             return DECERR
         if kind == "id":
             return OKAY
-        if in_reset:
+        if in_reset is True:
             return SLVERR
         if kind == "status":
             return OKAY
@@ -527,12 +717,23 @@ class Evaluation:
             if tap_set in selected:
                 return SLVERR
             old = self.tap_ram.get(word)
-            if old is None and mask != 0xFFFFFFFF:
+            if (old is None or isinstance(old, TwoWords)) and mask != 0xFFFFFFFF:
                 raise ScenarioError("partial write to an unknown tap word")
-            value = ((old or 0) & ~mask | data & mask) & 0xFFFFFFFF
+            value = (old & ~mask | data & mask) & 0xFFFFFFFF if mask != 0xFFFFFFFF else data
+            decided = in_reset is False and tap_set not in self._copy_sources(low, high)
+            if not decided:
+                # Cut by a core reset or met by a copy of its set: refused and
+                # unchanged, or accepted. _cut_writes loosens the pairing where the
+                # write may have reached the SRAM before the reset.
+                if old is None or isinstance(old, TwoWords):
+                    raise ScenarioError("tap word %d written with two outcomes while "
+                                        "unknown or undecided" % word)
+                value = TwoWords(value, old)
+                if in_reset == "edge":
+                    self.cut.append((value, low, high))
             self.tap_ram[word] = value
             self.writes.append(("tap", low, high, word, value))
-            return OKAY
+            return OKAY if decided else (OKAY, SLVERR)
         value = (regs[addr] & ~mask | data & mask) & WRITE_MASKS[addr]
         if not self._write_allowed(regs, addr, value):
             return SLVERR
@@ -556,11 +757,13 @@ class Evaluation:
 
     # -------------------------------------------------------------- segments
 
-    def _unknown_fill(self, time):
-        """Strobe time from which the fill frame is known again, or None."""
+    def _unknown_fill(self, time, early=False):
+        """Strobe time from which the fill frame is known again, or None. With
+        early, a free strobe after a sym reset is taken as the first."""
         for d in self.disruptions:
-            if d.kind in ("reset core", "reset sym") and d.start <= time < d.last * self.length:
-                return d.last * self.length
+            strobe = d.early if early else d.last
+            if d.kind in ("reset core", "reset sym") and d.start <= time < strobe * self.length:
+                return strobe * self.length
         if time < 0:
             return 0.0
         return None
@@ -572,10 +775,10 @@ class Evaluation:
                 raise ScenarioError("segment meets the commit of frame %d" % fill)
         return fill
 
-    def _decide(self, segment, time):
+    def _decide(self, segment, time, early=False):
         """Outcome of a segment whose descriptor reaches the framer at a time."""
         while True:
-            known = self._unknown_fill(time)
+            known = self._unknown_fill(time, early)
             if known is not None:
                 time = known + SYNC_CHIPS
             fill = self._fill(time)
@@ -608,6 +811,7 @@ class Evaluation:
         contexts = [model.EncoderContext(), model.EncoderContext()]
         previous_low = previous_high = -math.inf
         cleared = set()
+        free_channels = [False, False]
         for event in case.events:
             if event.kind != "seg":
                 continue
@@ -651,6 +855,27 @@ class Evaluation:
             if outcome_low[:2] != outcome_high[:2]:
                 raise ScenarioError("segment at %d %d has a timing-dependent outcome"
                                     % (event.frame, event.position))
+
+            # Behind a free strobe the segment is written, or late if the strobe was
+            # ignored. The chips are those of the written segment, in may frames.
+            free = False
+            early_low = self._decide(segment, low, early=True)
+            early_high = self._decide(segment, high, early=True)
+            if early_low[:2] != outcome_low[:2]:
+                if early_low[:2] != early_high[:2] or early_low[0] != "taken" \
+                        or outcome_low[0] != "late":
+                    raise ScenarioError("segment at %d %d has a timing-dependent outcome"
+                                        % (event.frame, event.position))
+                if not (segment.opens and segment.closes):
+                    raise ScenarioError("segment at %d %d behind a free strobe is not a "
+                                        "whole burst" % (event.frame, event.position))
+                free = True
+                late_end = outcome_high[3] + 2 * words_time + 1
+                outcome_low, outcome_high = early_low, early_high
+            if not segment.opens and free_channels[segment.channel]:
+                raise ScenarioError("segment at %d %d continues a burst behind a free strobe"
+                                    % (event.frame, event.position))
+            free_channels[segment.channel] = free
             outcome, target = outcome_low[:2]
             start_low, start_high = outcome_low[2], outcome_high[3]
             segment.outcome = outcome
@@ -699,7 +924,10 @@ class Evaluation:
                 if id(d) not in cleared and d.start <= end_high + RESET_GUARD:
                     raise ScenarioError("segment at %d %d meets a core reset"
                                         % (event.frame, event.position))
-            self._check_enabled(segment, start_low)
+            self._check_enabled(segment, start_low, free)
+            if free:
+                segment.outcome = "free"
+                self.status.append(("free", segment.channel, start_low, late_end))
             previous_low, previous_high = end_low, end_high
 
     def _check_unstable(self, segment, low, high):
@@ -722,7 +950,7 @@ class Evaluation:
         self.buffers = [[model.FrameBuffer(case.k, case.codes_log2) for _ in range(frames)]
                         for _ in range(2)]
         for segment in self.segments:
-            if segment.outcome not in ("taken",):
+            if segment.outcome not in ("taken", "free"):
                 continue
             if not 0 <= segment.target < frames:
                 raise ScenarioError("segment for frame %d outside the run" % segment.target)
@@ -753,15 +981,17 @@ class Evaluation:
     def _frame_settings(self, channel, frame):
         """Registers and taps in force for a produced frame."""
         begin = self.commit(frame)
-        regs, taps = self._registers_at(begin - 4)
+        strobe = frame * self.length + 4
+        loose = (ADDR_CH_CFG[channel], 0xF)
+        regs, taps = self._registers_at(begin - 4, loose)
+        tap_set = regs[ADDR_CH_CFG[channel]] & 0xF
+        words = [taps.get(tap_set * 24 + k) for k in range(model.TAPS)]
         if frame not in self.may:
             # the tap set counts at the load, the rest while the frame is read out
-            for time in (begin, frame * self.length + 4, (frame + 1) * self.length):
-                later, _ = self._registers_at(time)
+            for time in (begin, strobe, (frame + 1) * self.length):
+                later, _ = self._registers_at(time, loose)
                 masks = [(ADDR_CTRL, ~0), (ADDR_FRAME, ~0), (ADDR_CH_CFG[channel], ~0xF)]
                 masks += [(ADDR_PROFILE + 4 * i, ~0) for i in range(16)]
-                if time <= frame * self.length + 4:
-                    masks.append((ADDR_CH_CFG[channel], 0xF))
                 for addr, mask in masks:
                     if (later[addr] ^ regs[addr]) & mask:
                         raise ScenarioError("configuration %03x changes during frame %d"
@@ -770,8 +1000,21 @@ class Evaluation:
             if regs[ADDR_FRAME] != frame_reg or not regs[ADDR_CTRL] & 1:
                 raise ScenarioError("frame %d sent without the case's FRAME and ENABLE"
                                     % frame)
-        tap_set = regs[ADDR_CH_CFG[channel]] & 0xF
-        words = [taps.get(tap_set * 24 + k) for k in range(model.TAPS)]
+
+            # The copy reads the set selected when it starts, so every set selected
+            # between the commit and the strobe must hold the same words.
+            for other in self._selections(channel, begin - 4, strobe) - {tap_set}:
+                if [taps.get(other * 24 + k) for k in range(model.TAPS)] != words:
+                    raise ScenarioError("tap set changes from %d to %d while frame %d loads it"
+                                        % (tap_set, other, frame))
+                for kind, low, high, word, _ in self.writes:
+                    if kind == "tap" and word // 24 == other and high >= begin - 4 \
+                            and low <= strobe:
+                        raise ScenarioError("tap set %d is written while frame %d may load it"
+                                            % (other, frame))
+        if any(isinstance(word, TwoWords) for word in words):
+            raise ScenarioError("tap set %d is undecided when frame %d loads it"
+                                % (tap_set, frame))
         if UNSETTLED in words:
             raise ScenarioError("tap set %d changes while frame %d loads it" % (tap_set, frame))
         if None in words:
@@ -822,14 +1065,28 @@ class Evaluation:
                 resp = DECERR
             elif kind == "id":
                 data = ID_VALUE
-            elif self._core_reset_state(low, high):
-                resp = SLVERR
-            elif kind == "config":
-                data = event.snapshot[0][event.addr]
-            elif kind == "tap":
-                data = event.snapshot[1].get((event.addr - ADDR_TAP) // 4)
             else:
-                data = self._status_value(event.addr, low, high)
+                state = self._core_reset_state(low, high, kind == "tap")
+                word = event.snapshot[1].get((event.addr - ADDR_TAP) // 4)
+                if state == "edge":
+                    # cut by the reset with SLVERR and data 0, or answered before it
+                    if word is None or isinstance(word, TwoWords):
+                        raise ScenarioError("tap read at %d %d on a core reset edge of a word "
+                                            "that is unknown or undecided"
+                                            % (event.frame, event.position))
+                    resp, data = (OKAY, SLVERR), (word, 0)
+                elif state:
+                    resp = SLVERR
+                elif kind == "config":
+                    data = event.snapshot[0][event.addr]
+                elif isinstance(word, TwoWords):
+                    data = (word.new, word.old)
+                    if word.loose:
+                        resp = (OKAY, OKAY)
+                elif kind == "tap":
+                    data = word
+                else:
+                    data = self._status_value(event.addr, low, high)
             event.expected_resp = resp
             event.expected_data = data
 
@@ -840,6 +1097,9 @@ class Evaluation:
     def _status_value(self, addr, low, high):
         since = self._last_core_reset(low)
         if addr == ADDR_STAT_LATE:
+            if any(name == "free" and end >= since and start <= high
+                   for name, _, start, end in self.status):
+                return None
             late = [min(0xFFFF, self._count_status("late", c, low, high, since))
                     for c in range(2)]
             return late[0] | late[1] << 16
@@ -904,7 +1164,7 @@ class Evaluation:
         case = self.case
         may = self.may
         for d in self.windows:
-            for frame in range(d.first + 1, d.last + 2):
+            for frame in d.idle:
                 for channel in range(2):
                     if 0 <= frame < case.frames and self.kinds[channel][frame] == "active":
                         raise ScenarioError("channel %d active in frame %d after a %s"
@@ -959,11 +1219,12 @@ def check_file(path):
         if event.kind in ("axiw", "axir"):
             where = "at %d %d %s %03x" % (event.frame, event.position, event.kind, event.addr)
             if event.resp != event.expected_resp:
-                problems.append("%s: response %x, model %x" % (where, event.resp,
-                                                               event.expected_resp))
+                problems.append("%s: response %s, model %s" % (
+                    where, _choice_text(event.resp, 1), _choice_text(event.expected_resp, 1)))
             if event.kind == "axir" and event.data != event.expected_data:
-                problems.append("%s: data %s, model %s" % (where, event.data,
-                                                           event.expected_data))
+                given_data, model_data = ("x" if d is None else _choice_text(d, 8)
+                                          for d in (event.data, event.expected_data))
+                problems.append("%s: data %s, model %s" % (where, given_data, model_data))
     computed = [format_expect(e) for e in result.expect_lines]
     if computed != given:
         problems.append("expect lines differ from the model")

@@ -142,6 +142,8 @@ PATTERNS = {
                          r"(\d+) chip mismatches, (\d+) other errors$"),
     "events": re.compile(r"BENCH events: .* (\d+) of (\d+) stops$"),
     "chips": re.compile(r"BENCH chips: (\d+) wrong, (\d+) missing, (\d+) outside their slot$"),
+    "outcomes": re.compile(r"BENCH outcomes: (\d+) AXI accesses with two allowed outcomes, "
+                           r"(\d+) of them gave the second$"),
     "stops": re.compile(r"BENCH stops: (\d+) core, (\d+) sym$"),
     "length": re.compile(r"BENCH length: ([\d.]+) ns, (\d+) core_clk periods$"),
 }

@@ -113,6 +113,16 @@ from   = ["u_axi_regs.cfg_codes_log2[*]_reg", "u_axi_regs.cfg_k[*]_reg"]
 reason = "frame configuration, written only while CTRL.ENABLE is 0, when the sym side does not use it"
 
 # --------------------------------------------------------------------------
+# Bench runs
+# --------------------------------------------------------------------------
+# design.json holds the twelve runs that the bench check allows; these run in
+# the coverage and mutant checks.
+[[extra_bench]]
+top      = "passaic_sctx_tb"
+files    = ["tb/passaic_sctx_tb.sv"]
+plusargs = ["+case=strobe_sym", "+case=strobe_core", "+case=tap_left", "+case=tap_reset"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 [power]

@@ -142,10 +142,14 @@ module passaic_sctx_tb;
     int          word_count;
     logic [11:0] address;
     logic [31:0] data;
+    logic [31:0] data_other;
     bit          data_any;
+    bit          data_two;
     bit          paired;
     bit          ahead;
     logic [1:0]  response;
+    logic [1:0]  response_other;
+    bit          response_two;
     logic [3:0]  strobe;
     domain_t     domain;
     int          amount;
@@ -157,10 +161,14 @@ module passaic_sctx_tb;
     logic [11:0] address;
     logic [31:0] data;
     logic [3:0]  strobe;
+    logic [31:0] data_other;
     bit          data_any;
+    bit          data_two;
     bit          paired;
     bit          ahead;
     logic [1:0]  response;
+    logic [1:0]  response_other;
+    bit          response_two;
     string       origin;
   } access_t;
 
@@ -186,6 +194,7 @@ module passaic_sctx_tb;
   int           frames = 0;
   bit           have_timebase = 0;
   int           parse_errors = 0;
+  int           second_needed = 0;
 
   case_event_t  events[$];
   case_event_t  mac_events[$];
@@ -305,6 +314,27 @@ module passaic_sctx_tb;
     return 1;
   endfunction
 
+  // A value, or two allowed outcomes separated by '/'
+  function automatic bit parse_choice(string text, output logic [31:0] value, output logic [31:0] other,
+                                      output bit two);
+    int slash;
+
+    slash = -1;
+    value = 0;
+    other = 0;
+    for (int i = 0; i < text.len(); i++)
+      if (text.getc(i) == "/") begin
+        if (slash >= 0)
+          return 0;
+        slash = i;
+      end
+    two = slash >= 0;
+    if (!two)
+      return parse_hex(text, value);
+    return slash > 0 && parse_hex(text.substr(0, slash - 1), value)
+           && parse_hex(text.substr(slash + 1, text.len() - 1), other);
+  endfunction
+
   function automatic void parse_error(int line, string text);
     parse_errors++;
     if (parse_errors <= PRINT_LIMIT)
@@ -327,6 +357,7 @@ module passaic_sctx_tb;
   function automatic void parse_at(words_t words, int line);
     case_event_t entry;
     logic [31:0] number;
+    logic [31:0] other;
     bit          good;
 
     entry = '{kind: EVENT_SEGMENT, domain: DOMAIN_CORE, default: 0};
@@ -386,15 +417,18 @@ module passaic_sctx_tb;
         entry.address = number[11:0];
         if (entry.kind == EVENT_AXI_READ && (words[5] == "x" || words[5] == "X")) begin
           entry.data_any = 1;
-        end else if (!parse_hex(words[5], entry.data)) begin
+        end else if (entry.kind == EVENT_AXI_WRITE ? !parse_hex(words[5], entry.data)
+                     : !parse_choice(words[5], entry.data, entry.data_other, entry.data_two)) begin
           parse_error(line, "bad AXI data");
           return;
         end
-        if (!parse_hex(words[6], number) || number > 3 || number == 1) begin
+        if (!parse_choice(words[6], number, other, entry.response_two) || number > 3 || number == 1
+            || other > 3 || other == 1) begin
           parse_error(line, "bad AXI response");
           return;
         end
         entry.response = number[1:0];
+        entry.response_other = other[1:0];
       end
 
       // An optional last word delays the event by 0 to 7 sym_clk cycles within its chip slot
@@ -531,6 +565,11 @@ module passaic_sctx_tb;
             setup_accesses.push_back(access);
         end
 
+        "second": begin
+          if (words.size() != 2 || !parse_decimal(words[1], second_needed) || second_needed < 1)
+            parse_error(line_number, "bad second record");
+        end
+
         "at":     parse_at(words, line_number);
         "expect": parse_expect(words, line_number);
         default:  parse_error(line_number, $sformatf("unknown record '%s'", words[0]));
@@ -612,6 +651,9 @@ module passaic_sctx_tb;
   int          segments_sent = 0;
   int          words_sent = 0;
   int          accesses_done = 0;
+  int          two_outcomes = 0;
+  int          second_outcomes = 0;
+  int          outcome_taken[int];
 
   // AXI master
   access_t     axi_queue[$];
@@ -859,13 +901,52 @@ module passaic_sctx_tb;
   // ------------------------------------------------------------------------
   // AXI4-Lite master on axi_clk_out
   // ------------------------------------------------------------------------
+  function automatic string outcome_text(logic [1:0] response, logic [31:0] data, bit write);
+    return write ? $sformatf("%0d", response) : $sformatf("%0d with 0x%08h", response, data);
+  endfunction
+
+  // A read with two data words and one response must give the outcome that the last write to its address
+  // took, where that write had two, because a refused write changes nothing.
   function automatic void finish_access(logic [1:0] response, logic [31:0] data);
-    if (response !== axi_current.response)
-      fail_note($sformatf("%s: %0s 0x%03h response %0d, expected %0d", axi_current.origin,
-                          axi_current.write ? "write" : "read", axi_current.address, response, axi_current.response));
-    else if (!axi_current.write && !axi_current.data_any && data !== axi_current.data)
-      fail_note($sformatf("%s: read 0x%03h data 0x%08h, expected 0x%08h", axi_current.origin,
-                          axi_current.address, data, axi_current.data));
+    logic [1:0]  second_response;
+    logic [31:0] second_data;
+    bit          first_fits;
+    bit          second_fits;
+    int          key;
+
+    key = int'(axi_current.address);
+    if (!axi_current.response_two && !axi_current.data_two) begin
+      if (response !== axi_current.response)
+        fail_note($sformatf("%s: %0s 0x%03h response %0d, expected %0d", axi_current.origin,
+                            axi_current.write ? "write" : "read", axi_current.address, response, axi_current.response));
+      else if (!axi_current.write && !axi_current.data_any && data !== axi_current.data)
+        fail_note($sformatf("%s: read 0x%03h data 0x%08h, expected 0x%08h", axi_current.origin,
+                            axi_current.address, data, axi_current.data));
+      if (axi_current.write && axi_current.response == 2'd0)
+        outcome_taken.delete(key);
+    end else begin
+      second_response = axi_current.response_two ? axi_current.response_other : axi_current.response;
+      second_data = axi_current.data_two ? axi_current.data_other : axi_current.data;
+      first_fits = response === axi_current.response
+                   && (axi_current.write || axi_current.data_any || data === axi_current.data);
+      second_fits = response === second_response
+                    && (axi_current.write || axi_current.data_any || data === second_data);
+      if (!axi_current.write && !axi_current.response_two && outcome_taken.exists(key)) begin
+        first_fits = first_fits && outcome_taken[key] == 0;
+        second_fits = second_fits && outcome_taken[key] == 1;
+      end
+      two_outcomes++;
+      if (!first_fits && !second_fits)
+        fail_note($sformatf("%s: %0s 0x%03h gave %s, expected %s or %s", axi_current.origin,
+                            axi_current.write ? "write" : "read", axi_current.address,
+                            outcome_text(response, data, axi_current.write),
+                            outcome_text(axi_current.response, axi_current.data, axi_current.write),
+                            outcome_text(second_response, second_data, axi_current.write)));
+      else if (!first_fits)
+        second_outcomes++;
+      if (axi_current.write)
+        outcome_taken[key] = first_fits ? 0 : 1;
+    end
     accesses_done++;
     axi_busy = 0;
   endfunction
@@ -1044,9 +1125,13 @@ module passaic_sctx_tb;
         access.data = entry.data;
         access.strobe = entry.strobe;
         access.data_any = entry.data_any;
+        access.data_other = entry.data_other;
+        access.data_two = entry.data_two;
         access.paired = entry.paired;
         access.ahead = entry.ahead;
         access.response = entry.response;
+        access.response_other = entry.response_other;
+        access.response_two = entry.response_two;
         access.origin = origin;
         axi_queue.push_back(access);
       end
@@ -1306,6 +1391,8 @@ module passaic_sctx_tb;
              segments_sent, segments_expected, words_sent, mac_words.size(), accesses_done, accesses_expected,
              resets_done, resets_expected, stops_done, stops_expected);
     $display("BENCH chips: %0d wrong, %0d missing, %0d outside their slot", chips_wrong, chips_missing, chips_misplaced);
+    $display("BENCH outcomes: %0d AXI accesses with two allowed outcomes, %0d of them gave the second", two_outcomes,
+             second_outcomes);
     $display("BENCH stops: %0d core, %0d sym", core_stops_done, sym_stops_done);
     $display("BENCH length: %.0f ns, %0d core_clk periods", $realtime, longint'($realtime / core_period));
 
@@ -1333,6 +1420,9 @@ module passaic_sctx_tb;
       reason = {reason, $sformatf(", %0d AXI accesses not completed", accesses_expected - accesses_done)};
     if (resets_done != resets_expected || stops_done != stops_expected)
       reason = {reason, ", not every reset or clock stop took place"};
+    if (second_outcomes < second_needed)
+      reason = {reason, $sformatf(", %0d of at least %0d accesses gave their second outcome", second_outcomes,
+                                  second_needed)};
     if (case_name == "workload" && (full_frames == 0 || first_delay_count == 0))
       reason = {reason, ", no frame at full load for the figures"};
     if (reason != "")
