@@ -56,9 +56,11 @@ def dump(odb, corner, out, openroad, spef=None):
     parasitics = f"read_spef {spef}" if spef else "estimate_parasitics -placement"
     script.write_text(DUMP.format(odb=odb, corner=corner, tsv=tsv, parasitics=parasitics))
     log = out / f"clock_{corner}.log"
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_DIR", "build/flow")
     with open(log, "w") as handle:
         result = subprocess.run([openroad, "-no_init", "-exit", str(script)],
-                                stdout=handle, stderr=subprocess.STDOUT)
+                                stdout=handle, stderr=subprocess.STDOUT, env=environment)
     if result.returncode != 0 or not tsv.exists():
         fail_input(f"openroad could not measure {corner} (see {log})")
     return tsv
