@@ -326,9 +326,12 @@ global_connect
 # Functional repair
 # --------------------------------------------------------------------------
 # Only new and resized cells move in legalization. The rest are locked for
-# the legalizer and placed again after it. Padding applies to the moved
-# cells alone, which keeps them a site clear of conb_1 and of the other
-# npc.2 neighbours.
+# the legalizer and placed again after it. Padding is set on conb_1 alone,
+# as in the other stages, to keep the moved cells a site clear of it. A
+# global padding also applies to the locked cells, and capture flops that
+# abut in their fences then fail legalization (DPL-0017 in run r16). The
+# padding is taken off again before the placement check, which would
+# otherwise count cells that earlier stages placed beside conb_1.
 proc legalize_changes {before} {
   global place_max_displacement
   set block [ord::get_db_block]
@@ -341,9 +344,9 @@ proc legalize_changes {before} {
       lappend locked $inst
     }
   }
-  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement -max_displacement $place_max_displacement
-  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
