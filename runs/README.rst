@@ -44,6 +44,13 @@ r12   RTL after freeze: link        floorplan   --       --       --     --     
       resets, capture gates
 r13   release make signoff, clean   eco (not    -1.39    not      -0.37  0         0     3,237,229
       checkout of 481a24e           finished)   (route)  read     (ss)             (route)
+r14   make signoff, clean checkout  eco (not    -0.57    not      -0.06  0         0     3,237,014
+      of c206ba8, padded cluster    finished)   (route)  read     (ff)             (route)
+r15   r09 trees on the r14 netlist, global      --       --       --     --        --    --
+      stopped beside r14 (no        route (not
+      record)                       reached)
+r16   release make signoff, clean   eco (not    -0.51    not      -0.24  0         0     3,236,777
+      checkout of fa5759e           finished)   (route)  read     (ff)             (route)
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

@@ -1,0 +1,92 @@
+.. ==========================================================================
+.. r16_release_run.rst
+.. Release run from a clean checkout of fa5759e
+.. ==========================================================================
+
+=============================
+Run r16: Release Run for 1.0
+=============================
+
+``make signoff`` ran from a clean clone of commit ``fa5759e`` with an empty
+build folder, at the pinned count of 8 threads, with ``RUN_NAME=r16``. It
+holds the design of run r14 with one more change after the freeze: a tap
+window access that waits behind the tap loader when a core reset starts no
+longer reaches the SRAM during the reset. The bench run ``tap_reset`` found
+the fault (a write answered SLVERR had written its word), and the change
+has its reason in its commit and in ``doc/design_review.rst`` section 3.
+The netlist has 47,305 cells after synthesis.
+
+1 Stages
+========
+
+The stage times, from the file dates, are given below. Run r14 shared the
+machine for the whole run.
+
+========= ========== ===================================================
+Stage     Minutes    Notes
+========= ========== ===================================================
+place     37         3,162,880 um2
+cts       8          3,213,625 um2
+grt       13         3,236,374 um2
+route     51         zero violations
+eco       stopped    DPL-0017 in the first legalization, see section 2
+========= ========== ===================================================
+
+The routed database gave, by the ECO stage's reports with OpenROAD's
+extraction, functional setup -0.510 ns at ss on 407 endpoints, hold +0.021
+ns at ss and -0.235 ns at ff, and in the shift mode removal -0.785 ns and
+hold -0.325 ns at ss, against run r14's -0.573, +0.035, -0.057, -0.617 and
+-0.401 ns.
+
+2 ECO legalization
+==================
+
+The ECO stopped three minutes in, in the legalization that follows the
+design repair:
+
+.. code-block:: text
+
+   ECO: legalizing 613 new or resized cells
+   [ERROR DPL-0017] cannot place instance u_fb_ch0_buf0_a.rdata\[28\]_reg.
+
+The capture fence of that flop is 36% full, so the fence was not the cause.
+The ECO set a global padding of one site for its legalization, meant for
+the moved cells alone, but a global padding applies to the locked cells
+too. Capture flops that abut in their fences then break their own padding,
+and the legalizer stops on the first of them. On the routed database,
+upsizing that flop to sdfrtp_4 and legalizing reproduced the error with the
+global padding and legalized without it and with a padding on conb_1 alone.
+
+A first fix kept the cells of the capture fences at their size with
+dont_touch. The design repair then stopped on RSZ-3006, because a diode in a
+fence was a dont_touch load of a net that it wanted to buffer, so that fix
+was dropped. The second pads conb_1 alone, as the other stages do, which
+passed the legalization, but the placement check after the timing repair
+then failed on two cells beside conb_1 that earlier stages had placed
+(DPL-0011). The committed fix (``6af34b1``) takes the padding off again
+before the check.
+
+The run was continued from its routed database at ``6af34b1``. The stages
+up to routing were not redone, because their inputs had not changed, so the
+result is not that of a clean checkout of ``6af34b1``.
+
+3 ECO repair
+============
+
+The ECO's repair on the routed database of this run, before its reroute, is
+given below.
+
+======================== ================== ==================
+Figure                   Before the ECO     After repair
+======================== ================== ==================
+func setup at ss (ns)    -0.510 (407)       +0.022
+func hold at ss / ff     +0.021 / -0.235    +0.021
+shift removal at ss / ff -0.785 / -0.294    +0.389 / +0.140
+shift hold at ss / ff    -0.325 / -0.264    -0.236 / -0.211
+                                            (1 endpoint)
+slew violators           267                3
+======================== ================== ==================
+
+The shift hold miss left is at ``u_framer.frame_number_q[6]_reg/D``. The
+ECO's reroute destroys the wires of every reset net, as in run r14, so it is
+again close to a whole detailed route.
