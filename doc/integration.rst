@@ -129,19 +129,23 @@ axi_clk is every second core_clk pulse, passed by a root clock gate. It is
 high for one core_clk high phase (6.667 ns) and low for the next 20 ns. The
 slave's registers see its rising edge at the tree's insertion delay after a
 core_clk rising edge at the port, and ``axi_clk_out`` rises a port-to-port
-delay after the same edge, on every second core_clk edge. The figures of run
-r09 (nominal parasitics, no load on the port) are given in the table below.
+delay after the same edge, on every second core_clk edge. The figures of the
+routed database of run r16, before its ECO stage, with its extracted
+parasitics and the 20 fF port load of the constraints, are given in the
+table below. The rise at the port is taken at the output of its port buffer
+(OpenSTA, one corner loaded at a time).
 
 ============== =========================== ================================
 Corner         core_clk to ``axi_clk_out`` core_clk to the slave's
                rise (ns)                   registers, mean (ns)
 ============== =========================== ================================
-ss_100C_1v60   2.06                        3.81
-ff_n40C_1v95   0.79                        1.43
+ss_100C_1v60   2.72                        3.92
+ff_n40C_1v95   1.05                        1.52
 ============== =========================== ================================
 
-The forwarded clock therefore leads the slave's registers by 1.75 ns at ss
-and 0.64 ns at ff. The AXI budgets of section 6 count from the registers,
+The forwarded clock therefore leads the slave's registers by 1.20 ns at ss
+and 0.47 ns at ff. Run r09 gave 1.75 and 0.64 ns. The final database of a
+whole run replaces these figures. The AXI budgets of section 6 count from the registers,
 so a master whose clock tree adds about that much to ``axi_clk_out`` sees
 the budgets as written.
 
@@ -168,24 +172,26 @@ asserted (section 4).
 The port budgets of section 6 count from the clock's mean arrival at the
 block's registers, so the chip must bring its own registers that talk to the
 block to the same arrival. The mean, the latest sink and the skew per
-domain, from the extracted final database with 5% OCV, are given in the
-table below. They are placeholders for the release run, whose clock report
-on the final database and the hand-off SPEF replaces them. The figures shown
-are those of run r09, the latest measured.
+domain, from the routed database of run r16 before its ECO stage, with its
+extracted parasitics and 5% OCV (``scripts/clock_report.py``), are given in
+the table below. The clock report on the final database and the hand-off
+SPEF of a whole run replaces them.
 
 ========== ============== ======= ========= =========== =========
 Domain     Corner         Sinks   Mean (ns) Latest (ns) Skew (ns)
 ========== ============== ======= ========= =========== =========
-core_clk   ss_100C_1v60   10,468  3.822     4.280       0.468
-axi_clk    ss_100C_1v60   446     3.808     4.103       0.268
-sym_clk    ss_100C_1v60   192     2.092     2.331       0.266
-core_clk   ff_n40C_1v95   10,468  1.480     1.704       0.248
-axi_clk    ff_n40C_1v95   446     1.434     1.563       0.108
-sym_clk    ff_n40C_1v95   192     0.821     0.906       0.130
+core_clk   ss_100C_1v60   10,477  3.915     4.231       0.720
+axi_clk    ss_100C_1v60   446     3.918     4.095       0.376
+sym_clk    ss_100C_1v60   192     1.842     1.989       0.245
+core_clk   ff_n40C_1v95   10,477  1.530     1.672       0.303
+axi_clk    ff_n40C_1v95   446     1.522     1.612       0.148
+sym_clk    ff_n40C_1v95   192     0.738     0.824       0.151
 ========== ============== ======= ========= =========== =========
 
 The specification allows 3.5 ns of insertion delay and 0.6 ns of skew per
-domain. In run r09 core_clk and axi_clk exceed the insertion limit at ss.
+domain. core_clk and axi_clk exceed the insertion limit at ss, and core_clk
+the skew limit there, so the chip must balance to the mean arrival given
+here and allow for the spread.
 
 3.3 Stopping and restarting
 ---------------------------
@@ -286,13 +292,13 @@ shift      1             1           scan_clk at both roots, every clock gate
 In the shift mode the eight chains shift on the rising edge of scan_clk
 from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the core_clk and
 axi_clk flops and chain 7 the sym_clk flops. Their lengths, from the scan
-report of run r09, are given in the table below.
+report of run r16, are given in the table below.
 
 ====== ========= =======
 Chain  Root      Flops
 ====== ========= =======
-0      core      1,557
-1 to 6 core      1,558 each
+0 to 5 core      1,559 each
+6      core      1,560
 7      sym       192
 ====== ========= =======
 
@@ -399,5 +405,5 @@ The block's sign-off leaves the items below to the chip:
 * the AXI master's timing on ``axi_clk_out``, beyond the budgets of
   section 6.
 
-Run r09 is not signed off. Its open items and their figures are listed with
-the status of the design in the repository's README.
+The block is not signed off. Its open items and their figures are listed
+with the status of the design in the repository's README.

@@ -54,32 +54,39 @@ RTL freeze is declared at commit `23a4a41`. The frozen netlist (47,172
 cells after synthesis, 0.595 mm2 with scan flops, 2.467 mm2 of macros)
 gives, at 46% starting utilization and 1.4:1, a core of 3084.30 um by
 2203.20 um and a die of 3104.54 um by 2224.96 um, 6,907,477 um2, now locked
-as the goal on `die_area_um2` (at most 6,910,000 um2). Two RTL changes
-followed the freeze, each with its reason in `runs/r12_rtl_after_freeze.rst`:
-the link synchronizers take the other domain's synchronized reset (sign-off
-timing of r09), and the read-capture flops sit behind clock gates (idle
-power of r05 and r09). They grow the netlist to 47,382 cells.
+as the goal on `die_area_um2` (at most 6,910,000 um2). Three RTL changes
+followed the freeze, each with its reason in its commit and in a run
+record: the link synchronizers take the other domain's synchronized reset
+(sign-off timing of r09), the read-capture flops sit behind clock gates
+(idle power of r05 and r09), both in `runs/r12_rtl_after_freeze.rst`, and a
+tap window access that waits behind the tap loader no longer reaches the
+SRAM during a core reset (bench run `tap_reset`,
+`runs/r16_release_run.rst`). The netlist now has 47,305 cells.
 
 The table above holds the figures of the last whole run that finished, r09,
 from a clean clone of commit `f75d261`. Work since then was judged on the
-databases of r09 and of a development run of the current scripts, as given
-below. These are stage figures, not sign-off figures.
+databases of r09 and of later runs, as given below. These are stage
+figures, not sign-off figures.
 
 | Change | Figure before | Figure after | Run |
 |---|---|---|---|
-| Bench with the runs `meet` and `reset_release` (requests that meet, first access after each reset) | 10 of 10 | 12 of 12 pass, coverage 98.32% / 97.24%, mutants 29/30 and 19/20 | r12 |
+| Bench runs `meet` and `reset_release` (requests that meet, first access after each reset) | 10 of 10 | 12 of 12 pass, coverage 98.32% / 97.24%, mutants 29/30 and 19/20 | r12 |
+| Bench runs `strobe_sym`, `strobe_core`, `tap_left`, `tap_reset` (strobe swept over the edges after each reset, a write to a set whose copy runs, tap accesses cut by a core reset) | no run | 16 of 16 pass after the tap window fix, coverage 98.32% / 97.24%, mutants 29/30 and 19/20, stop/restart 54 of 54, four-state 40 of 40 | development runs at `16d7505` |
 | Link resets from the synchronized resets, sym reset synchronizer at its pin | `sym_rst_n` setup -0.57 ns at ss (sign-off) | +1.43 ns, recovery +1.89 ns at ss on the routed database of r13 (OpenROAD extraction) | r13 |
 | Clock structure of r10 (gate cluster, trunk buffers, balancing at tree inputs), tree stage | core_clk 3.862 ns, idle 17.27% | 3.726 ns, idle 15.47% (r09 netlist); 3.625 ns and idle 11.14% with the read-capture gates | r10 |
+| Six free sites beside each cluster cell | global route 40 min, detailed route 93 min, setup -1.39 ns at ss on the routed database (r13) | 9 and 39 min, setup -0.57 ns (r14); -0.51 ns (r16) | r14, r16 |
 | ECO stage on the routed database (shift hold and removal, slew, antennas) | shift removal -0.83 ns, 336 slew pins, 2 antenna nets (sign-off) | +0.15 ns, 29 slew pins, 0 antenna nets (sign-off on the r09 database) | r11 |
-| Idle power and clock report on the routed database of r13, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | idle 12.49% (4.871 of 39.006 mW, meets 15%); core_clk 4.535 / 1.035 ns, axi_clk 4.015 / 0.359 ns at ss (insertion and core skew miss) | r13 |
+| Idle power and clock report on the routed database, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | r16: idle 12.68% (4.904 of 38.671 mW, meets 15%); core_clk 4.231 / 0.720 ns, axi_clk 4.095 / 0.376 ns at ss (insertion and core skew miss) | r16 |
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
 
-The release run r13 (`make signoff` from a clean clone of `481a24e`) did
-not finish in the time available. It reached the ECO stage after a global
-and detailed route that took four times as long as in r09, because the gate
-cluster of the r10 structure fills 95% of the area within 40 um of the core
-centre (`runs/r13_release_run.rst`). The cluster needs spacing before the
-next run.
+Three whole runs since r09 have not reached the sign-off step. Run r13
+routed slowly because the gate cluster crowded the core centre. Run r14
+(`c206ba8`) showed that padding the cluster cures that, and run r16
+(`fa5759e`), the release candidate, stopped in the ECO's legalization on a
+padding fault that is now fixed. Both were still in the ECO's reroute,
+which destroys the wires of every reset net and so is nearly a whole
+detailed route, when the work was landed (`runs/r14_padded_cluster_run.rst`,
+`runs/r16_release_run.rst`).
 
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
@@ -91,10 +98,11 @@ and so do the own scan shift, four-state, stop/restart and floorplan checks.
 
 Open, each in `signoff/pending` with its latest figure: clock insertion and
 core_clk skew at ss (four clock structures tried, runs r03, r06 and r10),
-the functional setup and slew that the ECO stage leaves, and the clock
-edges at tt. Idle power meets its limit on the routed database of r13, but
-not yet on a final database. No whole run has yet shown the changes since r09 together, so the
-design is not released.
+the functional setup, shift hold and slew that the ECO stage leaves, and
+the clock edges at tt. Idle power meets its limit on the routed database of
+r16, but not yet on a final database. No whole run has yet shown the
+changes since r09 together, so the design is not released and `v1.0` is not
+tagged.
 
 ## Layout of the repository
 
