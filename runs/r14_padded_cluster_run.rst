@@ -66,6 +66,13 @@ shift-mode repair two hold misses remain at synchronizer inputs
 
 The ECO destroys the wires of all 364 reset nets to get past DRT-1231, so
 its detailed route is nearly a whole route again. It started at 29,342
-violations and fell to 2,553 after ten iterations of about six minutes
-each, so the run had not reached its sign-off step when this record was
-written.
+violations and fell to 2,553 after ten iterations and to 7 after about two
+hours, with only about three of the eight threads busy in the later
+iterations. The run had not reached its diode rounds or its sign-off step
+when the work was landed, and run r16 superseded it as the release
+candidate.
+
+The ECO's reroute is now the longest stage of a whole run (r11 on the r09
+database took 27 minutes for the whole ECO). Destroying only the nets that
+the edits touch, and those that a first route reports with DRT-1231, would
+shorten it, and has not been tried.

@@ -29,7 +29,8 @@ place     37         3,162,880 um2
 cts       8          3,213,625 um2
 grt       13         3,236,374 um2
 route     51         zero violations
-eco       stopped    DPL-0017 in the first legalization, see section 2
+eco       stopped,   DPL-0017 in the first legalization (section 2);
+          continued  continued at ``6af34b1``, reroute 60 min (section 3)
 ========= ========== ===================================================
 
 The routed database gave, by the ECO stage's reports with OpenROAD's
@@ -87,6 +88,37 @@ shift hold at ss / ff    -0.325 / -0.264    -0.236 / -0.211
 slew violators           267                3
 ======================== ================== ==================
 
-The shift hold miss left is at ``u_framer.frame_number_q[6]_reg/D``. The
-ECO's reroute destroys the wires of every reset net, as in run r14, so it is
-again close to a whole detailed route.
+The shift hold miss left is at ``u_framer.frame_number_q[6]_reg/D`` (-0.21
+ns at ff). The ECO's reroute destroys the wires of all 405 reset nets, as in
+run r14, so it is again close to a whole detailed route. It started at
+18,301 violations and reached zero after 14 iterations, in about 60 minutes.
+The first antenna round then found 29 nets, inserted 59 diodes, and its
+detailed route started again at 1,753 violations. It stood at 66 when the
+work was landed, so no final database, sign-off verdict, layout picture or
+hand-off view comes from this run.
+
+4 Own checks on the routed database
+===================================
+
+The clock report and the idle power script were run by hand on a copy of
+the routed database (``route.odb``, before the ECO) with the route stage's
+extracted parasitics. Their figures are given below against runs r09 and
+r13.
+
+=================================== ============== ============== ==============
+Figure                              r09 (final)    r13 (route)    r16 (route)
+=================================== ============== ============== ==============
+core_clk insertion / skew at ss     4.280 / 0.468  4.535 / 1.035  4.231 / 0.720
+axi_clk insertion / skew at ss      4.103 / 0.268  4.015 / 0.359  4.095 / 0.376
+sym_clk insertion / skew at ss      2.331 / 0.266  1.999 / 0.199  1.989 / 0.245
+core_clk insertion / skew at ff     1.704 / 0.248  1.783 / 0.442  1.672 / 0.303
+Idle / full load at tt (mW)         8.396 / 42.106 4.871 / 39.006 4.904 / 38.671
+Idle power ratio (limit 15%)        19.94%         12.49%         12.68%
+=================================== ============== ============== ==============
+
+The padding brought core_clk insertion below run r09's and kept idle power
+within its limit. The core_clk skew of 0.720 ns comes from 22 sinks of the
+free branch (``u_ingress`` pointers, ``u_axi_regs.late_count1``,
+``u_tap_loader`` flags and the axi gate's reset synchronizer) in small leaf
+groups that arrive at 3.51 to 3.62 ns. The other 10,455 sinks lie within
+0.6 ns of the latest. Insertion still misses 3.5 ns at ss.
