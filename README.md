@@ -10,9 +10,12 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 
 ![Routed layout](doc/figures/final.png)
 
-The picture shows the routed metal (met1 to met5) of run r09: the channel 0
-frame buffers in the west column, channel 1 in the east column, the tap SRAM
-at north centre, and the logic in the centre between them.
+The picture shows the routed metal (met1 to met5) of the final database of
+run r16, continued from its routed database at `6af34b1` after its ECO
+stage stopped (`runs/r16_release_run.rst`), drawn by
+`flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
+buffers in the west column, channel 1 in the east column, the tap SRAM at
+north centre, and the logic in the centre between them.
 
 ## Targets and results
 
