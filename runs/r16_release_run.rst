@@ -93,9 +93,34 @@ ns at ff). The ECO's reroute destroys the wires of all 405 reset nets, as in
 run r14, so it is again close to a whole detailed route. It started at
 18,301 violations and reached zero after 14 iterations, in about 60 minutes.
 The first antenna round then found 29 nets, inserted 59 diodes, and its
-detailed route started again at 1,753 violations. It stood at 66 when the
-work was landed, so no final database, sign-off verdict, layout picture or
-hand-off view comes from this run.
+detailed route started again at 1,753 violations and reached zero, after
+which no antenna violation was left. The ECO stage ended about 95 minutes
+after it was continued. Its reports after the reroute, with both modes
+re-timed on the extracted result, are given below.
+
+======================== ==================
+Figure                   After the ECO
+======================== ==================
+func setup at ss (ns)    -0.613 (37)
+func hold at ss / ff     +0.063 / +0.041
+func removal at ss / ff  +0.282 / +0.027
+shift removal at ss / ff +0.308 / +0.107
+shift hold at ss / ff    -0.292 / -0.233
+                         (1 endpoint)
+slew violators           9 (3 on SRAM pins)
+======================== ==================
+
+The setup figure comes from the ECO's session, which loads both corners
+and so mixes their latencies on the generated axi_clk (section 2 of run
+r14's record). The sign-off step judges each corner alone.
+
+On a copy of this run's routed database, a version of the ECO that routes
+the edited nets first and destroys the reset nets' wires only if the router
+stops was tried. Its first detailed route stopped within five minutes on
+``[ERROR DRT-1231] Pin u_spreader.g_part\[1\].g_level\[3\].rows\[0\]_reg/RESET_B
+does not have access point``, a net that the edits did not touch, so the
+committed ECO keeps destroying every reset net ahead of the route. The
+trial was stopped before its second route had shown whether it recovers.
 
 4 Own checks on the routed database
 ===================================
