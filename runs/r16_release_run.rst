@@ -30,7 +30,8 @@ cts       8          3,213,625 um2
 grt       13         3,236,374 um2
 route     51         zero violations
 eco       stopped,   DPL-0017 in the first legalization (section 2);
-          continued  continued at ``6af34b1``, reroute 60 min (section 3)
+          continued  continued at ``6af34b1``, 107 min (section 3)
+final     3          filler, GDS, layout picture
 ========= ========== ===================================================
 
 The routed database gave, by the ECO stage's reports with OpenROAD's
@@ -94,7 +95,7 @@ run r14, so it is again close to a whole detailed route. It started at
 18,301 violations and reached zero after 14 iterations, in about 60 minutes.
 The first antenna round then found 29 nets, inserted 59 diodes, and its
 detailed route started again at 1,753 violations and reached zero, after
-which no antenna violation was left. The ECO stage ended about 95 minutes
+which no antenna violation was left. The ECO stage ended 107 minutes
 after it was continued. Its reports after the reroute, with both modes
 re-timed on the extracted result, are given below.
 
