@@ -306,21 +306,23 @@ def check_keepouts(block, units, settings, macros):
         f"exclusive capture fences in the data channels: {len(frame_fences)} (target 8)")
     for name in frame_fences:
         region, boundaries = fences[name]
+        # The tree stage joins cells that it places inside a fence box to the
+        # fence (clock buffers of the capture gate), so only the flops count.
         members = [inst for inst in region.getRegionInsts()
                    if not PHYSICAL_ONLY.match(inst.getMaster().getName())]
+        flops = [inst for inst in members if inst.findITerm("D")]
         macro_name = "u_fb_" + name[len("capture_"):] + ".u_macro"
         captured = 0
-        for inst in members:
-            data = inst.findITerm("D")
-            net = data.getNet() if data else None
+        for inst in flops:
+            net = inst.findITerm("D").getNet()
             if net and any(i.getInst().getName() == macro_name and
                            i.getMTerm().getName().startswith("dout0")
                            for i in net.getITerms()):
                 captured += 1
         in_channel = all(any(inside(b, c) for c in channels) for b in boundaries)
-        report(captured == len(members) == 32 and in_channel,
-               f"{name}: {captured} of {len(members)} members capture dout0 of {macro_name} (target 32), "
-               f"fence inside its data channel")
+        report(captured == len(flops) == 32 and in_channel,
+               f"{name}: {captured} of {len(flops)} member flops capture dout0 of {macro_name} "
+               f"(target 32), {len(members) - len(flops)} other members, fence inside its data channel")
 
 
 # --------------------------------------------------------------------------
