@@ -172,19 +172,17 @@ asserted (section 4).
 The port budgets of section 6 count from the clock's mean arrival at the
 block's registers, so the chip must bring its own registers that talk to the
 block to the same arrival. The mean, the latest sink and the skew per
-domain, from the routed database of run r16 before its ECO stage, with its
-extracted parasitics and 5% OCV (``scripts/clock_report.py``), are given in
-the table below. The clock report on the final database and the hand-off
-SPEF of a whole run replaces them.
+domain, from the final database of run r16 with the hand-off SPEF and 5%
+OCV (``scripts/clock_report.py``), are given in the table below.
 
 ========== ============== ======= ========= =========== =========
 Domain     Corner         Sinks   Mean (ns) Latest (ns) Skew (ns)
 ========== ============== ======= ========= =========== =========
-core_clk   ss_100C_1v60   10,477  3.915     4.231       0.720
-axi_clk    ss_100C_1v60   446     3.918     4.095       0.376
-sym_clk    ss_100C_1v60   192     1.842     1.989       0.245
-core_clk   ff_n40C_1v95   10,477  1.530     1.672       0.303
-axi_clk    ff_n40C_1v95   446     1.522     1.612       0.148
+core_clk   ss_100C_1v60   10,477  3.897     4.237       0.711
+axi_clk    ss_100C_1v60   446     3.883     3.992       0.289
+sym_clk    ss_100C_1v60   192     1.843     1.987       0.244
+core_clk   ff_n40C_1v95   10,477  1.514     1.667       0.295
+axi_clk    ff_n40C_1v95   446     1.501     1.574       0.133
 sym_clk    ff_n40C_1v95   192     0.738     0.824       0.151
 ========== ============== ======= ========= =========== =========
 
@@ -218,7 +216,7 @@ scan_clk   Used in the shift mode only, and may stand still in the
 ========== =================================================================
 
 The stop/restart runs of the release are written to
-``handoff/stop_restart.txt``. In run r09, 42 stops of core_clk and 42 of
+``handoff/stop_restart.txt``. In run r16, 42 stops of core_clk and 42 of
 sym_clk over 54 runs gave 0 mismatches in 94,637 chips.
 
 4 Resets
@@ -365,8 +363,8 @@ The static IR drop limit is 3% of the supply on each rail, and it covers the
 whole path from the chip's supply to the block's cells. The block's own drop
 is analysed with a source at every met5 pin, so it adds to the drop that the
 chip's grid leaves at those pins, and the chip may use no more than 3% less
-the block's own drop. Run r09 measured 0.05% for the block, leaving 2.95% to
-the chip, and the release run replaces this figure with its own. The figure
+the block's own drop. Run r16 measured 0.05% for the block, leaving 2.95% to
+the chip. The figure
 is an estimate, because the SRAMs' power in it is the specification's
 (4 mW for each 512x32 macro and 3 mW for the 256x32).
 
@@ -384,8 +382,8 @@ kit's LEF. Most
 inputs reach one port buffer (0.126 um2). The four unused address pins carry
 neither. The abstract gives no partial metal areas, so a chip check on the
 abstract sees only the chip's own wire. The block's wire from a pin to its
-port buffer is checked by the block's own antenna check, which left two nets
-open in run r09, but the sum of the chip's and the block's wire on one net
+port buffer is checked by the block's own antenna check, which passed in
+run r16, but the sum of the chip's and the block's wire on one net
 is checked by neither. The chip must therefore run its antenna check on the
 merged GDS, where both are present.
 
