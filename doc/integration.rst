@@ -130,22 +130,21 @@ high for one core_clk high phase (6.667 ns) and low for the next 20 ns. The
 slave's registers see its rising edge at the tree's insertion delay after a
 core_clk rising edge at the port, and ``axi_clk_out`` rises a port-to-port
 delay after the same edge, on every second core_clk edge. The figures of the
-routed database of run r16, before its ECO stage, with its extracted
-parasitics and the 20 fF port load of the constraints, are given in the
-table below. The rise at the port is taken at the output of its port buffer
-(OpenSTA, one corner loaded at a time).
+final database of run r16, with the hand-off SPEF of each corner and the 20
+fF port load of the constraints, are given in the table below. The rise at
+the port is taken at the output of its port buffer (OpenSTA, one corner
+loaded at a time).
 
 ============== =========================== ================================
 Corner         core_clk to ``axi_clk_out`` core_clk to the slave's
                rise (ns)                   registers, mean (ns)
 ============== =========================== ================================
-ss_100C_1v60   2.72                        3.92
-ff_n40C_1v95   1.05                        1.52
+ss_100C_1v60   2.78                        3.91
+ff_n40C_1v95   1.04                        1.49
 ============== =========================== ================================
 
-The forwarded clock therefore leads the slave's registers by 1.20 ns at ss
-and 0.47 ns at ff. Run r09 gave 1.75 and 0.64 ns. The final database of a
-whole run replaces these figures. The AXI budgets of section 6 count from the registers,
+The forwarded clock therefore leads the slave's registers by 1.13 ns at ss
+and 0.45 ns at ff. The AXI budgets of section 6 count from the registers,
 so a master whose clock tree adds about that much to ``axi_clk_out`` sees
 the budgets as written.
 

@@ -148,3 +148,52 @@ free branch (``u_ingress`` pointers, ``u_axi_regs.late_count1``,
 ``u_tap_loader`` flags and the axi gate's reset synchronizer) in small leaf
 groups that arrive at 3.51 to 3.62 ns. The other 10,455 sinks lie within
 0.6 ns of the latest. Insertion still misses 3.5 ns at ss.
+
+5 Sign-off
+==========
+
+The sign-off command and the own checks ran on the final database as
+``make signoff`` runs them. The results are given below against run r09.
+
+============== ================================= =================================
+Check          r09                               r16
+============== ================================= =================================
+slack, func    setup -0.57 ns (3), recovery      setup -0.871 ns at ss on 323 of
+               -0.39 ns (4), on ``sym_rst_n``    22,800 endpoints (axi_clk
+                                                 configuration registers into
+                                                 ``u_code_gen``), recovery met
+slack, shift   removal -0.83 ns (23), hold       hold -0.274 ns at ss on one
+               -0.09 to -0.19 ns (10 to 37)      endpoint, removal met
+clocks         58 pins over 150 ps at tt         8 pins over, worst 210 ps
+electrical     336 slew pins at ss               125 slew pins at ss, 10 to 15
+                                                 capacitance pins at dout0
+antenna        2 nets                            pass
+ir, power      pass, 0.05%                       pass, 0.05%
+mutants,       pass                              pass (29 of 30, 19 of 20,
+coverage,                                        98.3% / 97.2%)
+bench
+gatesim,       pass                              pass
+equiv,
+crossings
+drc, lvs, rtl  21 ``npc.2``, pass, pass          @@DRCLVSRTL@@
+verdict        SIGNOFF FAIL                      @@VERDICT@@
+============== ================================= =================================
+
+The own checks gave: idle power 12.65% (4.899 of 38.713 mW, extracted,
+limit 15%); stop/restart 42 and 42 stops, 0 mismatches in 94,637 chips;
+four-state 40 of 40; scan shift through all eight chains (11,106 flops),
+and the cut netlist failed as it must; clock report core_clk 4.237 / 0.711
+ns, axi_clk 3.992 / 0.289 ns, sym_clk 1.987 / 0.244 ns at ss, all within
+limits at ff. The floorplan check failed on the eight capture fences (32 of
+36 members capture dout0) because the tree stage joins the capture gate's
+clock buffers placed inside a fence to it. The check now counts the fence's
+flops, passes on this database and fails when a foreign flop is added to a
+fence.
+
+The functional setup miss is new. The ECO's repair had met setup on its own
+extraction before the reroute, and sign-off reads -0.871 ns after it, on
+the configuration paths from ``u_axi_regs`` to the hop index of
+``u_code_gen``. Its cause has not been analysed. The capacitance misses at
+the frame buffers' dout0 pins lie on nets that carry antenna diodes (one
+capture fence holds 208 diode cells), which sign-off counts as load, and
+the routed database already had 16 such pins before the ECO.

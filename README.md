@@ -19,37 +19,38 @@ north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**. `make signoff` has run from a clean
-checkout to GDS and a whole sign-off verdict in both modes at the slow,
-typical and fast corners (run r09). Its verdict was `SIGNOFF FAIL`: five
-checks were open with misses that stand in the pending list, and seven
-passed but failed only because their rows were still in that list (since
-removed). The table gives each target of the specification against the
-latest measured figure and the run that gave it.
+The design is **not signed off** and **not released**. The latest whole
+sign-off is that of run r16: `make signoff` from a clean clone of `fa5759e`
+at 8 threads, which stopped in its ECO stage and was continued from its
+routed database at `6af34b1` (`runs/r16_release_run.rst`), so it is not the
+result of one clean checkout. Its verdict was `@@VERDICT@@`. The table gives
+each target of the specification against the figure of that run. Figures
+that rest on the typical-only SRAM models are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Bench, every run on the RTL | pass | 10 of 10 runs pass | r09 |
-| Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 | r09 |
-| Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 | r09 |
-| RTL line / branch coverage | at least 90% / 90% | 98.3% / 97.2% | r09 |
-| Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 | r09 |
-| Gate-level bench, synthesized and final netlist | pass | pass | r09 |
-| Equivalence, structure, crossings | pass | pass | r09 |
-| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,172 | r09 |
-| Starting utilization at 1.4:1 | 46% | 46.00% (3104.54 x 2224.96 um die) | r09 |
-| Setup, every mode and corner, extracted, 5% OCV | met | func: -0.57 ns at ss on 3 endpoints (`sym_rst_n` into the link synchronizer); shift: met | r09 |
-| Hold, every mode and corner | met | func: met (+0.04 ns at ff); shift: -0.19 ns on 37 synchronizer inputs | r09 |
-| Recovery and removal on every reset pin | met | func: recovery -0.39 ns at ss on 4 endpoints; shift: removal -0.83 ns on 23 reset synchronizer flops | r09 |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 4.280 / 0.468, axi_clk 4.103 / 0.268, sym_clk 2.331 / 0.266 ns at ss (extracted); all within limits at ff: insertion fails | r09 |
-| Clock edges, slew and capacitance | sign-off's limits | 58 clock pins over 150 ps at tt; 336 slew violators at ss (worst 1.27 ns) | r09 |
-| Idle power over full load (standard cells, estimate) | at most 15% | 19.94% (8.396 of 42.106 mW, extracted): fails | r09 |
-| Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles | r09 |
-| Four-state reset: control outputs known | all | 40 of 40 | r09 |
-| Scan shift through every chain, final netlist | pass | 8 chains, 11,097 flops, pass | r09 |
-| Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05%, supplies taken at every met5 pin | r09 |
-| DRC, LVS, antennas | clean | DRC 21 `npc.2` markers; LVS clean; 2 antenna nets | r09 |
-| RTL against the final netlist | pass | pass (proof, and random cycles where the proof was incomplete) | r09 |
+| Target | Limit | Measured (run r16, `6af34b1`) |
+|---|---|---|
+| Bench, every run on the RTL | pass | 16 of 16 runs pass |
+| Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
+| Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 |
+| RTL line / branch coverage | at least 90% / 90% | 98.3% / 97.2% |
+| Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 |
+| Gate-level bench, synthesized and final netlist | pass | pass |
+| Equivalence, structure, crossings | pass | pass |
+| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,305 |
+| Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
+| Setup, every mode and corner, extracted, 5% OCV | met | func: -0.871 ns at ss on 323 of 22,800 endpoints (axi_clk configuration into `u_code_gen`), met at tt and ff; shift: met (estimate on SRAM paths) |
+| Hold, every mode and corner | met | func: met; shift: -0.274 ns at ss, -0.224 ns at ff on one synchronizer input |
+| Recovery and removal on every reset pin | met | met in both modes at every corner |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 4.237 / 0.711, axi_clk 3.992 / 0.289, sym_clk 1.987 / 0.244 ns at ss (hand-off SPEF); all within limits at ff: insertion and core_clk skew fail |
+| Clock edges, slew and capacitance | sign-off's limits | 8 of 11,106 clock pins over 150 ps at tt (worst 210 ps); 125 slew pins at ss (worst 1.23 ns at a tap SRAM input); 10 to 15 capacitance pins at the frame buffers' dout0 (worst 44.5 fF against 27.56) |
+| Idle power over full load (standard cells, estimate) | at most 15% | 12.65% (4.899 of 38.713 mW, extracted) |
+| Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles |
+| Four-state reset: control outputs known | all | 40 of 40 |
+| Scan shift through every chain, final netlist | pass | 8 chains, 11,106 flops, pass |
+| Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
+| DRC, LVS, antennas | clean | @@DRC@@ |
+| RTL against the final netlist | pass | @@RTL@@ |
+| Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
 ## Status
 
@@ -66,10 +67,10 @@ tap window access that waits behind the tap loader no longer reaches the
 SRAM during a core reset (bench run `tap_reset`,
 `runs/r16_release_run.rst`). The netlist now has 47,305 cells.
 
-The table above holds the figures of the last whole run that finished, r09,
-from a clean clone of commit `f75d261`. Work since then was judged on the
-databases of r09 and of later runs, as given below. These are stage
-figures, not sign-off figures.
+The table above holds the figures of run r16. The last whole run from one
+clean checkout that reached sign-off is r09 (`f75d261`, verdict `SIGNOFF
+FAIL`, `runs/r09_second_whole_run.rst`). The changes since then, and the
+stage figures that judged each of them, are given below.
 
 | Change | Figure before | Figure after | Run |
 |---|---|---|---|
@@ -82,14 +83,16 @@ figures, not sign-off figures.
 | Idle power and clock report on the routed database, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | r16: idle 12.68% (4.904 of 38.671 mW, meets 15%); core_clk 4.231 / 0.720 ns, axi_clk 4.095 / 0.376 ns at ss (insertion and core skew miss) | r16 |
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
 
-Three whole runs since r09 have not reached the sign-off step. Run r13
-routed slowly because the gate cluster crowded the core centre. Run r14
-(`c206ba8`) showed that padding the cluster cures that, and run r16
+Three whole runs followed r09. Run r13 routed slowly because the gate
+cluster crowded the core centre. Run r14 (`c206ba8`) showed that padding
+the cluster cures that and was stopped in its ECO reroute. Run r16
 (`fa5759e`), the release candidate, stopped in the ECO's legalization on a
-padding fault that is now fixed. Both were still in the ECO's reroute,
-which destroys the wires of every reset net and so is nearly a whole
-detailed route, when the work was landed (`runs/r14_padded_cluster_run.rst`,
-`runs/r16_release_run.rst`).
+padding fault, which `6af34b1` fixes, and was continued from its routed
+database to the sign-off whose figures the table above gives
+(`runs/r14_padded_cluster_run.rst`, `runs/r16_release_run.rst`). Its own
+floorplan check failed only because the check counted the clock buffers
+that the tree stage joins to each capture fence; the check now counts the
+fence's flops, and passes on r16's final database.
 
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
@@ -99,13 +102,14 @@ placement, grid, LVS, equivalence, structure, crossings, gate-level
 simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
 and so do the own scan shift, four-state, stop/restart and floorplan checks.
 
-Open, each in `signoff/pending` with its latest figure: clock insertion and
-core_clk skew at ss (four clock structures tried, runs r03, r06 and r10),
-the functional setup, shift hold and slew that the ECO stage leaves, and
-the clock edges at tt. Idle power meets its limit on the routed database of
-r16, but not yet on a final database. No whole run has yet shown the
-changes since r09 together, so the design is not released and `v1.0` is not
-tagged.
+Open, each in `signoff/pending` with its figure from run r16: functional
+setup at ss (-0.87 ns) and one shift hold endpoint (-0.27 ns), slew at ss
+and capacitance at the frame buffers' dout0 pins, 8 clock pins over the
+edge limit at tt, and clock insertion and core_clk skew at ss (four clock
+structures tried, runs r03, r06, r10 and r14). Idle power, stop/restart,
+four-state, scan shift and the floorplan targets meet their limits on the
+final database. `v1.0` is not tagged, because no run from one clean
+checkout has reached a sign-off verdict with the current scripts.
 
 ## Layout of the repository
 
