@@ -132,8 +132,8 @@ core_clk rising edge at the port, and ``axi_clk_out`` rises a port-to-port
 delay after the same edge, on every second core_clk edge. The figures of the
 final database of run r16, with the hand-off SPEF of each corner and the 20
 fF port load of the constraints, are given in the table below. The rise at
-the port is taken at the output of its port buffer (OpenSTA, one corner
-loaded at a time).
+the port is taken at the output of its port buffer
+(``scripts/axi_clock_phase.tcl``, one corner loaded at a time).
 
 ============== =========================== ================================
 Corner         core_clk to ``axi_clk_out`` core_clk to the slave's
