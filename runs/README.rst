@@ -49,11 +49,11 @@ r14   make signoff, clean checkout  eco (not    -0.57    not      -0.06  0      
 r15   r09 trees on the r14 netlist, global      --       --       --     --        --    --
       stopped beside r14 (no        route (not
       record)                       reached)
-r16   release make signoff, clean   sign-off    -0.87    -39.05   met    0         @@D@@ 3,240,646
+r16   release make signoff, clean   sign-off    -0.87    -39.05   met    0         --    3,240,646
       checkout of fa5759e, ECO      (continued)
       continued at 6af34b1
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-(r16), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r09), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

@@ -20,7 +20,7 @@ The netlist has 47,305 cells after synthesis.
 ========
 
 The stage times, from the file dates, are given below. Run r14 shared the
-machine for the whole run.
+machine until this run's views stage.
 
 ========= ========== ===================================================
 Stage     Minutes    Notes
@@ -175,8 +175,9 @@ bench
 gatesim,       pass                              pass
 equiv,
 crossings
-drc, lvs, rtl  21 ``npc.2``, pass, pass          @@DRCLVSRTL@@
-verdict        SIGNOFF FAIL                      @@VERDICT@@
+drc, lvs, rtl  21 ``npc.2``, pass, pass          lvs pass; drc and rtl still running
+                                                 when the work was landed
+verdict        SIGNOFF FAIL                      not reached
 ============== ================================= =================================
 
 The own checks gave: idle power 12.65% (4.899 of 38.713 mW, extracted,

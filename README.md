@@ -23,7 +23,9 @@ The design is **not signed off** and **not released**. The latest whole
 sign-off is that of run r16: `make signoff` from a clean clone of `fa5759e`
 at 8 threads, which stopped in its ECO stage and was continued from its
 routed database at `6af34b1` (`runs/r16_release_run.rst`), so it is not the
-result of one clean checkout. Its verdict was `@@VERDICT@@`. The table gives
+result of one clean checkout. Its verdict had not been reached when this
+was landed: every check had reported except DRC and the RTL-to-netlist
+proof, which were still running. The table gives
 each target of the specification against the figure of that run. Figures
 that rest on the typical-only SRAM models are estimates.
 
@@ -48,8 +50,8 @@ that rest on the typical-only SRAM models are estimates.
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, 11,106 flops, pass |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
-| DRC, LVS, antennas | clean | @@DRC@@ |
-| RTL against the final netlist | pass | @@RTL@@ |
+| DRC, LVS, antennas | clean | LVS clean, antennas clean; DRC still running when landed (run r09: 21 `npc.2` markers at and2_0, since left out of synthesis) |
+| RTL against the final netlist | pass | still running when landed (run r09: pass) |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
 ## Status
