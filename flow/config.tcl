@@ -246,6 +246,10 @@ set eco_dont_use {
   sky130_fd_sc_hd__clkbuf_2
 }
 
+# The kit's extraction rules, by the corner that each serves
+set eco_rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
+set eco_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min}
+
 set eco_antenna_rounds      3
 set eco_antenna_iterations  2
 set eco_antenna_margin      10

@@ -9,10 +9,10 @@
 set step $::env(ECO_STEP)
 if {$step eq "repair"} {
   read_db $build/route.odb
-  read_eco_views $build/route.spef
+  read_eco_views route $cts_corners
 } else {
   read_db $build/eco.odb
-  read_eco_views $build/eco.spef
+  read_eco_views eco $cts_corners
 }
 set block [ord::get_db_block]
 read_mode_sdc constraints/shift.sdc
@@ -34,30 +34,15 @@ repair_timing -hold -hold_margin $eco_shift_hold_margin \
 report_removal "after repair_timing -hold"
 
 # --------------------------------------------------------------------------
-# Removal
+# Removal and hold misses left
 # --------------------------------------------------------------------------
-# The hold repair counts removal checks too. Reset pins that it leaves short
-# get a delay cell ahead of them, by driving net and one a round, until none
-# misses by more than the margin at either corner.
-set round 0
-while {$round < $eco_removal_rounds} {
-  set groups [removal_misses $eco_shift_hold_margin]
-  if {![dict size $groups]} {
-    break
-  }
-  incr round
-  set index 0
-  dict for {net pins} $groups {
-    set name eco_removal_${round}_[incr index]
-    insert_buffer -net [get_full_name $net] -load_pins $pins -buffer_cell $eco_removal_cell \
-      -buffer_name $name -net_name ${name}_net
-    puts "Removal round $round: $name ahead of [llength $pins] pins of [get_full_name $net]"
-  }
-}
+# The hold repair counts removal checks too.
+set round [pad_short_pins removal $eco_shift_hold_margin $eco_removal_rounds eco_removal]
 report_removal "after $round padding rounds"
+pad_short_pins hold 0.0 $eco_removal_rounds eco_shift_hold
 
 # --------------------------------------------------------------------------
 # Edits
 # --------------------------------------------------------------------------
-write_edits $before [netlist_snapshot $block] $build/eco_shift_edits.tcl
+write_edits $before [netlist_snapshot $block] $build/eco_shift_edits.tcl "shift-mode session"
 report_mode $reports/eco_shift_repaired.rpt "Shift mode after repair, edited nets not extracted"

@@ -1,0 +1,64 @@
+# ==========================================================================
+# eco_func.tcl
+# One-corner functional session of the ECO stage
+# ==========================================================================
+
+# eco.tcl runs this session with ECO_MODE=func, ECO_CORNER and ECO_STEP,
+# and supplies the procedures. ECO_STEP=setup repairs setup and hold,
+# ECO_STEP=hold repairs hold only, each on the edits named in ECO_EDITS,
+# and ECO_STEP=check times the finished ECO database.
+set step   $::env(ECO_STEP)
+set corner $::env(ECO_CORNER)
+
+if {$step eq "check"} {
+  read_db $build/eco.odb
+  read_eco_views eco [list $corner]
+  read_mode_sdc constraints/func.sdc
+  report_mode $reports/eco_func_after_$corner.rpt \
+    "Functional mode after the ECO at $corner, extracted parasitics"
+  return
+}
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+read_eco_views route [list $corner]
+read_mode_sdc constraints/func.sdc
+report_mode $reports/eco_func_before_$corner.rpt \
+  "Functional mode before the ECO at $corner, extracted parasitics"
+
+# --------------------------------------------------------------------------
+# Earlier edits
+# --------------------------------------------------------------------------
+foreach file $::env(ECO_EDITS) {
+  source $file
+}
+global_connect
+set before [netlist_snapshot $block]
+
+# Edited nets have no extracted parasitics, so they take placement
+# estimates, and the rest are read from the extraction again.
+set_wire_parasitics
+estimate_parasitics -placement
+read_eco_spef route
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+set_dont_use [concat $flow_dont_use $eco_dont_use]
+hold_scan_clk_nets
+if {$step eq "setup"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal \
+    -max_passes $eco_setup_passes -verbose
+}
+repair_timing -hold -hold_margin $eco_hold_margin \
+  -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose
+pad_short_pins hold 0.0 $eco_removal_rounds eco_hold_$step
+legalize_changes $before
+
+# --------------------------------------------------------------------------
+# Edits
+# --------------------------------------------------------------------------
+write_edits $before [netlist_snapshot $block] $build/eco_func_${corner}_edits.tcl \
+  "functional session at $corner"
+report_mode $reports/eco_func_repaired_$corner.rpt \
+  "Functional mode at $corner after repair, edited nets estimated"
