@@ -178,6 +178,9 @@ set cts_balance_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.65
   sky130_fd_sc_hd__clkbuf_2        0.30
 }
+# Frame buffer capture flops stay in place through the tree's legalization.
+# The tap SRAM's fence is half full, and its flops must make room there.
+set cts_locked_fences     capture_ch*
 set cts_setup_margin      0.0
 set cts_hold_margin       0.05
 set cts_hold_buffer_percent 10

@@ -94,6 +94,57 @@ proc join_fences {} {
   return $joined
 }
 
+# The frame buffers' capture flops stay under their dout0 pins while the
+# tree's buffers and delay cells are legalized. Left free, they were pushed
+# up to 146 um along their fence (run r16), and dout0 then drove 44 fF
+# against its 27.6 fF limit. A flop that repair has resized since the stage
+# began may move.
+proc capture_flops {} {
+  global cts_locked_fences
+  set flops {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {![string match $cts_locked_fences [$region getName]]} {
+      continue
+    }
+    foreach inst [$region getRegionInsts] {
+      if {[$inst findITerm D] ne "NULL"} {
+        lappend flops $inst [[$inst getMaster] getName]
+      }
+    }
+  }
+  return $flops
+}
+
+# The tree's buffers in those fences take no padding, since the flops leave
+# them only the gaps between their rows.
+proc legalize_tree {} {
+  global place_max_displacement tree_capture_flops cts_locked_fences
+  set locked {}
+  foreach {inst master} $tree_capture_flops {
+    if {[[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set unpadded {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[string match $cts_locked_fences [$region getName]]} {
+      foreach inst [$region getRegionInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          lappend unpadded [$inst getName]
+        }
+      }
+    }
+  }
+  if {[llength $unpadded]} {
+    set_placement_padding -instances [get_cells $unpadded] -left 0 -right 0
+  }
+  detailed_placement -max_displacement $place_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Buffer with its own net in front of the given loads
 proc split_loads {net loads cell name x y} {
   if {$loads eq {}} {
@@ -107,6 +158,8 @@ proc split_loads {net loads cell name x y} {
   lappend ::cluster_cells [list [[$new_net getFirstOutput] getInst] $x $y]
   return $new_net
 }
+
+set tree_capture_flops [capture_flops]
 
 # --------------------------------------------------------------------------
 # Root cluster
@@ -268,7 +321,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # free sites beside them.
 set_placement_padding -masters [list $cts_leaf_gate_cell $cts_gate_buffer $cts_trunk_buffer] \
   -left $cts_cluster_padding -right $cts_cluster_padding
-detailed_placement -max_displacement $place_max_displacement
+legalize_tree
 foreach entry $cluster_cells {
   lassign $entry inst
   lassign [$inst getLocation] x y
@@ -506,7 +559,7 @@ foreach entry $tree_roots {
 puts "Split leaf buffers: $split_count"
 
 puts "Cells joining fences: [join_fences]"
-detailed_placement -max_displacement $place_max_displacement
+legalize_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -691,7 +744,7 @@ foreach pass {trees leaves} {
   for {set round 1} {$round <= [dict get $cts_balance_rounds $pass]} {incr round} {
     set inserted [balance_round $groups $targets]
     join_fences
-    detailed_placement -max_displacement $place_max_displacement
+    legalize_tree
     estimate_parasitics -placement
     puts "Balance $pass round $round: $inserted delay cells"
     report_groups $groups

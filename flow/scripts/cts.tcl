@@ -57,7 +57,7 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 join_fences
-detailed_placement -max_displacement $place_max_displacement
+legalize_tree
 optimize_mirroring
 check_placement -verbose
 puts "Placement check passed"
