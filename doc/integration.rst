@@ -130,7 +130,7 @@ high for one core_clk high phase (6.667 ns) and low for the next 20 ns. The
 slave's registers see its rising edge at the tree's insertion delay after a
 core_clk rising edge at the port, and ``axi_clk_out`` rises a port-to-port
 delay after the same edge, on every second core_clk edge. The figures of the
-final database of run r16, with the hand-off SPEF of each corner and the 20
+final database of run r18, with the hand-off SPEF of each corner and the 20
 fF port load of the constraints, are given in the table below. The rise at
 the port is taken at the output of its port buffer
 (``scripts/axi_clock_phase.tcl``, one corner loaded at a time).
@@ -139,12 +139,12 @@ the port is taken at the output of its port buffer
 Corner         core_clk to ``axi_clk_out`` core_clk to the slave's
                rise (ns)                   registers, mean (ns)
 ============== =========================== ================================
-ss_100C_1v60   2.78                        3.91
-ff_n40C_1v95   1.04                        1.49
+ss_100C_1v60   2.76                        4.01
+ff_n40C_1v95   1.04                        1.53
 ============== =========================== ================================
 
-The forwarded clock therefore leads the slave's registers by 1.13 ns at ss
-and 0.45 ns at ff. The AXI budgets of section 6 count from the registers,
+The forwarded clock therefore leads the slave's registers by 1.25 ns at ss
+and 0.49 ns at ff. The AXI budgets of section 6 count from the registers,
 so a master whose clock tree adds about that much to ``axi_clk_out`` sees
 the budgets as written.
 
@@ -171,18 +171,18 @@ asserted (section 4).
 The port budgets of section 6 count from the clock's mean arrival at the
 block's registers, so the chip must bring its own registers that talk to the
 block to the same arrival. The mean, the latest sink and the skew per
-domain, from the final database of run r16 with the hand-off SPEF and 5%
+domain, from the final database of run r18 with the hand-off SPEF and 5%
 OCV (``scripts/clock_report.py``), are given in the table below.
 
 ========== ============== ======= ========= =========== =========
 Domain     Corner         Sinks   Mean (ns) Latest (ns) Skew (ns)
 ========== ============== ======= ========= =========== =========
-core_clk   ss_100C_1v60   10,477  3.897     4.237       0.711
-axi_clk    ss_100C_1v60   446     3.883     3.992       0.289
-sym_clk    ss_100C_1v60   192     1.843     1.987       0.244
-core_clk   ff_n40C_1v95   10,477  1.514     1.667       0.295
-axi_clk    ff_n40C_1v95   446     1.501     1.574       0.133
-sym_clk    ff_n40C_1v95   192     0.738     0.824       0.151
+core_clk   ss_100C_1v60   10,477  3.950     4.248       0.674
+axi_clk    ss_100C_1v60   446     3.988     4.287       0.450
+sym_clk    ss_100C_1v60   192     1.930     2.049       0.210
+core_clk   ff_n40C_1v95   10,477  1.540     1.682       0.290
+axi_clk    ff_n40C_1v95   446     1.548     1.737       0.254
+sym_clk    ff_n40C_1v95   192     0.776     0.855       0.155
 ========== ============== ======= ========= =========== =========
 
 The specification allows 3.5 ns of insertion delay and 0.6 ns of skew per
@@ -215,7 +215,7 @@ scan_clk   Used in the shift mode only, and may stand still in the
 ========== =================================================================
 
 The stop/restart runs of the release are written to
-``handoff/stop_restart.txt``. In run r16, 42 stops of core_clk and 42 of
+``handoff/stop_restart.txt``. In run r18, 42 stops of core_clk and 42 of
 sym_clk over 54 runs gave 0 mismatches in 94,637 chips.
 
 4 Resets
@@ -289,7 +289,7 @@ shift      1             1           scan_clk at both roots, every clock gate
 In the shift mode the eight chains shift on the rising edge of scan_clk
 from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the core_clk and
 axi_clk flops and chain 7 the sym_clk flops. Their lengths, from the scan
-report of run r16, are given in the table below.
+report of run r18, are given in the table below.
 
 ====== ========= =======
 Chain  Root      Flops
@@ -362,7 +362,7 @@ The static IR drop limit is 3% of the supply on each rail, and it covers the
 whole path from the chip's supply to the block's cells. The block's own drop
 is analysed with a source at every met5 pin, so it adds to the drop that the
 chip's grid leaves at those pins, and the chip may use no more than 3% less
-the block's own drop. Run r16 measured 0.05% for the block, leaving 2.95% to
+the block's own drop. Run r18 measured 0.05% for the block, leaving 2.95% to
 the chip. The figure
 is an estimate, because the SRAMs' power in it is the specification's
 (4 mW for each 512x32 macro and 3 mW for the 256x32).
@@ -382,7 +382,7 @@ inputs reach one port buffer (0.126 um2). The four unused address pins carry
 neither. The abstract gives no partial metal areas, so a chip check on the
 abstract sees only the chip's own wire. The block's wire from a pin to its
 port buffer is checked by the block's own antenna check, which passed in
-run r16, but the sum of the chip's and the block's wire on one net
+run r18, but the sum of the chip's and the block's wire on one net
 is checked by neither. The chip must therefore run its antenna check on the
 merged GDS, where both are present.
 

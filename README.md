@@ -11,25 +11,23 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r16, continued from its routed database at `6af34b1` after its ECO
-stage stopped (`runs/r16_release_run.rst`), drawn by
-`flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
-buffers in the west column, channel 1 in the east column, the tap SRAM at
-north centre, and the logic in the centre between them.
+run r18, `make signoff` from a clean clone of `836e790`
+(`runs/r18_release_run.rst`), drawn by `flow/scripts/layout_picture.py` in
+`make final`: the channel 0 frame buffers in the west column, channel 1 in
+the east column, the tap SRAM at north centre, and the logic in the centre
+between them.
 
 ## Targets and results
 
-The design is **not signed off** and **not released**. The latest whole
-sign-off is that of run r16: `make signoff` from a clean clone of `fa5759e`
-at 8 threads, which stopped in its ECO stage and was continued from its
-routed database at `6af34b1` (`runs/r16_release_run.rst`), so it is not the
-result of one clean checkout. Its verdict had not been reached when this
-was landed: every check had reported except DRC and the RTL-to-netlist
-proof, which were still running. The table gives
-each target of the specification against the figure of that run. Figures
-that rest on the typical-only SRAM models are estimates.
+The design is **not signed off**. Release 1.0 (tag `v1.0`) is the design
+as it stands, with the misses below open. Its figures are those of run r18,
+`make signoff` from a clean clone of `836e790` with an empty build folder
+at the pinned count of 8 threads, whose sign-off verdict had not been reached when this was written (DRC and
+the RTL-to-netlist proof still running).
+The table gives each target of the specification against the figure of
+that run. Figures that rest on the typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r16, `6af34b1`) |
+| Target | Limit | Measured (run r18, `836e790`) |
 |---|---|---|
 | Bench, every run on the RTL | pass | 16 of 16 runs pass |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
@@ -40,18 +38,18 @@ that rest on the typical-only SRAM models are estimates.
 | Equivalence, structure, crossings | pass | pass |
 | Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,305 |
 | Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
-| Setup, every mode and corner, extracted, 5% OCV | met | func: -0.871 ns at ss on 323 of 22,800 endpoints (axi_clk configuration into `u_code_gen`), met at tt and ff; shift: met (estimate on SRAM paths) |
-| Hold, every mode and corner | met | func: met; shift: -0.274 ns at ss, -0.224 ns at ff on one synchronizer input |
+| Setup, every mode and corner, extracted, 5% OCV | met | func: -0.965 ns at ss on 333 of 22,800 endpoints (axi_clk configuration into `u_code_gen`), met at tt and ff; shift: met (estimate on SRAM paths) |
+| Hold, every mode and corner | met | func: met; shift: -0.022 ns at ff on one input (`s_axi_wdata[2]`) |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 4.237 / 0.711, axi_clk 3.992 / 0.289, sym_clk 1.987 / 0.244 ns at ss (hand-off SPEF); all within limits at ff: insertion and core_clk skew fail |
-| Clock edges, slew and capacitance | sign-off's limits | 8 of 11,106 clock pins over 150 ps at tt (worst 210 ps); 125 slew pins at ss (worst 1.23 ns at a tap SRAM input); 10 to 15 capacitance pins at the frame buffers' dout0 (worst 44.5 fF against 27.56) |
-| Idle power over full load (standard cells, estimate) | at most 15% | 12.65% (4.899 of 38.713 mW, extracted) |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 4.248 / 0.674, axi_clk 4.287 / 0.450, sym_clk 2.049 / 0.210 ns at ss (hand-off SPEF); all within limits at ff: insertion and core_clk skew fail |
+| Clock edges, slew and capacitance | sign-off's limits | 25 of 11,106 clock pins over 150 ps at tt (worst 333 ps); 217 slew pins at ss (worst 1.256 ns at a tap SRAM input, most at clock gate test enables); capacitance met |
+| Idle power over full load (standard cells, estimate) | at most 15% | 12.67% (4.905 of 38.712 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
-| Scan shift through every chain, final netlist | pass | 8 chains, 11,106 flops, pass |
+| Scan shift through every chain, final netlist | pass | 8 chains, 11,106 flops, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
-| DRC, LVS, antennas | clean | LVS clean, antennas clean; DRC still running when landed (run r09: 21 `npc.2` markers at and2_0, since left out of synthesis) |
-| RTL against the final netlist | pass | still running when landed (run r09: pass) |
+| DRC, LVS, antennas | clean | LVS clean, antennas clean; DRC still running when written |
+| RTL against the final netlist | pass | still running when written |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
 ## Status
@@ -69,49 +67,44 @@ tap window access that waits behind the tap loader no longer reaches the
 SRAM during a core reset (bench run `tap_reset`,
 `runs/r16_release_run.rst`). The netlist now has 47,305 cells.
 
-The table above holds the figures of run r16. The last whole run from one
-clean checkout that reached sign-off is r09 (`f75d261`, verdict `SIGNOFF
-FAIL`, `runs/r09_second_whole_run.rst`). The changes since then, and the
-stage figures that judged each of them, are given below.
+The changes since the last whole run from one clean checkout before r18
+(r09, `f75d261`, `SIGNOFF FAIL`), and the figures that judged each of them,
+are given below.
 
 | Change | Figure before | Figure after | Run |
 |---|---|---|---|
 | Bench runs `meet` and `reset_release` (requests that meet, first access after each reset) | 10 of 10 | 12 of 12 pass, coverage 98.32% / 97.24%, mutants 29/30 and 19/20 | r12 |
 | Bench runs `strobe_sym`, `strobe_core`, `tap_left`, `tap_reset` (strobe swept over the edges after each reset, a write to a set whose copy runs, tap accesses cut by a core reset) | no run | 16 of 16 pass after the tap window fix, coverage 98.32% / 97.24%, mutants 29/30 and 19/20, stop/restart 54 of 54, four-state 40 of 40 | development runs at `16d7505` |
-| Link resets from the synchronized resets, sym reset synchronizer at its pin | `sym_rst_n` setup -0.57 ns at ss (sign-off) | +1.43 ns, recovery +1.89 ns at ss on the routed database of r13 (OpenROAD extraction) | r13 |
+| Link resets from the synchronized resets, sym reset synchronizer at its pin | `sym_rst_n` setup -0.57 ns at ss (sign-off) | recovery and removal met in both modes at every corner (sign-off) | r13, r18 |
 | Clock structure of r10 (gate cluster, trunk buffers, balancing at tree inputs), tree stage | core_clk 3.862 ns, idle 17.27% | 3.726 ns, idle 15.47% (r09 netlist); 3.625 ns and idle 11.14% with the read-capture gates | r10 |
-| Six free sites beside each cluster cell | global route 40 min, detailed route 93 min, setup -1.39 ns at ss on the routed database (r13) | 9 and 39 min, setup -0.57 ns (r14); -0.51 ns (r16) | r14, r16 |
+| Six free sites beside each cluster cell | global route 40 min, detailed route 93 min, setup -1.39 ns at ss on the routed database (r13) | 9 and 39 min, setup -0.57 ns (r14); 12 and 35 min (r18) | r14, r18 |
 | ECO stage on the routed database (shift hold and removal, slew, antennas) | shift removal -0.83 ns, 336 slew pins, 2 antenna nets (sign-off) | +0.15 ns, 29 slew pins, 0 antenna nets (sign-off on the r09 database) | r11 |
-| Idle power and clock report on the routed database, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | r16: idle 12.68% (4.904 of 38.671 mW, meets 15%); core_clk 4.231 / 0.720 ns, axi_clk 4.095 / 0.376 ns at ss (insertion and core skew miss) | r16 |
+| ECO timing in one-corner sessions, parasitics per corner from the kit's extraction rules | ECO's view of r16's ECO database: setup -0.613 ns, 9 slew pins; sign-off -0.871 ns, 125 | -0.869 ns, 125 slew pins, shift hold -0.274 ns on the same database, as sign-off reads | r18 |
+| Frame buffer capture flops locked under their dout0 pins in the tree stage | capture flop to pin mean 15.8 um, worst 166.9 um; 15 dout0 pins over 27.56 fF (r16) | worst 0.7 um; capacitance met at every corner (sign-off) | r18 |
+| Idle power and clock report on the final database, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | idle 12.67% (meets 15%); core_clk 4.248 / 0.674 ns, axi_clk 4.287 / 0.450 ns at ss (insertion and core skew miss) | r18 |
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
 
-Three whole runs followed r09. Run r13 routed slowly because the gate
-cluster crowded the core centre. Run r14 (`c206ba8`) showed that padding
-the cluster cures that and was stopped in its ECO reroute. Run r16
-(`fa5759e`), the release candidate, stopped in the ECO's legalization on a
-padding fault, which `6af34b1` fixes, and was continued from its routed
-database to the sign-off whose figures the table above gives
-(`runs/r14_padded_cluster_run.rst`, `runs/r16_release_run.rst`). Its own
-floorplan check failed only because the check counted the clock buffers
-that the tree stage joins to each capture fence; the check now counts the
-fence's flops, and passes on r16's final database.
+Runs r13, r14 and r16 were stopped in or continued after their ECO stage
+(`runs/r14_padded_cluster_run.rst`, `runs/r16_release_run.rst`), and run
+r17, a clean run of r16's scripts, was stopped for r18
+(`runs/r17_stopped_run.rst`). In r18 the ECO's repair met setup at ss
+(+0.011 ns with the edited nets estimated), and its reroute of the edits and
+of every reset net lost about 1 ns on the configuration paths into the hop
+index. Why the reroute loses that much is not analysed.
 
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
 (`make signoff`), with scan chains, balanced clock trees, routing on met1
-to met4, antenna repair, an ECO stage, filler and GDS. In run r09, routing,
-placement, grid, LVS, equivalence, structure, crossings, gate-level
+to met4, antenna repair, an ECO stage, filler and GDS. In run r18, routing,
+placement, grid, antennas, equivalence, structure, crossings, gate-level
 simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
-and so do the own scan shift, four-state, stop/restart and floorplan checks.
+and so do the own four-state, stop/restart, idle power and floorplan checks.
 
-Open, each in `signoff/pending` with its figure from run r16: functional
-setup at ss (-0.87 ns) and one shift hold endpoint (-0.27 ns), slew at ss
-and capacitance at the frame buffers' dout0 pins, 8 clock pins over the
-edge limit at tt, and clock insertion and core_clk skew at ss (four clock
-structures tried, runs r03, r06, r10 and r14). Idle power, stop/restart,
-four-state, scan shift and the floorplan targets meet their limits on the
-final database. `v1.0` is not tagged, because no run from one clean
-checkout has reached a sign-off verdict with the current scripts.
+Open, each in `signoff/pending` with its figure from run r18: functional
+setup at ss (-0.965 ns) and one shift hold input at ff (-0.022 ns), 217
+slew pins at ss, 25 clock pins over the edge limit at tt, and clock
+insertion and core_clk skew at ss (four clock structures tried, runs r03,
+r06, r10 and r14).
 
 ## Layout of the repository
 
@@ -141,7 +134,7 @@ rules of the installed OpenROAD flow scripts (`$FLOW_HOME`) at run time.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; takes about two hours |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; takes about five hours at 8 threads (run r18) |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
