@@ -54,10 +54,10 @@ r16   release make signoff, clean   sign-off    -0.87    -39.05   met    0      
       continued at 6af34b1
 r17   make signoff, clean checkout  route (not  --       --       --     0         --    3,236,342
       of fa74065, stopped for r18   finished)                              (grt)
-r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0         --    3,240,844
+r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0         0     3,240,844
       checkout of 836e790
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r18), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r09), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

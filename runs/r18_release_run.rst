@@ -188,7 +188,8 @@ coverage,      19 of 20)                         19 of 20)
 mutants
 equiv, gatesim pass                              pass
 crossings
-drc, lvs, rtl  not reached, pass, not reached    lvs pass; drc and rtl running
+drc, lvs, rtl  not reached, pass, not reached    drc pass (60 min), lvs pass, rtl
+                                                 still running after 67 min
 verdict        not reached                       not reached
 ============== ================================= =================================
 

@@ -22,10 +22,12 @@ between them.
 The design is **not signed off**. Release 1.0 (tag `v1.0`) is the design
 as it stands, with the misses below open. Its figures are those of run r18,
 `make signoff` from a clean clone of `836e790` with an empty build folder
-at the pinned count of 8 threads, whose sign-off verdict had not been reached when this was written (DRC and
-the RTL-to-netlist proof still running).
-The table gives each target of the specification against the figure of
-that run. Figures that rest on the typical-only SRAM models are estimates.
+at the pinned count of 8 threads, whose sign-off verdict had not been reached when this was written (the
+RTL-to-netlist proof still running after 67 minutes; every other check had
+reported).
+The tagged commit adds only documents, records and the pending list to
+`836e790`. The table gives each target of the specification against the
+figure of that run. Figures that rest on the typical-only SRAM models are estimates.
 
 | Target | Limit | Measured (run r18, `836e790`) |
 |---|---|---|
@@ -48,7 +50,7 @@ that run. Figures that rest on the typical-only SRAM models are estimates.
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, 11,106 flops, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
-| DRC, LVS, antennas | clean | LVS clean, antennas clean; DRC still running when written |
+| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
 | RTL against the final netlist | pass | still running when written |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
@@ -95,7 +97,7 @@ index. Why the reroute loses that much is not analysed.
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
 (`make signoff`), with scan chains, balanced clock trees, routing on met1
-to met4, antenna repair, an ECO stage, filler and GDS. In run r18, routing,
+to met4, antenna repair, an ECO stage, filler and GDS. In run r18, DRC, LVS, routing,
 placement, grid, antennas, equivalence, structure, crossings, gate-level
 simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
 and so do the own four-state, stop/restart, idle power and floorplan checks.
