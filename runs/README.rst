@@ -59,5 +59,5 @@ r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0      
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r09), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r18), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

@@ -189,9 +189,15 @@ mutants
 equiv, gatesim pass                              pass
 crossings
 drc, lvs, rtl  not reached, pass, not reached    drc pass (60 min), lvs pass, rtl
-                                                 still running after 67 min
-verdict        not reached                       not reached
+                                                 pass (70 min; 301 of 34,244
+                                                 points by 20,000 random cycles)
+verdict        not reached                       ``SIGNOFF OPEN``: 25 pass, slack,
+                                                 clocks and electrical open
 ============== ================================= =================================
+
+``make signoff`` took 5 h 28 min (the flow to views 4 h 18 min) and ended
+with an error, because the own clock report fails on insertion and skew.
+``runs/signoff.csv`` holds this run's figures.
 
 The own checks gave idle power 12.67% (4.905 of 38.712 mW, limit 15%),
 stop/restart 42 and 42 stops with 0 mismatches in 94,637 chips, four-state

@@ -22,9 +22,8 @@ between them.
 The design is **not signed off**. Release 1.0 (tag `v1.0`) is the design
 as it stands, with the misses below open. Its figures are those of run r18,
 `make signoff` from a clean clone of `836e790` with an empty build folder
-at the pinned count of 8 threads, whose sign-off verdict had not been reached when this was written (the
-RTL-to-netlist proof still running after 67 minutes; every other check had
-reported).
+at the pinned count of 8 threads, whose sign-off verdict is `SIGNOFF OPEN`: 25 checks pass, and slack,
+clocks and electrical fail on items that stand in `signoff/pending`.
 The tagged commit adds only documents, records and the pending list to
 `836e790`. The table gives each target of the specification against the
 figure of that run. Figures that rest on the typical-only SRAM models are estimates.
@@ -51,7 +50,7 @@ figure of that run. Figures that rest on the typical-only SRAM models are estima
 | Scan shift through every chain, final netlist | pass | 8 chains, 11,106 flops, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
 | DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
-| RTL against the final netlist | pass | still running when written |
+| RTL against the final netlist | pass | pass (301 of 34,244 compare points, in the equalizers, rest on 20,000 random cycles rather than a proof) |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
 ## Status
@@ -100,7 +99,11 @@ modes, and a scripted flow from RTL to GDS and hand-off views
 to met4, antenna repair, an ECO stage, filler and GDS. In run r18, DRC, LVS, routing,
 placement, grid, antennas, equivalence, structure, crossings, gate-level
 simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
-and so do the own four-state, stop/restart, idle power and floorplan checks.
+and so do the RTL-to-netlist check and the own four-state, stop/restart,
+idle power, scan shift and floorplan checks.
+
+The own clock report fails on insertion and core_clk skew, so `make
+signoff` ends with an error after the sign-off.
 
 Open, each in `signoff/pending` with its figure from run r18: functional
 setup at ss (-0.965 ns) and one shift hold input at ff (-0.022 ns), 217
