@@ -458,16 +458,18 @@ set replayed [netlist_snapshot $block]
 # sized clkbuf_1 for 500 um of fb_rdata wire that legalization made when it
 # moved the buffer out of a capture fence (3.6 ns at ss). Small buffers are
 # left out, and a second pass on placement estimates mends stretched nets.
-# scan_mode is lifted for it, as in the flow.
+# scan_mode and scan_en are lifted for it, since the repair skips nets under
+# case analysis. With scan_en held, 103 of the 127 slew pins left at ss were
+# test enables of clock gates (run r16's routed database).
 set_dont_use [concat $flow_dont_use $eco_dont_use]
 hold_scan_clk_nets
-unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 legalize_changes $before
 estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 legalize_changes $before
-set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 write_edits $replayed [netlist_snapshot $block] $build/eco_design_edits.tcl "design repair"
 
 # --------------------------------------------------------------------------

@@ -105,6 +105,12 @@ idle power, scan shift and floorplan checks.
 The own clock report fails on insertion and core_clk skew, so `make
 signoff` ends with an error after the sign-off.
 
+After `v1.0`, the ECO's design repair also lifts the case analysis on
+`scan_en`, whose clock gate test enables were most of r18's slew misses. On
+run r16's routed database it left 12 slew pins at ss before the reroute,
+against 127 with `scan_en` held. It has not been in a whole run, so the
+figures above do not include it.
+
 Open, each in `signoff/pending` with its figure from run r18: functional
 setup at ss (-0.965 ns) and one shift hold input at ff (-0.022 ns), 217
 slew pins at ss, 25 clock pins over the edge limit at tt, and clock
