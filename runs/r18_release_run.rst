@@ -12,7 +12,8 @@ build folder, at the pinned count of 8 threads, with ``RUN_NAME=r18``. The
 design is that of run r16. Two flow changes follow from a reading of run
 r16's sign-off reports, each judged on r16's own databases before this run
 started (sections 1 and 2). Run r17, a clean run of ``fa74065`` (r16's
-scripts), shared the machine at a lower priority (section 5).
+scripts), shared the machine at a lower priority until it was stopped
+(``r17_stopped_run.rst``).
 
 1 Functional setup after the ECO
 ================================
