@@ -152,7 +152,7 @@ $(FLOW_DIR)/route.odb: $(STAMPS)/route
 eco: $(FLOW_DIR)/eco.odb
 
 $(STAMPS)/eco: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_func.tcl flow/scripts/common.tcl constraints/func.sdc constraints/shift.sdc,$(call settings,eco) $(call settings,route) $(call settings,grt) $(call settings,cts) $(call settings,place))
+	$(call stamp,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/scripts/eco.tcl flow/scripts/eco_shift.tcl flow/scripts/eco_func.tcl flow/scripts/eco_route.tcl flow/scripts/eco_clock.tcl flow/scripts/common.tcl constraints/func.sdc constraints/shift.sdc,$(call settings,eco) $(call settings,route) $(call settings,grt) $(call settings,cts) $(call settings,place))
 
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco
 	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/eco.log flow/scripts/eco.tcl > /dev/null

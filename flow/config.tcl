@@ -231,16 +231,22 @@ set route_antenna_margin     10
 # The flow repairs the functional mode only, so the ECO repairs hold and
 # removal in shift as well. Reset pins that the hold repair leaves short of
 # removal get delay cells, one a round. Buffers below size 4 are left out of
-# the design repair, which sizes new nets without parasitics.
+# the design repair, which sizes new nets without parasitics. Setup is
+# repaired past its goal by the margin, in rounds that each start from the
+# extraction, since the repair reads estimates on every net it touches.
 set eco_shift_hold_margin   0.10
+set eco_shift_final_margin  0.05
 set eco_removal_cell        sky130_fd_sc_hd__dlygate4sd3_1
 set eco_removal_rounds      4
 set eco_hold_margin         0.02
 set eco_hold_buffer_percent 1
 set eco_hold_passes         20
-set eco_setup_margin        0.0
+set eco_setup_margin        0.10
+set eco_setup_goal          0.05
+set eco_setup_rounds        4
 set eco_setup_passes        10
 set eco_slew_margin         20
+set eco_split_buffer        sky130_fd_sc_hd__buf_8
 set eco_cap_margin          10
 set eco_dont_use {
   sky130_fd_sc_hd__buf_1
@@ -251,7 +257,18 @@ set eco_dont_use {
 
 # The kit's extraction rules, by the corner that each serves
 set eco_rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
-set eco_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min}
+set eco_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
+
+# Clock pins are held to the edge limit at the typical corner. A leaf with
+# slower pins gets a driver beside each group of them within the reach.
+set eco_clock_corner        tt_025C_1v80
+set eco_clock_slew          0.140
+set eco_clock_reach         100
+
+# Routing attempts in order: keep the untouched wires, route every net but
+# the clock nets again along its guides, or every net. Keeping stopped on
+# DRT-1231 on r16's and r18's databases, so it is not tried.
+set eco_route_attempts      {signals all}
 
 set eco_antenna_rounds      3
 set eco_antenna_iterations  2

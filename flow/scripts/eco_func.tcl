@@ -21,6 +21,7 @@ if {$step eq "check"} {
 
 read_db $build/route.odb
 set block [ord::get_db_block]
+set original [netlist_snapshot $block]
 read_eco_views route [list $corner]
 read_mode_sdc constraints/func.sdc
 report_mode $reports/eco_func_before_$corner.rpt \
@@ -39,16 +40,30 @@ set before [netlist_snapshot $block]
 # estimates, and the rest are read from the extraction again.
 set_wire_parasitics
 estimate_parasitics -placement
-read_eco_spef route
+restore_extraction route $original
 
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 set_dont_use [concat $flow_dont_use $eco_dont_use]
 hold_scan_clk_nets
+
+# The repair estimates every net that it touches from placement, a resized
+# driver's too, and read 0.43 ns better than the extraction on the same
+# netlist (run r18: +0.011 against -0.421 ns). After each round the nets
+# that kept their pins take the extraction back, and the next round starts
+# from that.
 if {$step eq "setup"} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal \
-    -max_passes $eco_setup_passes -verbose
+  for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal \
+      -max_passes $eco_setup_passes -verbose
+    restore_extraction route $original
+    set worst [sta::worst_slack_cmd max]
+    puts [format "Setup round %d: worst slack %.3f ns with extracted nets" $round [expr {$worst * 1e9}]]
+    if {$worst >= $eco_setup_goal * 1e-9} {
+      break
+    }
+  }
 }
 repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose

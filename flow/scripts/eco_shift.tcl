@@ -7,12 +7,12 @@
 # ECO_STEP=repair writes the edits for the functional session to replay, and
 # ECO_STEP=check times the finished ECO database.
 set step $::env(ECO_STEP)
-if {$step eq "repair"} {
-  read_db $build/route.odb
-  read_eco_views route $cts_corners
-} else {
+if {$step eq "check"} {
   read_db $build/eco.odb
   read_eco_views eco $cts_corners
+} else {
+  read_db $build/route.odb
+  read_eco_views route $cts_corners
 }
 set block [ord::get_db_block]
 read_mode_sdc constraints/shift.sdc
@@ -21,6 +21,34 @@ if {$step eq "check"} {
   report_mode $reports/eco_shift_after.rpt "Shift mode after the ECO, extracted parasitics"
   return
 }
+# ECO_STEP=final repairs hold again on all functional edits, which can take
+# delay out of shift paths (an input path missed by 0.021 ns at ff in run
+# r18 after the design repair resized its buffer).
+if {$step eq "final"} {
+  set original [netlist_snapshot $block]
+  foreach file $::env(ECO_EDITS) {
+    source $file
+  }
+  global_connect
+  set before [netlist_snapshot $block]
+  set_wire_parasitics
+  estimate_parasitics -placement
+  restore_extraction route $original
+  report_mode $reports/eco_shift_final_before.rpt \
+    "Shift mode on the functional edits, edited nets estimated"
+  set_dont_use $flow_dont_use
+  hold_scan_clk_nets
+  repair_timing -hold -hold_margin $eco_shift_final_margin \
+    -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose
+  pad_short_pins removal 0.0 $eco_removal_rounds eco_removal_final
+  pad_short_pins hold 0.0 $eco_removal_rounds eco_shift_hold_final
+  legalize_changes $before
+  write_edits $before [netlist_snapshot $block] $build/eco_shift_final_edits.tcl \
+    "shift-mode session on the functional edits"
+  report_mode $reports/eco_shift_final.rpt "Shift mode after its final repair, edited nets estimated"
+  return
+}
+
 report_mode $reports/eco_shift_before.rpt "Shift mode before the ECO, extracted parasitics"
 set before [netlist_snapshot $block]
 set_wire_parasitics

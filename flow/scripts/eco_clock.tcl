@@ -1,0 +1,120 @@
+# ==========================================================================
+# eco_clock.tcl
+# Clock edge session of the ECO stage
+# ==========================================================================
+
+# eco.tcl runs this session with ECO_MODE=clock on the routed database. It
+# writes the edits that the functional session replays first.
+read_db $build/route.odb
+set block [ord::get_db_block]
+set original [netlist_snapshot $block]
+read_eco_views route [list $eco_clock_corner]
+read_mode_sdc constraints/func.sdc
+
+# --------------------------------------------------------------------------
+# Clock pins with slow edges, by leaf net
+# --------------------------------------------------------------------------
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[sta::get_property $pin slew_max] > $eco_clock_slew} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend leaves $net [get_full_name $pin]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Leaf drivers beside the sinks
+# --------------------------------------------------------------------------
+# The sinks of a slow leaf sit far from its driver (in run r18, eleven AXI
+# data registers 300 um from theirs, and the sym reset synchronizer at its
+# pin 750 um away). Each group of such sinks gets a driver of its own, of
+# the leaf driver's cell and from the same net, at the group's centre, so
+# the stage count stays the same and the long wire moves up to the
+# stronger net above. Where the group is the whole leaf, its driver moves.
+proc sink_groups {pins reach} {
+  set points {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+    lappend points [list $pin $x $y]
+  }
+  set groups {}
+  while {[llength $points]} {
+    set group [list [lindex $points 0]]
+    set points [lrange $points 1 end]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set rest {}
+      foreach point $points {
+        set near 0
+        foreach member $group {
+          if {abs([lindex $point 1] - [lindex $member 1]) + abs([lindex $point 2] - [lindex $member 2]) <= $reach} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend group $point
+          set grown 1
+        } else {
+          lappend rest $point
+        }
+      }
+      set points $rest
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+set index 0
+dict for {name pins} $leaves {
+  set net [sta::sta_to_db_net [get_nets $name]]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
+    puts "Clock leaf $name: [llength $pins] slow pins, no buffer drives it"
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  foreach group [sink_groups $pins [to_dbu $eco_clock_reach]] {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {[llength $group] == $sinks} {
+      $driver setLocation $x $y
+      puts [format "Clock leaf %s: driver moved to (%.1f, %.1f) um" $name [to_um $x] [to_um $y]]
+      continue
+    }
+    set buffer_name eco_clock_leaf_[incr index]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${buffer_name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf
+    foreach member $group {
+      set iterm [sta::sta_to_db_pin [get_pins [lindex $member 0]]]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts [format "Clock leaf %s: %d of its sinks to %s at (%.1f, %.1f) um" $name [llength $group] \
+      $buffer_name [to_um $x] [to_um $y]]
+  }
+}
+global_connect
+set before $original
+legalize_changes $before
+write_edits $original [netlist_snapshot $block] $build/eco_clock_edits.tcl "clock edge session"
+puts "Clock edge session: [dict size $leaves] slow leaves, $index new leaf drivers"
