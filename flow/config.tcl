@@ -270,8 +270,12 @@ set eco_clock_reach         100
 # DRT-1231 on r16's and r18's databases, so it is not tried.
 set eco_route_attempts      {signals all}
 
+# One repair iteration a round, as in the route stage. With two, the
+# repair warned that a detailed route allows one (GRT-0121), and run r19's
+# first round put 191 diodes whose reroute stalled at 21 violations after
+# 15 iterations, where the route stage's 178 cleared in 7.
 set eco_antenna_rounds      3
-set eco_antenna_iterations  2
+set eco_antenna_iterations  1
 set eco_antenna_margin      10
 
 # --------------------------------------------------------------------------

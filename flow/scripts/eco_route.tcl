@@ -47,6 +47,7 @@ if {$::env(ECO_WIRES) eq "keep"} {
   puts "ECO: wires destroyed on $destroyed nets, $unguided without guides"
   detailed_route {*}$route_args
 }
+write_db $build/eco_routed.odb
 
 # --------------------------------------------------------------------------
 # Antennas
