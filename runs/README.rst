@@ -56,6 +56,10 @@ r17   make signoff, clean checkout  route (not  --       --       --     0      
       of fa74065, stopped for r18   finished)                              (grt)
 r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0         0     3,240,844
       checkout of 836e790
+r19   reworked ECO, r18 continued   eco (not    +0.08    not      +0.10  --        21    --
+      at ee570c7, stopped in its    finished)   (before  read     (ff,            (router,
+      antenna round                             reroute)          before          antenna
+                                                                  reroute)        round)
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

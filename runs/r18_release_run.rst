@@ -223,6 +223,8 @@ clock arrives 0.26 ns earlier and the data 0.10 ns later than on the routed
 database before any repair, so the repair's gain on that path did not
 survive the reroute. Whether the replayed edits, their legalization in the
 routing session or the rerouted wires take it back has not been analysed.
+(The later analysis in ``r19_release_run.rst``, section 1, finds the capture
+clock unchanged and the loss in the repair's estimates and the reroute.)
 A repair on the extracted ECO database, followed by a second ECO round, is
 the next step.
 

@@ -1,0 +1,193 @@
+.. ==========================================================================
+.. r19_release_run.rst
+.. ECO rework and release run from a clean checkout
+.. ==========================================================================
+
+==========================
+Run r19: ECO Rework
+==========================
+
+Run r18's ECO met setup at ss before its reroute and sign-off then read
+-0.965 ns. This record finds the cause on r18's own databases, gives the
+changes to the ECO stage that follow from it and from r18's other misses,
+and reports run r19, which took r18's routed database through the reworked
+ECO, the final stages and the whole sign-off.
+
+1 Setup lost in r18's ECO
+=========================
+
+The worst path of r18's sign-off (``u_axi_regs.cfg_codes_log2[0]`` to
+``u_code_gen.hop_index[6]``) was timed at ss on three states of r18's
+databases, each in a session of one corner with the kit's maximum
+extraction rules:
+
+========================================= ========= ========= =========
+State                                     Arrival   Required  Slack
+========================================= ========= ========= =========
+routed database                           16.719    16.107    -0.612
+routed database with the ECO's edits,     16.281    15.860    -0.421
+extraction kept on nets whose pins did
+not change, new nets estimated
+ECO database, extracted                   16.819    15.855    -0.964
+========================================= ========= ========= =========
+
+Two causes add up.
+
+The repair's own figure (+0.011 ns) was not what its edits give. The
+repair estimates every net that it touches from placement, a resized
+driver's nets too, and those estimates lie well below the extraction of
+the routed wires. Its edits, replayed on the routed database with the
+extraction kept wherever a net's pins did not change, give -0.421 ns.
+
+The reroute then lengthened wires well away from the edits. To get past
+DRT-1231 the ECO destroyed the wires of all 407 reset nets, and their
+reroute started from 20,493 violations. Between the extractions of the
+routed and the ECO database, 1,721 nets gained more than 1 fF, clock trunk
+nets up to 22 fF, and every stage of the path above arrived later (0.54 ns
+in all). The capture clock arrived at the same time (16.887 and 16.905 ns).
+The required time fell by 0.25 ns only because the path now ends on a
+falling data edge, whose setup time is 0.759 ns against 0.490 ns for the
+rising edge of the routed database. r18's record put this down to the
+capture clock, which is wrong.
+
+2 Changes to the ECO
+====================
+
+Each change is in ``flow/scripts/eco*.tcl`` and ``flow/config.tcl``.
+
+- Setup is repaired in up to four rounds. After each round, the nets whose
+  pins did not change take the extraction back and the rest keep their
+  estimates, and the next round starts from there. The repair aims 0.10 ns
+  past zero and stops once 0.05 ns is reached with the extraction.
+- Routing runs in a session of its own on a checkpoint of the placed edits
+  (``eco_placed.odb``). The first attempt keeps every wire that the edits
+  did not touch. Only if it stops (for example on DRT-1231) does a second
+  attempt destroy the reset nets' wires, as before.
+- A last shift-mode session repairs hold and removal on all the functional
+  edits. In r18 the design repair took delay out of a shift path after the
+  shift session had met it (``s_axi_wdata[2]``, -0.022 ns at ff).
+- Nets that the design repair leaves over the slew limit get a buffer
+  halfway between driver and loads. They are long nets whose driver is
+  already large, mostly the AXI write data into the tap SRAM, which runs
+  450 um from the north pins around the macro to its data face.
+- The design repair may size the scan_clk buffers ahead of the root muxes
+  (a buf_2 drove the sym root mux at 1.10 ns in r18). The timing repairs
+  still keep them.
+- A session at tt, with the kit's nominal rules, finds clock pins over
+  0.140 ns and gives each group of them within 100 um a leaf driver of its
+  own, of the leaf driver's cell and from the same net. Where the group is
+  the whole leaf, the driver moves to it. In r18 the 25 slow clock pins sat
+  on three leaves whose drivers were 200 to 750 um from their sinks (the
+  sym reset synchronizer, which is placed at its pin, among them).
+
+3 Trials on r18's routed database
+=================================
+
+The changes were tried on copies of r18's routed database, each trial at 4
+threads from a copy of the scripts. Before routing, with the nets whose
+pins changed estimated and the rest extracted, they gave:
+
+======================================== ============ =============
+Figure at ss                             r18's ECO    reworked ECO
+======================================== ============ =============
+setup after the repair                   -0.421       +0.076 (three
+                                         (+0.011 as   rounds: -0.290,
+                                         it read)     -0.169, +0.076)
+slew pins after the design repair        201          0 (9 nets split)
+shift removal on the functional edits    not timed    -0.155 (2 pins),
+                                                      then +0.287
+======================================== ============ =============
+
+A trial route that kept every untouched wire stopped after 2 minutes on
+DRT-1231, at ``u_symbol_reg.entry_q[919]_reg/RESET_B`` and
+``u_preeq0.m0_sample_q[13]_reg/RESET_B``, cells and nets that the ECO had
+not touched and whose neighbours had not moved, although its own pin
+access, like a pin access run on the routed database alone, had found
+every standard cell pin accessible (``#stdCellPinNoAp = 0``). Keeping
+wires is therefore not tried, and the ECO routes every signal net again
+along its stored guides.
+
+4 Run r19
+=========
+
+A clean clone of ``8b5580c`` was started with ``make route`` at 02:20 and
+stopped in global routing at 03:13, because a whole run from a clean
+checkout (5.5 hours in r18) could not finish its sign-off within the
+working day. Run r19 instead copied r18's build folder into a clone of
+``ee570c7`` and ran ``RUN_NAME=r19 make signoff`` there. Every stage up to
+routing found its inputs unchanged and kept r18's databases, so r19 is r18
+continued from its routed database with the reworked ECO, at 8 threads.
+
+The sessions of the ECO are summarized below, each report taken in its own
+session, with the extraction of the routed database and the nets whose
+pins changed estimated.
+
+============================== ============ ============ ==============
+Session                        Check        Before       After repair
+============================== ============ ============ ==============
+shift, both corners            hold, ss     -0.142 (14)  +0.379
+                               removal, ss  -0.934 (53)  +0.316
+                               hold, ff     -0.175 (37)  +0.100
+                               removal, ff  -0.338 (47)  +0.109
+clock edges, tt                slow leaves  4            two drivers
+                                                         moved, two
+                                                         added
+design repair, both corners    slew at ss   536 pins     0 pins (534
+                                                         resized, 103
+                                                         buffers, 9
+                                                         nets split)
+functional, ss                 setup        -0.615 (465) +0.076
+                               hold         +0.293       +0.489
+functional, ff                 hold         +0.062       +0.100
+shift on all edits             removal, ss  +0.287       +0.287
+                               hold, ff     +0.040       +0.051 (one
+                                                         delay cell)
+============================== ============ ============ ==============
+
+The routing session destroyed the wires of 50,702 signal nets, every one
+with a stored guide, and kept the clock wires. Its detailed route took
+1 h 42 min to zero violations, against 30 min for the route stage's first
+route of the whole design:
+
+.. code-block:: text
+
+   route stage (r18):  36529 14214 12625 2137 429 131 54 12 11 ... 0
+   ECO route (r19):    40375 13430 10194 3732 2306 1654 1211 1034 831
+                       601 357 83 29 25 25 23 14 14 1 1 1 0
+
+The first antenna round found 77 violations and put 191 diodes (one net
+with diodes already was left, GRT-0243), and its reroute went 3972, 1047,
+826, 532, 446, 348, 332, 305, 168, 166, 124, 33, 28 and then stayed at 21
+from its 14th iteration on, at about a minute an iteration. The route
+stage's first round had cleared 178 diodes in 7 iterations. The ECO ran
+two repair iterations a round, for which the repair warns that a detailed
+route allows one (GRT-0121). The ECO now runs one a round, as the route
+stage does, and writes a checkpoint after its first route
+(``7dcfdb1``); neither has been run yet.
+
+A second routing trial, which also destroyed the clock wires (52,555 nets),
+ran beside r19 at 7 threads from 04:48 and was stopped at 05:15, in its
+first iteration (41,648 violations), once r19's route was clean.
+
+Run r19 was stopped in that antenna round, before its ECO database, its
+final stages and its sign-off. No figure after routing comes from it.
+
+5 What the runs show
+====================
+
+The setup loss of r18 is explained, and both parts of it are taken out of
+the ECO. With the extraction restored between rounds the repair meets
+setup at ss before routing (+0.076 ns), and the new design repair and
+splits leave no slew pin. Whether routing every signal net again keeps
+that figure is not known, since no reroute of this kind reached an
+extraction. The route of the edits takes three times as long as the
+route stage's, and its antenna round stalls with two repair iterations.
+
+Not run or not known:
+
+- timing, slew and clock edges after the reworked ECO's reroute;
+- whether the clock edge session's new and moved leaf drivers bring the
+  25 slow clock pins of r18 under 150 ps at tt;
+- the shift-mode session on all edits and the func-mode effect of its one
+  delay cell, beyond the estimates before routing;
+- the reworked ECO in a whole run from a clean checkout.

@@ -88,10 +88,27 @@ are given below.
 Runs r13, r14 and r16 were stopped in or continued after their ECO stage
 (`runs/r14_padded_cluster_run.rst`, `runs/r16_release_run.rst`), and run
 r17, a clean run of r16's scripts, was stopped for r18
-(`runs/r17_stopped_run.rst`). In r18 the ECO's repair met setup at ss
-(+0.011 ns with the edited nets estimated), and its reroute of the edits and
-of every reset net lost about 1 ns on the configuration paths into the hop
-index. Why the reroute loses that much is not analysed.
+(`runs/r17_stopped_run.rst`).
+
+The setup miss of r18 has two causes, found on r18's own databases
+(`runs/r19_release_run.rst`). The ECO's repair read +0.011 ns because it
+estimates every net that it touches, and its edits give -0.421 ns with the
+extraction kept on the nets whose pins did not change. The reroute, which
+destroyed every reset net's wires to get past DRT-1231, then lengthened
+1,721 untouched nets and cost the worst path another 0.54 ns. The ECO has
+been reworked since `v1.0` (commits `ee570c7` and `7dcfdb1`): setup is
+repaired in rounds that each start from the extraction, every signal net is
+routed again along its stored guides from a checkpoint, the shift mode's
+hold is repaired once more on all functional edits, long nets left over
+the slew limit get a buffer halfway, the design repair may size the
+scan_clk buffers, and a session at tt gives slow clock leaves a driver
+beside their sinks. On r18's routed database the reworked ECO reached
++0.076 ns of setup at ss with the extraction and left no slew pin before
+its reroute. Run r19 (r18 continued at `ee570c7`) routed the edits to zero
+violations in 1 h 42 min, but its first antenna round stalled at 21 router
+violations, and the run was stopped before its sign-off. No
+figure after routing comes from the reworked ECO yet, so the table above
+still gives r18's figures.
 
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
@@ -106,10 +123,7 @@ The own clock report fails on insertion and core_clk skew, so `make
 signoff` ends with an error after the sign-off.
 
 After `v1.0`, the ECO's design repair also lifts the case analysis on
-`scan_en`, whose clock gate test enables were most of r18's slew misses. On
-run r16's routed database it left 12 slew pins at ss before the reroute,
-against 127 with `scan_en` held. It has not been in a whole run, so the
-figures above do not include it.
+`scan_en`, whose clock gate test enables were most of r18's slew misses.
 
 Open, each in `signoff/pending` with its figure from run r18: functional
 setup at ss (-0.965 ns) and one shift hold input at ff (-0.022 ns), 217
@@ -138,7 +152,9 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
 module, Python 3 with NumPy, and the sky130A PDK with the sky130 SRAM macros
 in `$PDK_ROOT`. The routing and view stages read the sky130hd extraction
-rules of the installed OpenROAD flow scripts (`$FLOW_HOME`) at run time.
+rules of the installed OpenROAD flow scripts (`$FLOW_HOME`) at run time,
+and the ECO the kit's own OpenRCX rules for each corner
+(`$PDK_ROOT/sky130A/libs.tech/openlane`).
 
 ## Commands
 
