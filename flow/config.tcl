@@ -272,8 +272,8 @@ set eco_route_attempts      {signals all}
 
 # One repair iteration a round, as in the route stage. With two, the
 # repair warned that a detailed route allows one (GRT-0121), and run r19's
-# first round put 191 diodes whose reroute stalled at 21 violations after
-# 15 iterations, where the route stage's 178 cleared in 7.
+# first round put 191 diodes whose reroute took 20 iterations and 55
+# minutes, where the route stage's 178 cleared in 7.
 set eco_antenna_rounds      3
 set eco_antenna_iterations  1
 set eco_antenna_margin      10
