@@ -56,10 +56,10 @@ r17   make signoff, clean checkout  route (not  --       --       --     0      
       of fa74065, stopped for r18   finished)                              (grt)
 r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0         0     3,240,844
       checkout of 836e790
-r19   reworked ECO, r18 continued   eco (not    +0.08    not      +0.10  --        21    --
-      at ee570c7, stopped in its    finished)   (before  read     (ff,            (router,
-      antenna round                             reroute)          before          antenna
-                                                                  reroute)        round)
+r19   reworked ECO, r18 continued   eco         -0.86    not      +0.09  --        0     3,241,612
+      at ee570c7                    (sign-off   (ECO's   read     (ff)            (router)
+                                    not         check)
+                                    finished)
 ===== ============================= =========== ======== ======== ====== ========= ===== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

@@ -157,37 +157,75 @@ route of the whole design:
 
 The first antenna round found 77 violations and put 191 diodes (one net
 with diodes already was left, GRT-0243), and its reroute went 3972, 1047,
-826, 532, 446, 348, 332, 305, 168, 166, 124, 33, 28 and then stayed at 21
-from its 14th iteration on, at about a minute an iteration. The route
-stage's first round had cleared 178 diodes in 7 iterations. The ECO ran
-two repair iterations a round, for which the repair warns that a detailed
-route allows one (GRT-0121). The ECO now runs one a round, as the route
-stage does, and writes a checkpoint after its first route
-(``7dcfdb1``); neither has been run yet.
+826, 532, 446, 348, 332, 305, 168, 166, 124, 33, 28, 21, 21, 21, 8, 8, 6,
+6, 6 and 0, in 55 minutes. The second round put 4 diodes and its reroute
+went from 497 violations to 0 in 32 minutes, and no antenna violation was
+left. The route stage's first round had cleared 178 diodes in 7
+iterations. The ECO ran two repair iterations a round, for which the
+repair warns that a detailed route allows one (GRT-0121). The ECO now runs
+one a round, as the route stage does, and writes a checkpoint after its
+first route (``7dcfdb1``). Neither has been run yet. The whole ECO took
+3 h 47 min (r18: 1 h 56 min).
 
 A second routing trial, which also destroyed the clock wires (52,555 nets),
 ran beside r19 at 7 threads from 04:48 and was stopped at 05:15, in its
 first iteration (41,648 violations), once r19's route was clean.
 
-Run r19 was stopped in that antenna round, before its ECO database, its
-final stages and its sign-off. No figure after routing comes from it.
+The ECO's checks after its reroute, each corner in its own session with
+the kit's extraction of the ECO database, are given below against r18's.
 
+=========================== ====================== ======================
+Check                       r18 ECO database       r19 ECO database
+=========================== ====================== ======================
+func setup, ss              -0.964 (328)           -0.858 (401)
+func removal, ss            +0.041                 -0.069 (12)
+func hold, ss / ff          +0.381 / met           +0.403 / +0.093
+slew pins, ss               217                    8
+shift hold, ss / ff         +0.042 / -0.021 (1)    +0.094 / +0.002
+shift removal, ss / ff      met                    +0.311 / +0.100
+design area (um2)           3,240,844              3,241,612
+=========================== ====================== ======================
+
+The worst path still ends at ``u_code_gen.hop_index[6]``, now from
+``u_axi_regs.cfg_codes_log2[2]``:
+
+.. code-block:: text
+
+   4.058 ^ u_axi_regs.cfg_codes_log2[2]_reg/CLK
+   5.420 ^ u_axi_regs.cfg_codes_log2[2]_reg/Q   (0.175 pF, slew 0.740)
+   7.236 ^ place8942/X                          (three rebuffers, buf_12,
+                                                 0.190 pF)
+  16.676 v u_code_gen.hop_index[6]_reg/D
+  -0.858   slack (VIOLATED)
+
+The repair's rounds met this endpoint with the routed database's
+extraction, and the reroute of every signal net lost about 0.9 ns on it,
+as the reroute of the reset nets did in r18. Most of the loss therefore
+comes with rerouting itself, whichever nets are rerouted. The
+configuration registers sit by the AXI pins at the north edge and the code
+generator in the centre, so these paths cross about 1 mm. The 12 removal misses are AXI data and address registers
+(``u_axi_regs.access_data[6]`` and others), whose clock leaves the clock
+edge session moved, so their clock now arrives later than their reset at
+ss. The functional session repairs hold but does not pad removal pins.
+
+The run then went on through the final stages and its sign-off, which had
+not finished when this record was written.
 5 What the runs show
 ====================
 
-The setup loss of r18 is explained, and both parts of it are taken out of
-the ECO. With the extraction restored between rounds the repair meets
-setup at ss before routing (+0.076 ns), and the new design repair and
-splits leave no slew pin. Whether routing every signal net again keeps
-that figure is not known, since no reroute of this kind reached an
-extraction. The route of the edits takes three times as long as the
-route stage's, and its antenna round stalls with two repair iterations.
+The setup loss of r18 is explained in part. The repair's estimates are
+taken out of the ECO (+0.076 ns with the extraction before the reroute),
+but routing every signal net again loses about as much as r18's reroute
+did, so setup at ss is still missed (-0.858 ns). A repair after the
+reroute, on the extraction of the ECO database, is the next step, and the
+configuration paths into the code generator need a register stage or
+registers nearer their loads if they are to close with margin. Slew pins
+fell from 217 to 8, and the shift mode now meets hold at both corners. The
+clock edge session's moves cost 12 removal misses at ss.
 
 Not run or not known:
 
-- timing, slew and clock edges after the reworked ECO's reroute;
-- whether the clock edge session's new and moved leaf drivers bring the
-  25 slow clock pins of r18 under 150 ps at tt;
-- the shift-mode session on all edits and the func-mode effect of its one
-  delay cell, beyond the estimates before routing;
+- sign-off of run r19 (it was still running when this record was
+  written) and so its clock edges at tt, DRC and LVS;
+- the one-iteration antenna rounds and the checkpoint of ``7dcfdb1``;
 - the reworked ECO in a whole run from a clean checkout.
