@@ -104,11 +104,15 @@ the slew limit get a buffer halfway, the design repair may size the
 scan_clk buffers, and a session at tt gives slow clock leaves a driver
 beside their sinks. On r18's routed database the reworked ECO reached
 +0.076 ns of setup at ss with the extraction and left no slew pin before
-its reroute. Run r19 (r18 continued at `ee570c7`) routed the edits to zero
-violations in 1 h 42 min, but its first antenna round stalled at 21 router
-violations, and the run was stopped before its sign-off. No
-figure after routing comes from the reworked ECO yet, so the table above
-still gives r18's figures.
+its reroute. In run r19 (r18 continued at `ee570c7`) its reroute of every
+signal net then lost about 0.9 ns on the same paths, and the ECO's own
+checks after it read setup -0.858 ns at ss (401 endpoints), 12 removal
+misses at ss of up to -0.069 ns on AXI registers whose clock leaves it
+moved, 8 slew pins, and shift hold met at both corners. Its sign-off had
+not finished when this was written, so the table above still gives r18's
+figures. The configuration paths from the AXI registers at the north edge
+into the code generator in the centre cross about 1 mm, and a repair after
+the reroute is the next step.
 
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
