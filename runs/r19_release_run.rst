@@ -208,8 +208,30 @@ generator in the centre, so these paths cross about 1 mm. The 12 removal misses 
 edge session moved, so their clock now arrives later than their reset at
 ss. The functional session repairs hold but does not pad removal pins.
 
-The run then went on through the final stages and its sign-off, which had
-not finished when this record was written.
+The run then went on through the final stages (3 and 8 minutes) and its
+sign-off, which had given no verdict when this record was written. Its
+setup report at ss reads -0.8594 ns, as the ECO's check does. The clock
+pins' edges at tt were read by the project's own script on r19's final
+database with sign-off's typical-corner SPEF: none is over 150 ps, the
+worst 141 ps (``u_framer.profile`` registers), where r18 had 25 over, the
+worst 333 ps. That reading is not sign-off's verdict.
+
+The own checks beside the sign-off gave:
+
+========================== ============================== =================
+Check                      r19                            r18
+========================== ============================== =================
+clock report, ss           core_clk 4.267 / 0.704,        4.248 / 0.674,
+(insertion / skew, ns)     axi_clk 4.195 / 0.445,         4.287 / 0.450,
+                           sym_clk 2.092 / 0.262          2.049 / 0.210
+idle power                 12.68% (4.909 of 38.700 mW)    12.67%
+stop/restart               42 + 42 stops, 0 mismatches    same
+                           in 94,637 chips
+four-state                 40 of 40                       40 of 40
+scan shift                 8 chains, 11,106 flops, pass;  same
+                           a cut chain fails
+floorplan targets          pass                           pass
+========================== ============================== =================
 5 What the runs show
 ====================
 
@@ -220,12 +242,15 @@ did, so setup at ss is still missed (-0.858 ns). A repair after the
 reroute, on the extraction of the ECO database, is the next step, and the
 configuration paths into the code generator need a register stage or
 registers nearer their loads if they are to close with margin. Slew pins
-fell from 217 to 8, and the shift mode now meets hold at both corners. The
-clock edge session's moves cost 12 removal misses at ss.
+fell from 217 to 8, the shift mode now meets hold at both corners, and no
+clock pin is over the edge limit at tt by the project's own reading. The
+clock edge session's moves cost 12 removal misses at ss, and core_clk's
+skew rose from 0.674 to 0.704 ns.
 
 Not run or not known:
 
-- sign-off of run r19 (it was still running when this record was
-  written) and so its clock edges at tt, DRC and LVS;
+- the verdict of run r19's sign-off (it was still running when this
+  record was written), and with it DRC, LVS, antennas and the
+  RTL-to-netlist check of its final database;
 - the one-iteration antenna rounds and the checkpoint of ``7dcfdb1``;
 - the reworked ECO in a whole run from a clean checkout.

@@ -109,8 +109,15 @@ signal net then lost about 0.9 ns on the same paths, and the ECO's own
 checks after it read setup -0.858 ns at ss (401 endpoints), 12 removal
 misses at ss of up to -0.069 ns on AXI registers whose clock leaves it
 moved, 8 slew pins, and shift hold met at both corners. Its sign-off had
-not finished when this was written, so the table above still gives r18's
-figures. The configuration paths from the AXI registers at the north edge
+not given a verdict when this was written (its setup report at ss reads
+-0.859 ns, as the ECO does), so the table above still gives r18's figures.
+On r19's final database, with sign-off's typical-corner parasitics, no
+clock pin is over 150 ps (worst 141 ps; r18: 25 pins, worst 333 ps), by
+the project's own reading rather than sign-off's verdict. Its own checks
+gave a clock report of core_clk 4.267 / 0.704 ns and axi_clk 4.195 /
+0.445 ns at ss, idle power 12.68%, stop/restart 0 mismatches in 94,637
+chips, four-state 40 of 40, scan shift through all 8 chains and the
+floorplan targets met. The configuration paths from the AXI registers at the north edge
 into the code generator in the centre cross about 1 mm, and a repair after
 the reroute is the next step.
 
