@@ -60,9 +60,11 @@ Each change is in ``flow/scripts/eco*.tcl`` and ``flow/config.tcl``.
   estimates, and the next round starts from there. The repair aims 0.10 ns
   past zero and stops once 0.05 ns is reached with the extraction.
 - Routing runs in a session of its own on a checkpoint of the placed edits
-  (``eco_placed.odb``). The first attempt keeps every wire that the edits
-  did not touch. Only if it stops (for example on DRT-1231) does a second
-  attempt destroy the reset nets' wires, as before.
+  (``eco_placed.odb``). It destroys the wires of every signal net and
+  routes them again along their stored guides, keeping the clock wires,
+  and a second attempt, should the first stop, destroys the clock wires
+  too. A first attempt that keeps every untouched wire can be named in the
+  settings, but is not tried (section 3).
 - A last shift-mode session repairs hold and removal on all the functional
   edits. In r18 the design repair took delay out of a shift path after the
   shift session had met it (``s_axi_wdata[2]``, -0.022 ns at ff).
