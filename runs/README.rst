@@ -57,7 +57,7 @@ r17   make signoff, clean checkout  route (not  --       --       --     0      
 r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0         0     3,240,844
       checkout of 836e790
 r19   reworked ECO, r18 continued   eco         -0.86    not      +0.09  --        0     3,241,612
-      at ee570c7                    (sign-off   (ECO's   read     (ff)            (router)
+      at ee570c7                    (sign-off   (ECO's   read     (ff)
                                     not         check)
                                     finished)
 ===== ============================= =========== ======== ======== ====== ========= ===== =================

@@ -234,6 +234,7 @@ scan shift                 8 chains, 11,106 flops, pass;  same
                            a cut chain fails
 floorplan targets          pass                           pass
 ========================== ============================== =================
+
 5 What the runs show
 ====================
 
