@@ -15,52 +15,52 @@ router violations, or the kit deck's markers where a GDS was checked. Area
 is the synthesized standard cell area, or the design area where placement
 was reached.
 
-===== ============================= =========== ======== ======== ====== ========= ===== =================
-Run   What                          Stage       WNS (ns) TNS (ns) Hold   Overflow  DRC   Area (um2)
-===== ============================= =========== ======== ======== ====== ========= ===== =================
-r01   sizing, CODES_PER_CYCLE 24-32 synthesis   --       --       --     --        --    525,000 (at 32)
-r02   first placement               placement   -0.14    -6.15    not    --        --    3,171,210
+===== ============================= =========== ======== ======== ====== ========= ======== =================
+Run   What                          Stage       WNS (ns) TNS (ns) Hold   Overflow  DRC      Area (um2)
+===== ============================= =========== ======== ======== ====== ========= ======== =================
+r01   sizing, CODES_PER_CYCLE 24-32 synthesis   --       --       --     --        --       525,000 (at 32)
+r02   first placement               placement   -0.14    -6.15    not    --        --       3,171,210
                                                                   run
-r02   placement, scan_en buffered   placement   0.00     0.00     not    --        --    3,164,564
+r02   placement, scan_en buffered   placement   0.00     0.00     not    --        --       3,164,564
                                                                   run
-r03   scan chains, clock trees,     global      -2.92    not      -2.09  0         --    3,220,751
+r03   scan chains, clock trees,     global      -2.92    not      -2.09  0         --       3,220,751
       global route                  route                read     (ff)
-r04   idle power on cts.odb: 26.8%  power       --       --       --     --        --    --
-r05   idle power by instance, table power       --       --       --     --        --    --
+r04   idle power on cts.odb: 26.8%  power       --       --       --     --        --       --
+r05   idle power by instance, table power       --       --       --     --        --       --
       clock gate
-r06   clock roots at the centre,    clock tree  -0.00    not      +0.04  --        --    --
+r06   clock roots at the centre,    clock tree  -0.00    not      +0.04  --        --       --
       balancing (r03 netlist)                            read     (ff)
-r07   detailed route, GDS and decks detailed    -1.41    not      -2.03  0         84    3,220,751
+r07   detailed route, GDS and decks detailed    -1.41    not      -2.03  0         84       3,220,751
       on the r03 database           route                read     (ff)
-r08   first make signoff, clean     sign-off    -0.53    -1.70    +0.04  0         26    3,221,941
+r08   first make signoff, clean     sign-off    -0.53    -1.70    +0.04  0         26       3,221,941
       checkout of 3b0bc23                                         (ff)
-r09   second make signoff, clean    sign-off    -0.57    -1.35    +0.04  0         21    3,227,435
+r09   second make signoff, clean    sign-off    -0.57    -1.35    +0.04  0         21       3,227,435
       checkout of f75d261                                         (ff)
-r10   clock trees: gate cluster,    clock tree  -0.00    not      +0.05  --        --    --
+r10   clock trees: gate cluster,    clock tree  -0.00    not      +0.05  --        --       --
       trunk buffers (r09 netlist)                          read     (ff)
-r11   ECO stage on the r09 routed   sign-off    -0.26    not      +0.08  --        not   3,229,037
+r11   ECO stage on the r09 routed   sign-off    -0.26    not      +0.08  --        not      3,229,037
       database                      timing               read     (ff)             run
-r12   RTL after freeze: link        floorplan   --       --       --     --        --    47,382 cells
+r12   RTL after freeze: link        floorplan   --       --       --     --        --       47,382 cells
       resets, capture gates
-r13   release make signoff, clean   eco (not    -1.39    not      -0.37  0         0     3,237,229
+r13   release make signoff, clean   eco (not    -1.39    not      -0.37  0         0        3,237,229
       checkout of 481a24e           finished)   (route)  read     (ss)             (route)
-r14   make signoff, clean checkout  eco (not    -0.57    not      -0.06  0         0     3,237,014
+r14   make signoff, clean checkout  eco (not    -0.57    not      -0.06  0         0        3,237,014
       of c206ba8, padded cluster    finished)   (route)  read     (ff)             (route)
-r15   r09 trees on the r14 netlist, global      --       --       --     --        --    --
+r15   r09 trees on the r14 netlist, global      --       --       --     --        --       --
       stopped beside r14 (no        route (not
       record)                       reached)
-r16   release make signoff, clean   sign-off    -0.87    -39.05   met    0         --    3,240,646
+r16   release make signoff, clean   sign-off    -0.87    -39.05   met    0         --       3,240,646
       checkout of fa5759e, ECO      (continued)
       continued at 6af34b1
-r17   make signoff, clean checkout  route (not  --       --       --     0         --    3,236,342
+r17   make signoff, clean checkout  route (not  --       --       --     0         --       3,236,342
       of fa74065, stopped for r18   finished)                              (grt)
-r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0         0     3,240,844
+r18   release make signoff, clean   sign-off    -0.96    -40.35   met    0         0        3,240,844
       checkout of 836e790
-r19   reworked ECO, r18 continued   eco         -0.86    not      +0.09  --        0     3,241,612
+r19   reworked ECO, r18 continued   eco         -0.86    not      +0.09  --        0        3,241,612
       at ee570c7                    (sign-off   (ECO's   read     (ff)
                                     not         check)
                                     finished)
-===== ============================= =========== ======== ======== ====== ========= ===== =================
+===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
 that finished (r18), written by ``signoff run signoff/passaic_sctx.toml --record``. A
