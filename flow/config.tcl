@@ -181,7 +181,11 @@ set cts_balance_cells {
 # Frame buffer capture flops stay in place through the tree's legalization.
 # The tap SRAM's fence is half full, and its flops must make room there.
 set cts_locked_fences     capture_ch*
-set cts_setup_margin      0.0
+
+# Placement parasitics read each stage about 12% faster than global-route
+# parasitics (the worst core_clk path 1.4 ns). Setup after the tree is
+# repaired 1.0 ns past zero to cover that gap.
+set cts_setup_margin      1.0
 set cts_hold_margin       0.05
 set cts_hold_buffer_percent 10
 
@@ -195,10 +199,10 @@ set grt_clock_layers          met3-met4
 set grt_layer_adjustments     {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set grt_congestion_iterations 50
 
-# Repair at global-route parasitics. Setup works on the worst fifth of the
-# failing endpoints, and both repairs stop after a fixed number of passes.
+# Repair at global-route parasitics. Setup works on every failing endpoint,
+# and both repairs stop after a fixed number of passes.
 set grt_setup_margin        0.0
-set grt_setup_tns_percent   20
+set grt_setup_tns_percent   100
 set grt_setup_passes        50
 set grt_hold_margin         0.05
 set grt_hold_buffer_percent 5

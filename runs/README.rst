@@ -60,6 +60,9 @@ r19   reworked ECO, r18 continued   eco         -0.86    not      +0.09  --     
       at ee570c7                    (sign-off   (ECO's   read     (ff)
                                     not         check)
                                     finished)
+r20   rebuild of 1840a71 to route,  global      -0.16    not      -0.31  0         0        3,238,280
+      trial 2: setup margin after   route                read                      (route   (trial 2)
+      the tree (figures of trial 2)                                                of r20)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

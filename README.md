@@ -121,6 +121,17 @@ floorplan targets met. The configuration paths from the AXI registers at the nor
 into the code generator in the centre cross about 1 mm, and a repair after
 the reroute is the next step.
 
+Run r20 (`runs/r20_tree_repair_margin.rst`) rebuilt `1840a71` to its
+routed database and found where the flow first loses setup. The tree stage
+repaired to -0.026 ns with placement parasitics, which read every stage
+about 12% faster than global-route parasitics, so global routing started at
+-2.093 ns (2,067 endpoints), repaired a fifth of them and ended at -0.63 ns.
+The flow now repairs setup 1.0 ns past zero after the tree and every
+failing endpoint at global routing. At global routing this gives core_clk
+-0.16 ns and axi_clk -0.41 ns (before: -0.63 and -0.75 ns) for 0.06% of
+area. It has not been routed, taken through the ECO or signed off, so the
+table above still gives r18's figures.
+
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
 (`make signoff`), with scan chains, balanced clock trees, routing on met1
