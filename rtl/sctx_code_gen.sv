@@ -66,13 +66,17 @@ module sctx_code_gen #(
   // Hop phase per frame (free branch)
   // ==========================================================================
 
+  // The frame index is registered before its modulo-127 folds. The code
+  // count comes from the AXI registers at the north edge, and the shift and
+  // folds together took most of a cycle at ss.
   logic [15:0] frame_index;
+  logic [15:0] hop_frame;
   logic [8:0]  fold_first;
   logic [7:0]  fold_second;
   logic [6:0]  index_mod127;
 
   assign frame_index = frame_number >> (3'd7 - cfg_codes_log2);
-  assign fold_first = {2'd0, frame_index[6:0]} + {2'd0, frame_index[13:7]} + {7'd0, frame_index[15:14]};
+  assign fold_first = {2'd0, hop_frame[6:0]} + {2'd0, hop_frame[13:7]} + {7'd0, hop_frame[15:14]};
   assign fold_second = {1'b0, fold_first[6:0]} + {6'd0, fold_first[8:7]};
   assign index_mod127 = fold_second[6:0] + {6'd0, fold_second[7]};
 
@@ -86,6 +90,7 @@ module sctx_code_gen #(
   // Product index x K by shift and add over the six bits of K
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      hop_frame <= '0;
       hop_index <= '0;
       hop_product <= '0;
       hop_step <= '0;
@@ -93,13 +98,16 @@ module sctx_code_gen #(
       hop_base <= '0;
       hop_enable <= '0;
     end else if (frame_start) begin
-      hop_index <= index_mod127;
+      hop_frame <= frame_index;
       hop_product <= '0;
-      hop_step <= 3'd6;
+      hop_step <= 3'd7;
       hop_busy <= 1'b1;
       hop_enable <= cfg_hop_en;
     end else if (hop_busy) begin
-      if (hop_step != 3'd0) begin
+      if (hop_step == 3'd7) begin
+        hop_index <= index_mod127;
+        hop_step <= 3'd6;
+      end else if (hop_step != 3'd0) begin
         hop_product <= add_mod127({hop_product[5:0], hop_product[6]}, cfg_k[hop_step - 3'd1] ? hop_index : 7'd0);
         hop_step <= hop_step - 3'd1;
       end else begin
