@@ -242,6 +242,7 @@ set eco_shift_hold_margin   0.10
 set eco_shift_final_margin  0.05
 set eco_removal_cell        sky130_fd_sc_hd__dlygate4sd3_1
 set eco_removal_rounds      4
+set eco_func_removal_margin 0.10
 set eco_hold_margin         0.02
 set eco_hold_buffer_percent 1
 set eco_hold_passes         20
@@ -271,8 +272,11 @@ set eco_clock_reach         100
 
 # Routing attempts in order: keep the untouched wires, route every net but
 # the clock nets again along its guides, or every net. Keeping stopped on
-# DRT-1231 on r16's and r18's databases, so it is not tried.
-set eco_route_attempts      {signals all}
+# DRT-1231 on r16's and r18's databases, and on r21's first route with no
+# edit at all. With the clock wires kept, r19's reroute took 1 h 42 min
+# against 35 min for the route stage's first route, so every net is routed
+# again.
+set eco_route_attempts      {all}
 
 # One repair iteration a round, as in the route stage. With two, the
 # repair warned that a detailed route allows one (GRT-0121), and run r19's

@@ -68,6 +68,12 @@ if {$step eq "setup"} {
 repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose
 pad_short_pins hold 0.0 $eco_removal_rounds eco_hold_$step
+
+# Reset pins short of removal get delay cells too, with a margin for the
+# reroute. The clock edge session moved the clock leaves of 12 AXI data and
+# address registers in run r19, which then missed removal at ss by up to
+# 0.069 ns after the reroute, and the hold repair had left them.
+pad_short_pins removal $eco_func_removal_margin $eco_removal_rounds eco_removal_$step
 legalize_changes $before
 
 # --------------------------------------------------------------------------

@@ -15,13 +15,12 @@ set route_args [list \
   -verbose 1]
 
 # In a new session the router stops on reset pins without access point
-# (DRT-1231), on nets and cells that the ECO did not touch, whenever wires
-# are kept around them. Destroying the reset nets' wires alone (run r18)
-# took an hour from 20,493 violations and lengthened wires across the
-# block: 1,721 nets gained over 1 fF and the worst setup path 0.54 ns. So
-# the second attempt destroys every signal wire and routes again along the
-# stored guides, as the route stage did. Clock wires stay, and go too in a
-# last attempt.
+# (DRT-1231) whenever wires are kept, on cells that the ECO did not touch,
+# although its own pin access finds every pin accessible. Destroying the
+# reset nets' wires alone (run r18) took an hour from 20,493 violations and
+# lengthened wires across the block. So the wires of every signal net, and
+# in the attempt named all of the clock nets too, are destroyed and routed
+# again along the stored guides, as the route stage did.
 set kept {POWER GROUND CLOCK}
 if {$::env(ECO_WIRES) eq "all"} {
   set kept {POWER GROUND}
