@@ -63,6 +63,9 @@ r19   reworked ECO, r18 continued   eco         -0.86    not      +0.09  --     
 r20   rebuild of 1840a71 to route,  global      -0.16    not      -0.31  0         0        3,238,280
       trial 2: setup margin after   route                read                      (route   (trial 2)
       the tree (figures of trial 2)                                                of r20)
+r21   clean build of 99ca6d4, hop   route; ECO  -0.14    not      0.00   0         0        3,237,692
+      index register, make signoff  reroute     (routed) read     (ff)             (route)  (routed)
+                                    stopped
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

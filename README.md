@@ -59,14 +59,16 @@ RTL freeze is declared at commit `23a4a41`. The frozen netlist (47,172
 cells after synthesis, 0.595 mm2 with scan flops, 2.467 mm2 of macros)
 gives, at 46% starting utilization and 1.4:1, a core of 3084.30 um by
 2203.20 um and a die of 3104.54 um by 2224.96 um, 6,907,477 um2, now locked
-as the goal on `die_area_um2` (at most 6,910,000 um2). Three RTL changes
+as the goal on `die_area_um2` (at most 6,910,000 um2). Four RTL changes
 followed the freeze, each with its reason in its commit and in a run
 record: the link synchronizers take the other domain's synchronized reset
 (sign-off timing of r09), the read-capture flops sit behind clock gates
-(idle power of r05 and r09), both in `runs/r12_rtl_after_freeze.rst`, and a
+(idle power of r05 and r09), both in `runs/r12_rtl_after_freeze.rst`, a
 tap window access that waits behind the tap loader no longer reaches the
 SRAM during a core reset (bench run `tap_reset`,
-`runs/r16_release_run.rst`). The netlist now has 47,305 cells.
+`runs/r16_release_run.rst`), and the code generator registers the frame
+index before its modulo-127 folds (setup of r18 to r20,
+`runs/r21_hop_register_run.rst`). The netlist now has 47,439 cells.
 
 The changes since the last whole run from one clean checkout before r18
 (r09, `f75d261`, `SIGNOFF FAIL`), and the figures that judged each of them,
@@ -83,6 +85,7 @@ are given below.
 | ECO timing in one-corner sessions, parasitics per corner from the kit's extraction rules | ECO's view of r16's ECO database: setup -0.613 ns, 9 slew pins; sign-off -0.871 ns, 125 | -0.869 ns, 125 slew pins, shift hold -0.274 ns on the same database, as sign-off reads | r18 |
 | Frame buffer capture flops locked under their dout0 pins in the tree stage | capture flop to pin mean 15.8 um, worst 166.9 um; 15 dout0 pins over 27.56 fF (r16) | worst 0.7 um; capacitance met at every corner (sign-off) | r18 |
 | Idle power and clock report on the final database, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | idle 12.67% (meets 15%); core_clk 4.248 / 0.674 ns, axi_clk 4.287 / 0.450 ns at ss (insertion and core skew miss) | r18 |
+| Frame index registered in the code generator before its folds | routed core_clk -0.35 ns at ss, worst at `u_code_gen.hop_index[6]` (r20) | -0.14 ns, worst at a clock gate test enable; the ECO's setup repair at ss starts from 6 failing endpoints (r19: 465) | r21 |
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
 
 Runs r13, r14 and r16 were stopped in or continued after their ECO stage
@@ -131,6 +134,21 @@ failing endpoint at global routing. At global routing this gives core_clk
 -0.16 ns and axi_clk -0.41 ns (before: -0.63 and -0.75 ns) for 0.06% of
 area. It has not been routed, taken through the ECO or signed off, so the
 table above still gives r18's figures.
+
+Run r21 (`runs/r21_hop_register_run.rst`) is a clean build of `99ca6d4`,
+the first with the frame index registered in the code generator and the
+first routed with r20's setup margin. Its routed database reads core_clk
+-0.14 ns, axi_clk -0.27 ns, recovery +1.27 ns at ss and hold 0.00 ns at ff
+(r20: -0.35, -0.32, +0.32 and -0.26 ns), and no path into the hop index is
+among the worst. The ECO's sessions met setup at ss (+0.109 ns from 6
+failing endpoints), hold and removal in both modes at both corners before
+its reroute. The ECO's reroute of every net, which a new routing session
+needs because keeping wires stops on DRT-1231 even on an unedited
+database, converged far more slowly than the route stage (3,027
+violations after eight iterations, 611 after fifteen), and the run was
+stopped there when the working session ended. r21 has no figure after
+the ECO and no sign-off verdict, so the table above still gives r18's
+figures.
 
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
@@ -183,7 +201,7 @@ and the ECO the kit's own OpenRCX rules for each corner
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; takes about five hours at 8 threads (run r18) |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; run r21 was stopped in its ECO's reroute after more than five hours |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
