@@ -272,11 +272,12 @@ set eco_clock_reach         100
 
 # Routing attempts in order: keep the untouched wires, route every net but
 # the clock nets again along its guides, or every net. Keeping stopped on
-# DRT-1231 on r16's and r18's databases, and on r21's first route with no
-# edit at all. With the clock wires kept, r19's reroute took 1 h 42 min
-# against 35 min for the route stage's first route, so every net is routed
-# again.
-set eco_route_attempts      {all}
+# DRT-1231 on r16's and r18's databases and on r21's first route, each time
+# on a net that the ECO had not touched, so such a net's wires are destroyed
+# and the attempt is made again. Routing every net again took 2 h 35 min on
+# r21's ECO and still left 611 violations.
+set eco_route_attempts      {keep all}
+set eco_route_retries       8
 
 # One repair iteration a round, as in the route stage. With two, the
 # repair warned that a detailed route allows one (GRT-0121), and run r19's

@@ -626,9 +626,18 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 write_db $build/eco_placed.odb
 
+file delete -force $build/eco_route_stopped.txt
 foreach wires $eco_route_attempts {
-  set status [catch {exec env ECO_MODE=route ECO_WIRES=$wires $openroad -no_init -exit \
-    -log $logs/eco_route_$wires.log flow/scripts/eco.tcl > /dev/null} message]
+  set retries [expr {$wires eq "keep" ? $eco_route_retries : 0}]
+  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+    set status [catch {exec env ECO_MODE=route ECO_WIRES=$wires $openroad -no_init -exit \
+      -log $logs/eco_route_${wires}_$attempt.log flow/scripts/eco.tcl > /dev/null} message]
+    if {!$status || [lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 4} {
+      break
+    }
+    puts "ECO: routing with $wires wires stopped on DRT-1231, net [lindex [split [string trim \
+      [exec cat $build/eco_route_stopped.txt]] \n] end]"
+  }
   if {!$status} {
     break
   }

@@ -14,23 +14,43 @@ set route_args [list \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1]
 
-# In a new session the router stops on reset pins without access point
-# (DRT-1231) whenever wires are kept, on cells that the ECO did not touch,
-# although its own pin access finds every pin accessible. Destroying the
-# reset nets' wires alone (run r18) took an hour from 20,493 violations and
-# lengthened wires across the block. So the wires of every signal net, and
-# in the attempt named all of the clock nets too, are destroyed and routed
-# again along the stored guides, as the route stage did.
-set kept {POWER GROUND CLOCK}
-if {$::env(ECO_WIRES) eq "all"} {
-  set kept {POWER GROUND}
-}
+# In a new session the router can stop on a pin without access point
+# (DRT-1231) on a net that the ECO did not touch. The session then adds that
+# net to a list whose wires the next session destroys, and eco.tcl starts it
+# again. The other attempts destroy the wires of every signal net, and in
+# the attempt named all those of the clock nets too, and route them again
+# along the stored guides.
+set stopped_nets $build/eco_route_stopped.txt
 if {$::env(ECO_WIRES) eq "keep"} {
+  if {[file exists $stopped_nets]} {
+    set channel [open $stopped_nets]
+    foreach name [split [string trim [read $channel]] \n] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO: wires of $name destroyed"
+      }
+    }
+    close $channel
+  }
   if {[catch {detailed_route {*}$route_args} message]} {
     puts "ECO: detailed route stopped: $message"
+    if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set channel [open $stopped_nets a]
+        puts $channel [[$iterm getNet] getName]
+        close $channel
+        exit 4
+      }
+    }
     exit 3
   }
 } else {
+  set kept {POWER GROUND CLOCK}
+  if {$::env(ECO_WIRES) eq "all"} {
+    set kept {POWER GROUND}
+  }
   set destroyed 0
   set unguided 0
   foreach net [$block getNets] {
