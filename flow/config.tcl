@@ -105,6 +105,11 @@ set place_port_buffer     sky130_fd_sc_hd__buf_4
 set place_max_displacement {800 400}
 set place_pinned_resets   {sym_rst_n}
 
+# Window at the core centre kept for the root cluster (um), and the share
+# of it that global placement may fill (%)
+set place_cluster_reserve {300 260}
+set place_cluster_density 30
+
 # Delay cells are kept for hold repair after the clock tree.
 set place_dont_use {
   sky130_fd_sc_hd__clkdlybuf4s*

@@ -71,6 +71,24 @@ proc restore_fences {fences} {
 # The cells are spread once without the pins, which are then placed along
 # their edge regions nearest to their logic.
 set fences [lift_fences]
+
+# The tree stage puts its root gates, group buffers and trunk buffers, about
+# 13,000 um2, within 150 um of the core centre. Placed into logic at 48%
+# there (run r21), they raised the window to 70% and up to 83% in 40 um
+# bins, where both detailed routes spent most of their iterations. The
+# placer leaves room for them behind a partial blockage, which is removed
+# ahead of legalization.
+set core [$block getCoreArea]
+lassign $place_cluster_reserve reserve_width reserve_height
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set reserve [odb::dbBlockage_create $block \
+  [expr {$center_x - [to_dbu [expr {$reserve_width / 2.0}]]}] \
+  [expr {$center_y - [to_dbu [expr {$reserve_height / 2.0}]]}] \
+  [expr {$center_x + [to_dbu [expr {$reserve_width / 2.0}]]}] \
+  [expr {$center_y + [to_dbu [expr {$reserve_height / 2.0}]]}]]
+$reserve setMaxDensity $place_cluster_density
+
 global_placement -skip_io -density $place_density
 source flow/scripts/pins.tcl
 lassign $floorplan_pin_layers vertical_layer horizontal_layer
@@ -86,6 +104,7 @@ buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 insert_buffer -buffer_cell $place_port_buffer -net scan_mode \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 global_placement -timing_driven -density $place_density
+odb::dbBlockage_destroy $reserve
 restore_fences $fences
 
 # --------------------------------------------------------------------------
