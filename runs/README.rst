@@ -66,6 +66,10 @@ r20   rebuild of 1840a71 to route,  global      -0.16    not      -0.31  0      
 r21   clean build of 99ca6d4, hop   route; ECO  -0.14    not      0.00   0         0        3,237,692
       index register, make signoff  reroute     (routed) read     (ff)             (route)  (routed)
                                     stopped
+r22   r21 continued, ECO keeping    ECO reroute -0.61    not      not    0         4,352    3,237,289
+      wires (stopped); rebuild to   (stopped);  (grt,    read     read   (grt)     (ECO,    (grt)
+      global route with the root    grt         axi_clk)                           8th
+      cluster reserve                                                              iter.)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

@@ -150,6 +150,21 @@ stopped there when the working session ended. r21 has no figure after
 the ECO and no sign-off verdict, so the table above still gives r18's
 figures.
 
+Run r22 (`runs/r22_cluster_reserve.rst`) continued r21 with the ECO
+keeping the wires of untouched nets again, a session stopped by DRT-1231
+being started again with that net's wires destroyed. No DRT-1231 occurred,
+and the reroute started at 24,442 violations against 46,261, but it
+converged no faster (4,352 after eight iterations) and was stopped. Its
+violations lay in one window of about 280 by 240 um at the core centre,
+where the tree stage packs the clock root cluster (trunk buffers, clock
+gates, delay cells) into placed logic and raises utilization from 48% to
+68%. Global placement now keeps room there with a partial blockage. On a
+rebuild to global routing the window is at 37% after the tree, clock
+insertion at the tree is 0.06 to 0.08 ns lower, and global routing has no
+overflow, while axi_clk setup at global routing reads -0.61 ns on a clock
+gate enable (r21: -0.23 ns). It has not been routed. The table above
+still gives r18's figures.
+
 Closed: specification, reference model, RTL, testbench, constraints for both
 modes, and a scripted flow from RTL to GDS and hand-off views
 (`make signoff`), with scan chains, balanced clock trees, routing on met1
@@ -201,7 +216,7 @@ and the ECO the kit's own OpenRCX rules for each corner
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; run r21 was stopped in its ECO's reroute after more than five hours |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; runs r21 and r22 were stopped in the ECO's reroute, which did not converge within a working session |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
