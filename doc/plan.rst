@@ -663,3 +663,6 @@ Grant to gated clock     at most 4 core_clk cycles
 The farthest clock sinks are the macros' clk0 pins at the inner faces of the
 columns, about 1.3 mm from the centre, so the clock root sits at the centre
 of the core and the core_clk pin at the north centre.
+Global placement keeps a window of 300 by 260 um at the core centre at most
+30% full, so that the root cluster of clock gates and trunk buffers, about
+13,000 um2, finds room there without packing the logic around it.
