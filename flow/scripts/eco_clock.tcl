@@ -31,10 +31,16 @@ foreach pin [all_registers -clock_pins] {
 # the leaf driver's cell and from the same net, at the group's centre, so
 # the stage count stays the same and the long wire moves up to the
 # stronger net above. Where the group is the whole leaf, its driver moves.
+# Sinks are taken at their pins, because a macro's origin can lie 700 um
+# from its clk0 pin. Taken at the origin, run r23 put two leaf drivers at
+# the die edge, and their shared input net reached 1.46 ns of slew.
 proc sink_groups {pins reach} {
   set points {}
   foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    if {!$found} {
+      error "Clock pin $pin has no shape"
+    }
     lappend points [list $pin $x $y]
   }
   set groups {}
