@@ -70,8 +70,14 @@ r22   r21 continued, ECO keeping    ECO reroute -0.61    not      not    0      
       wires (stopped); rebuild to   (stopped);  (grt,    read     read   (grt)     (ECO,    (grt)
       global route with the root    grt         axi_clk)                           8th
       cluster reserve                                                              iter.)
+r23   make signoff at 3c647fb from  sign-off    +0.16    0.00     +0.10  0         0        3,242,243
+      r22's stages to global route                                (ff)
+      (root reserve)
+r24   r23's routed database, ECO    sign-off    +0.16    0.00     +0.10  0         0        3,242,130
+      at 47aa7a4 (clock sinks at                                  (ff)
+      their pins)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r18), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r24), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

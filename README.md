@@ -11,47 +11,50 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r18, `make signoff` from a clean clone of `836e790`
-(`runs/r18_release_run.rst`), drawn by `flow/scripts/layout_picture.py` in
-`make final`: the channel 0 frame buffers in the west column, channel 1 in
-the east column, the tap SRAM at north centre, and the logic in the centre
-between them.
+run r24 at `47aa7a4` (`runs/r24_clock_pin_run.rst`), drawn by
+`flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
+buffers in the west column, channel 1 in the east column, the tap SRAM at
+north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.0 (tag `v1.0`) is the design
-as it stands, with the misses below open. Its figures are those of run r18,
-`make signoff` from a clean clone of `836e790` with an empty build folder
-at the pinned count of 8 threads, whose sign-off verdict is `SIGNOFF OPEN`: 25 checks pass, and slack,
-clocks and electrical fail on items that stand in `signoff/pending`.
-The tagged commit adds only documents, records and the pending list to
-`836e790`. The table gives each target of the specification against the
-figure of that run. Figures that rest on the typical-only SRAM models are estimates.
+The design is **not signed off**. The table gives each target of the
+specification against run r24, `make signoff` at `47aa7a4` at the pinned
+count of 8 threads, continued from run r23's routed database (`3c647fb`,
+stages to global routing rebuilt with the placement reserve of
+`cabfb7f`). Its sign-off verdict is `SIGNOFF FAIL`: 25 checks pass, electrical is open
+on two slew pins, and slack and clocks fail only because their rows in
+`signoff/pending` no longer matched a miss. With those rows removed, a run
+of `--only slack,clocks,electrical` on the same build passes slack and
+clocks and leaves electrical open. Figures that rest on the
+typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r18, `836e790`) |
+| Target | Limit | Measured (run r24, `47aa7a4`) |
 |---|---|---|
-| Bench, every run on the RTL | pass | 16 of 16 runs pass |
+| Bench, every run on the RTL | pass | pass (17 of 17 sign-off items) |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
 | Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 |
 | RTL line / branch coverage | at least 90% / 90% | 98.3% / 97.2% |
 | Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 |
 | Gate-level bench, synthesized and final netlist | pass | pass |
-| Equivalence, structure, crossings | pass | pass |
-| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,305 |
+| Equivalence, structure, crossings | pass | pass (equivalence with scan_en and scan_mode at 0) |
+| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,430 |
 | Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
-| Setup, every mode and corner, extracted, 5% OCV | met | func: -0.965 ns at ss on 333 of 22,800 endpoints (axi_clk configuration into `u_code_gen`), met at tt and ff; shift: met (estimate on SRAM paths) |
-| Hold, every mode and corner | met | func: met; shift: -0.022 ns at ff on one input (`s_axi_wdata[2]`) |
+| Setup, every mode and corner, extracted, 5% OCV | met | met: func +0.158 ns at ss, +2.032 at tt, +2.545 at ff; shift met (estimate on SRAM paths) |
+| Hold, every mode and corner | met | met: func +0.102 ns, shift +0.069 ns, both at ff |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 4.248 / 0.674, axi_clk 4.287 / 0.450, sym_clk 2.049 / 0.210 ns at ss (hand-off SPEF); all within limits at ff: insertion and core_clk skew fail |
-| Clock edges, slew and capacitance | sign-off's limits | 25 of 11,106 clock pins over 150 ps at tt (worst 333 ps); 217 slew pins at ss (worst 1.256 ns at a tap SRAM input, most at clock gate test enables); capacitance met |
-| Idle power over full load (standard cells, estimate) | at most 15% | 12.67% (4.905 of 38.712 mW, extracted) |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 3.987 / 0.558, axi_clk 3.788 / 0.303, sym_clk 2.106 / 0.307 ns at ss (hand-off SPEF); all within limits at ff: insertion fails for core_clk and axi_clk |
+| Clock edges, slew and capacitance | sign-off's limits | clock edges met at tt; 2 slew pins at ss (`wmask0[3]` of two channel 1 frame buffers, worst 1.138 ns); capacitance met |
+| Idle power over full load (standard cells, estimate) | at most 15% | 12.89% (4.983 of 38.668 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
-| Scan shift through every chain, final netlist | pass | 8 chains, 11,106 flops, pass (a netlist with one chain cut fails) |
+| Scan shift through every chain, final netlist | pass | 8 chains, 11,122 flops, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
 | DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
-| RTL against the final netlist | pass | pass (301 of 34,244 compare points, in the equalizers, rest on 20,000 random cycles rather than a proof) |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
+
+Release 1.0 (tag `v1.0`, run r18) remains the last tagged release. Its
+figures are in `runs/r18_release_run.rst`.
 
 ## Status
 
@@ -68,11 +71,11 @@ tap window access that waits behind the tap loader no longer reaches the
 SRAM during a core reset (bench run `tap_reset`,
 `runs/r16_release_run.rst`), and the code generator registers the frame
 index before its modulo-127 folds (setup of r18 to r20,
-`runs/r21_hop_register_run.rst`). The netlist now has 47,439 cells.
+`runs/r21_hop_register_run.rst`).
 
 The changes since the last whole run from one clean checkout before r18
 (r09, `f75d261`, `SIGNOFF FAIL`), and the figures that judged each of them,
-are given below.
+are given below. The runs between them are in `runs/README.rst`.
 
 | Change | Figure before | Figure after | Run |
 |---|---|---|---|
@@ -87,104 +90,37 @@ are given below.
 | Idle power and clock report on the final database, extracted parasitics | idle 19.94%, core_clk 4.280 / 0.468 ns at ss (r09 final) | idle 12.67% (meets 15%); core_clk 4.248 / 0.674 ns, axi_clk 4.287 / 0.450 ns at ss (insertion and core skew miss) | r18 |
 | Frame index registered in the code generator before its folds | routed core_clk -0.35 ns at ss, worst at `u_code_gen.hop_index[6]` (r20) | -0.14 ns, worst at a clock gate test enable; the ECO's setup repair at ss starts from 6 failing endpoints (r19: 465) | r21 |
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
+| Placement reserve for the clock root cluster at the core centre | route stage 14 iterations; ECO reroute 4,352 violations after 8 iterations, not finished (r22) | 12 iterations in 59 min; ECO reroute clean after 9 iterations in 14 min; sign-off setup and hold met | r23 |
+| ECO clock edge session takes slow sinks at their pins | leaf drivers at the die edge, 14 slew pins, core_clk skew 1.704 ns, shift port skew 1.31 ns (r23) | 2 slew pins, core_clk skew 0.558 ns, port skew and clock edges met | r24 |
 
-Runs r13, r14 and r16 were stopped in or continued after their ECO stage
-(`runs/r14_padded_cluster_run.rst`, `runs/r16_release_run.rst`), and run
-r17, a clean run of r16's scripts, was stopped for r18
-(`runs/r17_stopped_run.rst`).
+Runs r21 and r22 could not finish the ECO's reroute, because both
+detailed routes spent their iterations in a crowded window at the core
+centre, where the tree stage packs the clock root cluster into placed logic
+(`runs/r22_cluster_reserve.rst`). With room kept there during global
+placement, run r23 (`runs/r23_reserve_run.rst`) routed and took the ECO to
+sign-off, where setup, hold, recovery and removal pass in both modes at
+every corner. Its remaining misses came from the ECO's clock edge session,
+which took two macro clk0 pins at their cells' origins and put their leaf
+drivers at the die edge. Run r24 repeated the ECO with sinks taken at
+their pins.
 
-The setup miss of r18 has two causes, found on r18's own databases
-(`runs/r19_release_run.rst`). The ECO's repair read +0.011 ns because it
-estimates every net that it touches, and its edits give -0.421 ns with the
-extraction kept on the nets whose pins did not change. The reroute, which
-destroyed every reset net's wires to get past DRT-1231, then lengthened
-1,721 untouched nets and cost the worst path another 0.54 ns. The ECO has
-been reworked since `v1.0` (commits `ee570c7` and `7dcfdb1`): setup is
-repaired in rounds that each start from the extraction, every signal net is
-routed again along its stored guides from a checkpoint, the shift mode's
-hold is repaired once more on all functional edits, long nets left over
-the slew limit get a buffer halfway, the design repair may size the
-scan_clk buffers, and a session at tt gives slow clock leaves a driver
-beside their sinks. On r18's routed database the reworked ECO reached
-+0.076 ns of setup at ss with the extraction and left no slew pin before
-its reroute. In run r19 (r18 continued at `ee570c7`) its reroute of every
-signal net then lost about 0.9 ns on the same paths, and the ECO's own
-checks after it read setup -0.858 ns at ss (401 endpoints), 12 removal
-misses at ss of up to -0.069 ns on AXI registers whose clock leaves it
-moved, 8 slew pins, and shift hold met at both corners. Its sign-off had
-not given a verdict when this was written (its setup report at ss reads
--0.859 ns, as the ECO does), so the table above still gives r18's figures.
-On r19's final database, with sign-off's typical-corner parasitics, no
-clock pin is over 150 ps (worst 141 ps; r18: 25 pins, worst 333 ps), by
-the project's own reading rather than sign-off's verdict. Its own checks
-gave a clock report of core_clk 4.267 / 0.704 ns and axi_clk 4.195 /
-0.445 ns at ss, idle power 12.68%, stop/restart 0 mismatches in 94,637
-chips, four-state 40 of 40, scan shift through all 8 chains and the
-floorplan targets met. The configuration paths from the AXI registers at the north edge
-into the code generator in the centre cross about 1 mm, and a repair after
-the reroute is the next step.
+Closed: specification, reference model, RTL, testbench, constraints for
+both modes, and a scripted flow from RTL to GDS and hand-off views (`make
+signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
+antenna repair, an ECO stage, filler and GDS. In run r24, timing in both
+modes at every corner, clock edges, port budgets and skew, capacitance,
+DRC, LVS, routing, placement, grid, antennas, equivalence, structure,
+crossings, gate-level simulation, power, IR drop, parasitics, corners, SDC
+and exceptions pass, and so do the own four-state, stop/restart, idle
+power, scan shift and floorplan checks, and the own clock report's skew.
 
-Run r20 (`runs/r20_tree_repair_margin.rst`) rebuilt `1840a71` to its
-routed database and found where the flow first loses setup. The tree stage
-repaired to -0.026 ns with placement parasitics, which read every stage
-about 12% faster than global-route parasitics, so global routing started at
--2.093 ns (2,067 endpoints), repaired a fifth of them and ended at -0.63 ns.
-The flow now repairs setup 1.0 ns past zero after the tree and every
-failing endpoint at global routing. At global routing this gives core_clk
--0.16 ns and axi_clk -0.41 ns (before: -0.63 and -0.75 ns) for 0.06% of
-area. It has not been routed, taken through the ECO or signed off, so the
-table above still gives r18's figures.
-
-Run r21 (`runs/r21_hop_register_run.rst`) is a clean build of `99ca6d4`,
-the first with the frame index registered in the code generator and the
-first routed with r20's setup margin. Its routed database reads core_clk
--0.14 ns, axi_clk -0.27 ns, recovery +1.27 ns at ss and hold 0.00 ns at ff
-(r20: -0.35, -0.32, +0.32 and -0.26 ns), and no path into the hop index is
-among the worst. The ECO's sessions met setup at ss (+0.109 ns from 6
-failing endpoints), hold and removal in both modes at both corners before
-its reroute. The ECO's reroute of every net, which a new routing session
-needs because keeping wires stops on DRT-1231 even on an unedited
-database, converged far more slowly than the route stage (3,027
-violations after eight iterations, 611 after fifteen), and the run was
-stopped there when the working session ended. r21 has no figure after
-the ECO and no sign-off verdict, so the table above still gives r18's
-figures.
-
-Run r22 (`runs/r22_cluster_reserve.rst`) continued r21 with the ECO
-keeping the wires of untouched nets again, a session stopped by DRT-1231
-being started again with that net's wires destroyed. No DRT-1231 occurred,
-and the reroute started at 24,442 violations against 46,261, but it
-converged no faster (4,352 after eight iterations) and was stopped. Its
-violations lay in one window of about 280 by 240 um at the core centre,
-where the tree stage packs the clock root cluster (trunk buffers, clock
-gates, delay cells) into placed logic and raises utilization from 48% to
-68%. Global placement now keeps room there with a partial blockage. On a
-rebuild to global routing the window is at 37% after the tree, clock
-insertion at the tree is 0.06 to 0.08 ns lower, and global routing has no
-overflow, while axi_clk setup at global routing reads -0.61 ns on a clock
-gate enable (r21: -0.23 ns). It has not been routed. The table above
-still gives r18's figures.
-
-Closed: specification, reference model, RTL, testbench, constraints for both
-modes, and a scripted flow from RTL to GDS and hand-off views
-(`make signoff`), with scan chains, balanced clock trees, routing on met1
-to met4, antenna repair, an ECO stage, filler and GDS. In run r18, DRC, LVS, routing,
-placement, grid, antennas, equivalence, structure, crossings, gate-level
-simulation, power, IR drop, parasitics, corners, SDC and exceptions pass,
-and so do the RTL-to-netlist check and the own four-state, stop/restart,
-idle power, scan shift and floorplan checks.
-
-The own clock report fails on insertion and core_clk skew, so `make
+Open, each in `signoff/pending` with its figure from run r24: two slew
+pins at ss on one `wmask0` net of the channel 1 frame buffers, which the
+ECO's antenna round loaded with 22 diodes after its design repair had
+sized the net, and clock insertion of core_clk (3.987 ns) and axi_clk
+(3.788 ns) against 3.5 ns at ss (four clock structures tried, runs r03,
+r06, r10 and r14). The own clock report fails on insertion, so `make
 signoff` ends with an error after the sign-off.
-
-After `v1.0`, the ECO's design repair also lifts the case analysis on
-`scan_en`, whose clock gate test enables were most of r18's slew misses.
-
-Open, each in `signoff/pending` with its figure from run r18: functional
-setup at ss (-0.965 ns) and one shift hold input at ff (-0.022 ns), 217
-slew pins at ss, 25 clock pins over the edge limit at tt, and clock
-insertion and core_clk skew at ss (four clock structures tried, runs r03,
-r06, r10 and r14).
 
 ## Layout of the repository
 
@@ -216,7 +152,7 @@ and the ECO the kit's own OpenRCX rules for each corner
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; runs r21 and r22 were stopped in the ECO's reroute, which did not converge within a working session |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; in run r23, detailed routing to views took 2 h 12 min and the sign-off run 70 min |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
