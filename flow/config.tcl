@@ -292,6 +292,10 @@ set eco_antenna_rounds      3
 set eco_antenna_iterations  1
 set eco_antenna_margin      10
 
+# Rounds that split a net still over the slew limit after the diodes, each
+# routed and timed again
+set eco_slew_rounds         2
+
 # --------------------------------------------------------------------------
 # Final database and views
 # --------------------------------------------------------------------------

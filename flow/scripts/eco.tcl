@@ -432,8 +432,11 @@ proc slew_violator_nets {} {
 # A net that the design repair leaves over the slew limit is long, and its
 # driver is already large (the AXI write data into the tap SRAM runs 450 um
 # around the macro), so a buffer is put halfway between its driver and its
-# loads and drives every load.
+# loads and drives every load. Pins are taken where they lie, since a
+# macro's origin can be 680 um from its pin, and diodes are left out of the
+# centre of the loads.
 proc split_slow_nets {buffer prefix} {
+  global route_diode_cell
   set block [ord::get_db_block]
   set index 0
   foreach name [slew_violator_nets] {
@@ -444,10 +447,13 @@ proc split_slow_nets {buffer prefix} {
     set source {}
     set loads {}
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       if {[$iterm isOutputSignal]} {
         set source [list $x $y]
-      } else {
+      } elseif {[[[$iterm getInst] getMaster] getName] ne $route_diode_cell} {
         lappend loads [list $x $y]
       }
     }
@@ -498,6 +504,51 @@ proc hold_scan_clk_nets {} {
       }
     }
   }
+}
+
+# --------------------------------------------------------------------------
+# Routing and checks of the edited database
+# --------------------------------------------------------------------------
+# Routing sessions in the order of eco_route_attempts, each from the placed
+# database named, which write eco.odb
+proc route_placed {input tag} {
+  global build logs eco_route_attempts eco_route_retries
+  set openroad [info nameofexecutable]
+  file delete -force $build/eco_route_stopped.txt
+  foreach wires $eco_route_attempts {
+    set retries [expr {$wires eq "keep" ? $eco_route_retries : 0}]
+    for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+      set status [catch {exec env ECO_MODE=route ECO_WIRES=$wires ECO_INPUT=$input $openroad \
+        -no_init -exit -log $logs/${tag}_${wires}_$attempt.log flow/scripts/eco.tcl \
+        > /dev/null} message]
+      if {!$status || [lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 4} {
+        break
+      }
+      puts "ECO: routing with $wires wires stopped on DRT-1231, net [lindex [split [string trim \
+        [exec cat $build/eco_route_stopped.txt]] \n] end]"
+    }
+    if {!$status} {
+      return
+    }
+    puts "ECO: routing with $wires wires stopped: $message"
+  }
+  error "ECO routing failed"
+}
+
+# No repair of one mode may break the other, so both are timed again on the
+# extracted ECO database, the functional mode one corner a session.
+proc check_modes {} {
+  global logs reports cts_corners
+  set openroad [info nameofexecutable]
+  extract_corners eco $cts_corners
+  foreach corner $cts_corners {
+    exec env ECO_MODE=func ECO_STEP=check ECO_CORNER=$corner $openroad -no_init -exit \
+      -log $logs/eco_func_check_$corner.log flow/scripts/eco.tcl > /dev/null
+    puts [exec head -14 $reports/eco_func_after_$corner.rpt]
+  }
+  exec env ECO_MODE=shift ECO_STEP=check $openroad -no_init -exit \
+    -log $logs/eco_shift_check.log flow/scripts/eco.tcl > /dev/null
+  puts [exec head -20 $reports/eco_shift_after.rpt]
 }
 
 # ==========================================================================
@@ -626,40 +677,31 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 write_db $build/eco_placed.odb
 
-file delete -force $build/eco_route_stopped.txt
-foreach wires $eco_route_attempts {
-  set retries [expr {$wires eq "keep" ? $eco_route_retries : 0}]
-  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
-    set status [catch {exec env ECO_MODE=route ECO_WIRES=$wires $openroad -no_init -exit \
-      -log $logs/eco_route_${wires}_$attempt.log flow/scripts/eco.tcl > /dev/null} message]
-    if {!$status || [lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 4} {
-      break
-    }
-    puts "ECO: routing with $wires wires stopped on DRT-1231, net [lindex [split [string trim \
-      [exec cat $build/eco_route_stopped.txt]] \n] end]"
-  }
-  if {!$status} {
-    break
-  }
-  puts "ECO: routing with $wires wires stopped: $message"
-  if {$wires eq [lindex $eco_route_attempts end]} {
-    error "ECO routing failed"
-  }
-}
+route_placed eco_placed eco_route
 
 # --------------------------------------------------------------------------
 # Both modes again
 # --------------------------------------------------------------------------
-# No repair of one mode may break the other, so both are timed again on the
-# extracted ECO database, the functional mode one corner a session.
-extract_corners eco $cts_corners
-foreach corner $cts_corners {
-  exec env ECO_MODE=func ECO_STEP=check ECO_CORNER=$corner $openroad -no_init -exit \
-    -log $logs/eco_func_check_$corner.log flow/scripts/eco.tcl > /dev/null
-  puts [exec head -14 $reports/eco_func_after_$corner.rpt]
+check_modes
+
+# --------------------------------------------------------------------------
+# Slew after the diodes
+# --------------------------------------------------------------------------
+# The antenna rounds load the long nets with diodes after the design repair
+# has sized them. In run r24 one wmask0 net of about 700 um took 22 diodes
+# beside its two SRAM pins and reached 1.14 ns at ss. A net still over the
+# slew limit is split, routed again with the other wires kept, and both
+# modes are timed again.
+for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+  exec env ECO_MODE=func ECO_STEP=slew ECO_CORNER=[lindex $cts_corners 0] ECO_ROUND=$round \
+    $openroad -no_init -exit -log $logs/eco_slew_$round.log flow/scripts/eco.tcl > /dev/null
+  set split [string trim [exec cat $build/eco_slew_split.txt]]
+  puts "ECO: slew round $round split $split nets"
+  if {!$split} {
+    break
+  }
+  route_placed eco_slew_placed eco_slew_${round}_route
+  check_modes
 }
-exec env ECO_MODE=shift ECO_STEP=check $openroad -no_init -exit \
-  -log $logs/eco_shift_check.log flow/scripts/eco.tcl > /dev/null
-puts [exec head -20 $reports/eco_shift_after.rpt]
 
 puts [exec cat $reports/eco_area.rpt]

@@ -19,6 +19,45 @@ if {$step eq "check"} {
   return
 }
 
+# ECO_STEP=slew splits the nets over the slew limit on the routed ECO
+# database, with scan_mode and scan_en lifted as in the design repair, and
+# leaves their wires to route again.
+if {$step eq "slew"} {
+  read_db $build/eco.odb
+  set block [ord::get_db_block]
+  read_eco_views eco [list $corner]
+  read_mode_sdc constraints/func.sdc
+  set before [netlist_snapshot $block]
+  set_dont_use [concat $flow_dont_use $eco_dont_use]
+  set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  report_check_types -max_slew -violators
+  set split [split_slow_nets $eco_split_buffer eco_slew_$::env(ECO_ROUND)]
+  legalize_changes $before
+  check_placement -verbose
+
+  lassign [changed_since $before $block] changed_cells changed_nets
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_slew_congestion.rpt
+  write_edits $before [netlist_snapshot $block] $build/eco_slew_$::env(ECO_ROUND)_edits.tcl \
+    "slew round $::env(ECO_ROUND)"
+  write_db $build/eco_slew_placed.odb
+  set channel [open $build/eco_slew_split.txt w]
+  puts $channel $split
+  close $channel
+  return
+}
+
 read_db $build/route.odb
 set block [ord::get_db_block]
 set original [netlist_snapshot $block]

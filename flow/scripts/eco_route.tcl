@@ -3,9 +3,9 @@
 # Routing session of the ECO stage
 # ==========================================================================
 
-# eco.tcl runs this session with ECO_MODE=route on the placed edits, and
-# ECO_WIRES set to keep, signals or all.
-read_db $build/eco_placed.odb
+# eco.tcl runs this session with ECO_MODE=route on the placed edits named
+# by ECO_INPUT, and ECO_WIRES set to keep, signals or all.
+read_db $build/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
