@@ -509,6 +509,28 @@ proc hold_scan_clk_nets {} {
 # --------------------------------------------------------------------------
 # Routing and checks of the edited database
 # --------------------------------------------------------------------------
+# Nets of the pins that a routing session's log names in DRT-1231. The log
+# gives the instance name as the database holds it, brackets escaped.
+proc access_stopped_nets {log} {
+  set block [ord::get_db_block]
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Routing sessions in the order of eco_route_attempts, each from the placed
 # database named, which write eco.odb
 proc route_placed {input tag} {
@@ -524,8 +546,14 @@ proc route_placed {input tag} {
       if {!$status || [lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 4} {
         break
       }
-      puts "ECO: routing with $wires wires stopped on DRT-1231, net [lindex [split [string trim \
-        [exec cat $build/eco_route_stopped.txt]] \n] end]"
+      set nets [access_stopped_nets $logs/${tag}_${wires}_$attempt.log]
+      if {![llength $nets]} {
+        break
+      }
+      set channel [open $build/eco_route_stopped.txt a]
+      puts $channel [join $nets \n]
+      close $channel
+      puts "ECO: routing with $wires wires stopped on DRT-1231, nets $nets"
     }
     if {!$status} {
       return

@@ -15,11 +15,12 @@ set route_args [list \
   -verbose 1]
 
 # In a new session the router can stop on a pin without access point
-# (DRT-1231) on a net that the ECO did not touch. The session then adds that
-# net to a list whose wires the next session destroys, and eco.tcl starts it
-# again. The other attempts destroy the wires of every signal net, and in
-# the attempt named all those of the clock nets too, and route them again
-# along the stored guides.
+# (DRT-1231) on a net that the ECO did not touch. The session then exits
+# with status 4, eco.tcl adds the nets of the pins that its log names to a
+# list whose wires the next session destroys, and starts it again. The
+# error that reaches Tcl names no pin. The other attempts destroy the wires
+# of every signal net, and in the attempt named all those of the clock nets
+# too, and route them again along the stored guides.
 set stopped_nets $build/eco_route_stopped.txt
 if {$::env(ECO_WIRES) eq "keep"} {
   if {[file exists $stopped_nets]} {
@@ -35,14 +36,8 @@ if {$::env(ECO_WIRES) eq "keep"} {
   }
   if {[catch {detailed_route {*}$route_args} message]} {
     puts "ECO: detailed route stopped: $message"
-    if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set channel [open $stopped_nets a]
-        puts $channel [[$iterm getNet] getName]
-        close $channel
-        exit 4
-      }
+    if {[string match *DRT-1231* $message]} {
+      exit 4
     }
     exit 3
   }
