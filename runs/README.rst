@@ -76,6 +76,8 @@ r23   make signoff at 3c647fb from  sign-off    +0.16    0.00     +0.10  0      
 r24   r23's routed database, ECO    sign-off    +0.16    0.00     +0.10  0         0        3,242,130
       at 47aa7a4 (clock sinks at                                  (ff)
       their pins)
+r26   r24's ECO database, slew      sign-off    +0.16    0.00     +0.10  0         0        3,242,145
+      round at e090688                                            (ff)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

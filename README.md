@@ -18,18 +18,20 @@ north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**. The table gives each target of the
-specification against run r24, `make signoff` at `47aa7a4` at the pinned
-count of 8 threads, continued from run r23's routed database (`3c647fb`,
-stages to global routing rebuilt with the placement reserve of
-`cabfb7f`). Its sign-off verdict is `SIGNOFF FAIL`: 25 checks pass, electrical is open
-on two slew pins, and slack and clocks fail only because their rows in
-`signoff/pending` no longer matched a miss. With those rows removed, a run
-of `--only slack,clocks,electrical` on the same build passes slack and
-clocks and leaves electrical open. Figures that rest on the
-typical-only SRAM models are estimates.
+The design is **not signed off**: clock insertion misses its limit in the
+own clock report. The table gives each target of the specification against
+run r26 (`runs/r26_slew_round_trial.rst`), which took run r24's ECO
+database (`47aa7a4`, continued from run r23's routed database at
+`3c647fb`) through the ECO's new slew round at `e090688`, then the final
+stage, the views and a whole sign-off run. In that run every sign-off
+check passed except electrical, which failed only because its row in
+`signoff/pending` no longer matched a miss. With the row removed, a run
+of `--only electrical` on the same build passed. The lock check was not
+applicable in that second checkout. The own checks are those of run r24,
+whose clock trees r26 keeps. Figures that rest on the typical-only SRAM
+models are estimates.
 
-| Target | Limit | Measured (run r24, `47aa7a4`) |
+| Target | Limit | Measured (run r26, `e090688`; own checks run r24) |
 |---|---|---|
 | Bench, every run on the RTL | pass | pass (17 of 17 sign-off items) |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
@@ -44,7 +46,7 @@ typical-only SRAM models are estimates.
 | Hold, every mode and corner | met | met: func +0.102 ns, shift +0.069 ns, both at ff |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
 | Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 3.987 / 0.558, axi_clk 3.788 / 0.303, sym_clk 2.106 / 0.307 ns at ss (hand-off SPEF); all within limits at ff: insertion fails for core_clk and axi_clk |
-| Clock edges, slew and capacitance | sign-off's limits | clock edges met at tt; 2 slew pins at ss (`wmask0[3]` of two channel 1 frame buffers, worst 1.138 ns); capacitance met |
+| Clock edges, slew and capacitance | sign-off's limits | met (r24: 2 slew pins at ss, worst 1.138 ns, split by the slew round in r26) |
 | Idle power over full load (standard cells, estimate) | at most 15% | 12.89% (4.983 of 38.668 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
@@ -92,6 +94,7 @@ are given below. The runs between them are in `runs/README.rst`.
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
 | Placement reserve for the clock root cluster at the core centre | route stage 14 iterations; ECO reroute 4,352 violations after 8 iterations, not finished (r22) | 12 iterations in 59 min; ECO reroute clean after 9 iterations in 14 min; sign-off setup and hold met | r23 |
 | ECO clock edge session takes slow sinks at their pins | leaf drivers at the die edge, 14 slew pins, core_clk skew 1.704 ns, shift port skew 1.31 ns (r23) | 2 slew pins, core_clk skew 0.558 ns, port skew and clock edges met | r24 |
+| ECO slew round after the diodes (split, reroute, both modes timed again) | 2 slew pins at ss on one `wmask0` net with 22 diodes (r24) | no slew pin; electrical passes in sign-off, setup and hold unchanged | r26 |
 
 Runs r21 and r22 could not finish the ECO's reroute, because both
 detailed routes spent their iterations in a crowded window at the core
@@ -102,25 +105,27 @@ sign-off, where setup, hold, recovery and removal pass in both modes at
 every corner. Its remaining misses came from the ECO's clock edge session,
 which took two macro clk0 pins at their cells' origins and put their leaf
 drivers at the die edge. Run r24 repeated the ECO with sinks taken at
-their pins.
+their pins, and run r26 added the ECO's slew round after the antenna
+diodes on r24's database.
 
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
-antenna repair, an ECO stage, filler and GDS. In run r24, timing in both
-modes at every corner, clock edges, port budgets and skew, capacitance,
+antenna repair, an ECO stage, filler and GDS. In run r26, timing in both
+modes at every corner, clock edges, port budgets and skew, slew, capacitance,
 DRC, LVS, routing, placement, grid, antennas, equivalence, structure,
 crossings, gate-level simulation, power, IR drop, parasitics, corners, SDC
 and exceptions pass, and so do the own four-state, stop/restart, idle
-power, scan shift and floorplan checks, and the own clock report's skew.
+power, scan shift and floorplan checks, and the own clock report's skew
+(run r24).
 
-Open, each in `signoff/pending` with its figure from run r24: two slew
-pins at ss on one `wmask0` net of the channel 1 frame buffers, which the
-ECO's antenna round loaded with 22 diodes after its design repair had
-sized the net, and clock insertion of core_clk (3.987 ns) and axi_clk
-(3.788 ns) against 3.5 ns at ss (four clock structures tried, runs r03,
-r06, r10 and r14). The own clock report fails on insertion, so `make
-signoff` ends with an error after the sign-off.
+Open, in `signoff/pending` with its figure from run r24: clock insertion
+of core_clk (3.987 ns) and axi_clk (3.788 ns) against 3.5 ns at ss (four
+clock structures tried, runs r03, r06, r10 and r14). The own clock report
+fails on insertion, so `make signoff` ends with an error after the
+sign-off. The two slew pins that r24 left on one `wmask0` net, which the
+ECO's antenna round had loaded with 22 diodes after its design repair,
+are split by the ECO's slew round since `e090688`.
 
 ## Layout of the repository
 
