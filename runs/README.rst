@@ -76,8 +76,13 @@ r23   make signoff at 3c647fb from  sign-off    +0.16    0.00     +0.10  0      
 r24   r23's routed database, ECO    sign-off    +0.16    0.00     +0.10  0         0        3,242,130
       at 47aa7a4 (clock sinks at                                  (ff)
       their pins)
+r25   make signoff, clean clone of  sign-off    -0.12    -0.21    +0.10  0         0        3,242,077
+      c297954, ECO at f8eef0d                                     (ff)
 r26   r24's ECO database, slew      sign-off    +0.16    0.00     +0.10  0         0        3,242,145
       round at e090688                                            (ff)
+r27   setup round after the         ECO check   -0.06    not      +0.10  --        0        --
+      reroute on r25's ECO database             (ECO's   read     (ff)             (ECO
+      (not in the flow)                         check)                             route)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

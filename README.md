@@ -11,27 +11,24 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r24 at `47aa7a4` (`runs/r24_clock_pin_run.rst`), drawn by
+run r25 (`runs/r25_clean_run.rst`, build of `f8eef0d`), drawn by
 `flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
 buffers in the west column, channel 1 in the east column, the tap SRAM at
 north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**: clock insertion misses its limit in the
-own clock report. The table gives each target of the specification against
-run r26 (`runs/r26_slew_round_trial.rst`), which took run r24's ECO
-database (`47aa7a4`, continued from run r23's routed database at
-`3c647fb`) through the ECO's new slew round at `e090688`, then the final
-stage, the views and a whole sign-off run. In that run every sign-off
-check passed except electrical, which failed only because its row in
-`signoff/pending` no longer matched a miss. With the row removed, a run
-of `--only electrical` on the same build passed. The lock check was not
-applicable in that second checkout. The own checks are those of run r24,
-whose clock trees r26 keeps. Figures that rest on the typical-only SRAM
-models are estimates.
+The design is **not signed off**. The table gives each target of the
+specification against run r25 (`runs/r25_clean_run.rst`), `make signoff`
+from a clean clone at the pinned count of 8 threads, whose build equals
+one of `f8eef0d`. Its sign-off misses functional setup at ss by 0.120 ns
+at three axi_clk clock gate enables, and its own clock report misses
+insertion. Run r26 (`runs/r26_slew_round_trial.rst`), the same ECO scripts
+on run r24's routed database, met setup (+0.158 ns) and every other
+sign-off check, with the lock check not applicable in its second checkout.
+Figures that rest on the typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r26, `e090688`; own checks run r24) |
+| Target | Limit | Measured (run r25) |
 |---|---|---|
 | Bench, every run on the RTL | pass | pass (17 of 17 sign-off items) |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
@@ -42,17 +39,17 @@ models are estimates.
 | Equivalence, structure, crossings | pass | pass (equivalence with scan_en and scan_mode at 0) |
 | Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,430 |
 | Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
-| Setup, every mode and corner, extracted, 5% OCV | met | met: func +0.158 ns at ss, +2.032 at tt, +2.545 at ff; shift met (estimate on SRAM paths) |
-| Hold, every mode and corner | met | met: func +0.102 ns, shift +0.069 ns, both at ff |
+| Setup, every mode and corner, extracted, 5% OCV | met | **missed**: func -0.120 ns at ss (3 endpoints), +1.708 at tt, +2.327 at ff; shift met (estimate on SRAM paths); run r26 +0.158 ns at ss |
+| Hold, every mode and corner | met | met: func +0.103 ns, shift +0.073 ns, both at ff |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 3.987 / 0.558, axi_clk 3.788 / 0.303, sym_clk 2.106 / 0.307 ns at ss (hand-off SPEF); all within limits at ff: insertion fails for core_clk and axi_clk |
-| Clock edges, slew and capacitance | sign-off's limits | met (r24: 2 slew pins at ss, worst 1.138 ns, split by the slew round in r26) |
-| Idle power over full load (standard cells, estimate) | at most 15% | 12.89% (4.983 of 38.668 mW, extracted) |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 3.940 / 0.526, axi_clk 3.758 / 0.308, sym_clk 2.073 / 0.282 ns at ss (hand-off SPEF); all within limits at ff: insertion fails for core_clk and axi_clk |
+| Clock edges, slew and capacitance | sign-off's limits | met (r24: 2 slew pins at ss, which the ECO's slew round now splits) |
+| Idle power over full load (standard cells, estimate) | at most 15% | 12.79% (4.941 of 38.629 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, 11,122 flops, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
-| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
+| DRC, LVS, antennas | clean | LVS 11 of 11 and antennas clean; DRC not finished when this table was written (run r26: DRC 3 of 3) |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
 Release 1.0 (tag `v1.0`, run r18) remains the last tagged release. Its
@@ -94,7 +91,8 @@ are given below. The runs between them are in `runs/README.rst`.
 | Hand-off views | no antenna data, untimed AXI arcs in the models, SDCs that need run-time library names | LEF with antenna areas, Liberty per corner with AXI arcs, stand-alone SDCs with a check | views of r09 |
 | Placement reserve for the clock root cluster at the core centre | route stage 14 iterations; ECO reroute 4,352 violations after 8 iterations, not finished (r22) | 12 iterations in 59 min; ECO reroute clean after 9 iterations in 14 min; sign-off setup and hold met | r23 |
 | ECO clock edge session takes slow sinks at their pins | leaf drivers at the die edge, 14 slew pins, core_clk skew 1.704 ns, shift port skew 1.31 ns (r23) | 2 slew pins, core_clk skew 0.558 ns, port skew and clock edges met | r24 |
-| ECO slew round after the diodes (split, reroute, both modes timed again) | 2 slew pins at ss on one `wmask0` net with 22 diodes (r24) | no slew pin; electrical passes in sign-off, setup and hold unchanged | r26 |
+| ECO slew round after the diodes (split, reroute, both modes timed again) | 2 slew pins at ss on one `wmask0` net with 22 diodes (r24) | no slew pin; electrical passes in sign-off, setup and hold unchanged | r26, r25 |
+| ECO reroute retried on DRT-1231 with the nets of the pins that the log names | reroute of every net after the first stop (r25's first ECO attempt, stopped) | four attempts with kept wires, converged in 13 iterations | r25 |
 
 Runs r21 and r22 could not finish the ECO's reroute, because both
 detailed routes spent their iterations in a crowded window at the core
@@ -106,26 +104,35 @@ every corner. Its remaining misses came from the ECO's clock edge session,
 which took two macro clk0 pins at their cells' origins and put their leaf
 drivers at the die edge. Run r24 repeated the ECO with sinks taken at
 their pins, and run r26 added the ECO's slew round after the antenna
-diodes on r24's database.
+diodes on r24's database. Run r25 built the same scripts from a clean
+clone. Its ECO met setup before the reroute (+0.123 ns at ss) and lost
+0.24 ns in it on three axi_clk gate enables, which r24's reroute had not
+lost.
 
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
-antenna repair, an ECO stage, filler and GDS. In run r26, timing in both
-modes at every corner, clock edges, port budgets and skew, slew, capacitance,
+antenna repair, an ECO stage, filler and GDS. In run r25, hold, recovery
+and removal in both modes at every corner, setup at tt and ff and in the
+shift mode, clock edges, port budgets and skew, slew, capacitance,
 DRC, LVS, routing, placement, grid, antennas, equivalence, structure,
 crossings, gate-level simulation, power, IR drop, parasitics, corners, SDC
 and exceptions pass, and so do the own four-state, stop/restart, idle
-power, scan shift and floorplan checks, and the own clock report's skew
-(run r24).
+power, scan shift and floorplan checks, and the own clock report's skew.
 
-Open, in `signoff/pending` with its figure from run r24: clock insertion
-of core_clk (3.987 ns) and axi_clk (3.788 ns) against 3.5 ns at ss (four
-clock structures tried, runs r03, r06, r10 and r14). The own clock report
-fails on insertion, so `make signoff` ends with an error after the
-sign-off. The two slew pins that r24 left on one `wmask0` net, which the
-ECO's antenna round had loaded with 22 diodes after its design repair,
-are split by the ECO's slew round since `e090688`.
+Open, each in `signoff/pending` with its figure from run r25:
+
+- Functional setup at ss, -0.120 ns at three axi_clk clock gate enables
+  (`_71488_`, `_71487_`, `_71491_`), reached from the tap loader on the
+  free core_clk branch through 24 cells. The ECO's setup repair had
+  reached +0.123 ns before its reroute. Runs r23, r24 and r26 met setup
+  with the same scripts. A setup repair after the reroute, tried on r25's
+  ECO database (run r27), ended at -0.058 ns with 12 new slew pins and is
+  not in the flow.
+- Clock insertion of core_clk (3.940 ns) and axi_clk (3.758 ns) against
+  3.5 ns at ss (four clock structures tried, runs r03, r06, r10 and r14).
+  The own clock report fails on insertion, so `make signoff` ends with an
+  error after the sign-off.
 
 ## Layout of the repository
 
