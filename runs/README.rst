@@ -86,5 +86,5 @@ r27   setup round after the         ECO check   -0.06    not      +0.10  --     
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r24), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r25), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

@@ -114,9 +114,10 @@ electrical row of r24. Its main lines are given below.
               _71488_/GATE; 3 of 22833 endpoints miss, by 0.2054 ns in all
    PASS  clocks       16 of 16 items passed, 462 s
    PASS  lvs          11 of 11 items passed, 1727 s
-
-DRC and the RTL-to-netlist proof had not finished when this record was
-written.
+   PASS  drc          3 of 3 items passed, 4046 s
+   PASS  rtl          7 of 7 items passed, 4563 s
+   SIGNOFF FAIL passaic_sctx (not signed off): 27 passed; failed: slack, electrical;
+          not applicable: frozen, rebuilt, levels, faults, record
 
 The worst slack of each mode and corner, from sign-off's timing reports
 (hold includes removal), is given below.
@@ -150,7 +151,10 @@ floorplan and scan targets         pass                 pass
 ================================== ==================== ====================
 
 Insertion of core_clk and axi_clk still misses 3.5 ns, so ``make signoff``
-ended with an error from the own clock report.
+ended with an error from the own clock report (6 of 8 passed, with the
+sign-off). The stages from the ECO's restart to the views took 6,417 s,
+and the sign-off run 4,589 s. ``runs/signoff.csv`` holds r25's
+figures.
 
 4 A setup round after the reroute (run r27)
 ===========================================

@@ -49,7 +49,7 @@ Figures that rest on the typical-only SRAM models are estimates.
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, 11,122 flops, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
-| DRC, LVS, antennas | clean | LVS 11 of 11 and antennas clean; DRC not finished when this table was written (run r26: DRC 3 of 3) |
+| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
 Release 1.0 (tag `v1.0`, run r18) remains the last tagged release. Its
