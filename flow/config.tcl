@@ -243,6 +243,9 @@ set route_antenna_margin     10
 # the design repair, which sizes new nets without parasitics. Setup is
 # repaired past its goal by the margin, in rounds that each start from the
 # extraction, since the repair reads estimates on every net it touches.
+# The reroute took 0.24 ns from the repaired paths in run r25 and 0.17 ns in
+# run r27, because edited nets are estimated from placement until then, so
+# the repair aims 0.40 ns past zero and stops its rounds at 0.30 ns.
 set eco_shift_hold_margin   0.10
 set eco_shift_final_margin  0.05
 set eco_removal_cell        sky130_fd_sc_hd__dlygate4sd3_1
@@ -251,8 +254,8 @@ set eco_func_removal_margin 0.10
 set eco_hold_margin         0.02
 set eco_hold_buffer_percent 1
 set eco_hold_passes         20
-set eco_setup_margin        0.10
-set eco_setup_goal          0.05
+set eco_setup_margin        0.40
+set eco_setup_goal          0.30
 set eco_setup_rounds        4
 set eco_setup_passes        10
 set eco_slew_margin         20
