@@ -191,8 +191,6 @@ set cts_locked_fences     capture_ch*
 # parasitics (the worst core_clk path 1.4 ns). Setup after the tree is
 # repaired 1.0 ns past zero to cover that gap.
 set cts_setup_margin      1.0
-set cts_hold_margin       0.05
-set cts_hold_buffer_percent 10
 
 # --------------------------------------------------------------------------
 # Global routing

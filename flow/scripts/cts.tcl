@@ -44,6 +44,8 @@ source flow/scripts/clock_tree.tcl
 # Timing repair
 # --------------------------------------------------------------------------
 # Port budgets follow the built tree, so the constraints are read again.
+# Hold is left to the global-route stage, which repairs it with the fast
+# corner alone.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
@@ -55,7 +57,6 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 join_fences
 legalize_tree
 optimize_mirroring

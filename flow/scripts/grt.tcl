@@ -5,20 +5,51 @@
 
 source flow/scripts/common.tcl
 
-read_db $build/cts.odb
+# --------------------------------------------------------------------------
+# Sessions
+# --------------------------------------------------------------------------
+# Hold is repaired in a session of its own with the fast corner alone. With
+# both corners loaded, axi_clk takes the slow corner's latency up to its
+# gate at the fast corner too, so core_clk to axi_clk paths read about
+# 0.8 ns short of hold that they are not, and the repair put delay cells on
+# clock gate enables that need their setup margin. Setup, the design rules
+# and the antennas are repaired with both corners.
+if {![info exists ::env(GRT_STEP)]} {
+  set openroad [info nameofexecutable]
+  foreach step {setup hold finish} {
+    exec env GRT_STEP=$step $openroad -no_init -exit \
+      -log $build/logs/grt_$step.log [info script] > /dev/null
+  }
+  puts [exec cat $reports/grt_area.rpt]
+  puts [exec cat $reports/grt_timing.rpt]
+  exit
+}
+set step $::env(GRT_STEP)
+set input [dict get {setup cts hold grt_setup finish grt_hold} $step]
+read_db $build/$input.odb
 set block [ord::get_db_block]
 
 # The clock tree stage leaves a fast-corner copy of each SRAM view under its
 # own library name.
-define_corners {*}$cts_corners
-foreach corner $cts_corners {
-  read_liberty -corner $corner [format $flow_cell_lib $corner]
+set corners $cts_corners
+if {$step eq "hold"} {
+  set corners [lrange $cts_corners end end]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_args {}
+  if {[llength $corners] > 1} {
+    set corner_args [list -corner $corner]
+  }
+  read_liberty {*}$corner_args [format $flow_cell_lib $corner]
   foreach macro $flow_macros {
     set view $views/$macro.$corner.lib
-    if {![file exists $view]} {
+    if {![file exists $view] || [llength $corners] == 1} {
       set view $views/$macro.lib
     }
-    read_liberty -corner $corner $view
+    read_liberty {*}$corner_args $view
   }
 }
 
@@ -40,34 +71,56 @@ foreach {layer adjustment} $grt_layer_adjustments {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 global_route -congestion_iterations $grt_congestion_iterations \
-  -congestion_report_file $reports/grt_congestion.rpt -verbose
+  -congestion_report_file $reports/grt_congestion_$step.rpt -verbose
+estimate_parasitics -global_routing
 
 # --------------------------------------------------------------------------
-# Timing repair
+# Setup and design rules
 # --------------------------------------------------------------------------
 # Each repair is followed by legalization and a reroute of the nets it
 # changed. Setup is bounded in passes and in the share of failing endpoints,
 # since part of the miss comes from the clock trees.
-estimate_parasitics -global_routing
-# repair_design skips nets under case analysis. scan_mode is lifted for it,
-# because the tree stage moves the root muxes that its long net reaches.
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
+if {$step eq "setup"} {
+  # repair_design skips nets under case analysis. scan_mode is lifted for
+  # it, because the tree stage moves the root muxes that its long net
+  # reaches.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
 
-global_route -start_incremental
-detailed_placement -max_displacement $place_max_displacement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+  global_route -start_incremental
+  detailed_placement -max_displacement $place_max_displacement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal \
-  -repair_tns $grt_setup_tns_percent -max_passes $grt_setup_passes
-repair_timing -hold -hold_margin $grt_hold_margin \
-  -max_buffer_percent $grt_hold_buffer_percent -max_passes $grt_hold_passes
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal \
+    -repair_tns $grt_setup_tns_percent -max_passes $grt_setup_passes
 
-global_route -start_incremental
-detailed_placement -max_displacement $place_max_displacement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+  global_route -start_incremental
+  detailed_placement -max_displacement $place_max_displacement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+  write_db $build/grt_setup.odb
+  exit
+}
+
+# --------------------------------------------------------------------------
+# Hold
+# --------------------------------------------------------------------------
+if {$step eq "hold"} {
+  repair_timing -hold -hold_margin $grt_hold_margin \
+    -max_buffer_percent $grt_hold_buffer_percent -max_passes $grt_hold_passes
+
+  global_route -start_incremental
+  detailed_placement -max_displacement $place_max_displacement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
+
+  sta::redirect_file_begin $reports/grt_hold.rpt
+  report_checks -path_delay min -group_path_count 5 -format end
+  sta::redirect_file_end
+  write_db $build/grt_hold.odb
+  exit
+}
 
 # --------------------------------------------------------------------------
 # Antennas
