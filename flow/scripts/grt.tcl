@@ -72,7 +72,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 global_route -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $reports/grt_congestion_$step.rpt -verbose
-estimate_parasitics -global_routing
 
 # --------------------------------------------------------------------------
 # Setup and design rules
@@ -81,6 +80,8 @@ estimate_parasitics -global_routing
 # changed. Setup is bounded in passes and in the share of failing endpoints,
 # since part of the miss comes from the clock trees.
 if {$step eq "setup"} {
+  estimate_parasitics -global_routing
+
   # repair_design skips nets under case analysis. scan_mode is lifted for
   # it, because the tree stage moves the root muxes that its long net
   # reaches.
@@ -108,6 +109,7 @@ if {$step eq "setup"} {
 # Hold
 # --------------------------------------------------------------------------
 if {$step eq "hold"} {
+  estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $grt_hold_margin \
     -max_buffer_percent $grt_hold_buffer_percent -max_passes $grt_hold_passes
 
