@@ -417,8 +417,11 @@ proc slew_violator_nets {} {
     }
     set name [lindex $line 0]
     set pin [get_pins -quiet $name]
+    set port [[ord::get_db_block] findBTerm $name]
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
+    } elseif {$port ne "NULL"} {
+      set net [get_nets -quiet [[$port getNet] getName]]
     } else {
       set net [get_nets -quiet $name]
     }
@@ -459,7 +462,11 @@ proc split_slow_nets {buffer prefix} {
     }
     foreach bterm [$net getBTerms] {
       set box [[lindex [$bterm getBPins] 0] getBBox]
-      set source [list [$box xMin] [$box yMin]]
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list [$box xMin] [$box yMin]]
+      } else {
+        set source [list [$box xMin] [$box yMin]]
+      }
     }
     if {$source eq {} || $loads eq {}} {
       continue
@@ -719,7 +726,8 @@ check_modes
 # has sized them. In run r24 one wmask0 net of about 700 um took 22 diodes
 # beside its two SRAM pins and reached 1.14 ns at ss. A net still over the
 # slew limit is split, routed again with the other wires kept, and both
-# modes are timed again.
+# modes are timed again. An output port counts as a load, so a net that
+# reaches its pin late is split too (s_axi_rdata[29] at 1.03 ns in r28).
 for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   exec env ECO_MODE=func ECO_STEP=slew ECO_CORNER=[lindex $cts_corners 0] ECO_ROUND=$round \
     $openroad -no_init -exit -log $logs/eco_slew_$round.log flow/scripts/eco.tcl > /dev/null

@@ -38,9 +38,9 @@ if {$step eq "final"} {
     "Shift mode on the functional edits, edited nets estimated"
   set_dont_use $flow_dont_use
   hold_scan_clk_nets
+  pad_short_pins removal 0.0 $eco_removal_rounds eco_removal_final
   repair_timing -hold -hold_margin $eco_shift_final_margin \
     -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose
-  pad_short_pins removal 0.0 $eco_removal_rounds eco_removal_final
   pad_short_pins hold 0.0 $eco_removal_rounds eco_shift_hold_final
   legalize_changes $before
   write_edits $before [netlist_snapshot $block] $build/eco_shift_final_edits.tcl \
@@ -55,18 +55,19 @@ set_wire_parasitics
 set_dont_use $flow_dont_use
 
 # --------------------------------------------------------------------------
-# Hold
+# Removal, then hold
 # --------------------------------------------------------------------------
+# Removal misses get delay cells ahead of the missing pins alone, before
+# the hold repair, which counts removal checks too but buffers at the
+# driver. In run r28 it put its cell at sym_rst_n, ahead of the bypass mux
+# input as well as the synchronizer's reset pins, and the functional bound
+# on that input then missed by 0.62 ns at ss.
+report_removal "before repair"
+set round [pad_short_pins removal $eco_shift_hold_margin $eco_removal_rounds eco_removal]
+report_removal "after $round padding rounds"
 repair_timing -hold -hold_margin $eco_shift_hold_margin \
   -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose
 report_removal "after repair_timing -hold"
-
-# --------------------------------------------------------------------------
-# Removal and hold misses left
-# --------------------------------------------------------------------------
-# The hold repair counts removal checks too.
-set round [pad_short_pins removal $eco_shift_hold_margin $eco_removal_rounds eco_removal]
-report_removal "after $round padding rounds"
 pad_short_pins hold 0.0 $eco_removal_rounds eco_shift_hold
 
 # --------------------------------------------------------------------------
