@@ -87,6 +87,23 @@ restore_extraction route $original
 set_dont_use [concat $flow_dont_use $eco_dont_use]
 hold_scan_clk_nets
 
+# The shift session's delay cells stay as they are. In run r29 the setup
+# repair resized the removal cell ahead of the sym reset synchronizer to a
+# faster one, the final shift session put a second cell there, and the
+# functional bound on those reset pins then missed by 1.11 ns at ss.
+set shift_cells {}
+set channel [open $build/eco_shift_edits.tcl]
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] eq "eco_cell"} {
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+      lappend shift_cells $inst
+    }
+  }
+}
+close $channel
+
 # The repair estimates every net that it touches from placement, a resized
 # driver's too, and read 0.43 ns better than the extraction on the same
 # netlist (run r18: +0.011 against -0.421 ns). After each round the nets
@@ -114,6 +131,9 @@ pad_short_pins hold 0.0 $eco_removal_rounds eco_hold_$step
 # 0.069 ns after the reroute, and the hold repair had left them.
 pad_short_pins removal $eco_func_removal_margin $eco_removal_rounds eco_removal_$step
 legalize_changes $before
+foreach inst $shift_cells {
+  $inst setDoNotTouch 0
+}
 
 # --------------------------------------------------------------------------
 # Edits
