@@ -83,8 +83,16 @@ r26   r24's ECO database, slew      sign-off    +0.16    0.00     +0.10  0      
 r27   setup round after the         ECO check   -0.06    not      +0.10  --        0        --
       reroute on r25's ECO database             (ECO's   read     (ff)             (ECO
       (not in the flow)                         check)                             route)
+r28   make signoff, clean clone,    sign-off    -0.62    -0.62    +0.05  0         0        3,238,784
+      hold at ff alone, ECO at                                    (ff)
+      ae4a822
+r29   r28's routed database, ECO at ECO check   -1.11    not      +0.06  --        0        3,238,886
+      42e0f9f (removal cells ahead              (ECO's   read     (ff)             (ECO
+      of the pins)                              check)                             route)
+r30   r28's routed database, ECO at sign-off    +0.29    0.00     +0.06  0         0        3,238,892
+      e81b54c (shift cells held)                                  (ff)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r25), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r30), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

@@ -157,3 +157,138 @@ The own checks gave core_clk 3.944 / 0.512 ns, axi_clk 3.765 / 0.274 ns
 and sym_clk 2.441 / 0.564 ns (insertion / skew at ss), idle power 13.10%,
 0 mismatches in 94,637 chips of stop and restart, 40 of 40 four-state
 cases, 8 scan chains shifted, and the floorplan targets met.
+
+4 Removal cells ahead of the pins (run r29)
+===========================================
+
+Run r29 took r28's stages to the routed database, in a copy of its build
+folder, through the ECO of ``42e0f9f`` and its final stages. The stamps
+found every stage up to the route current, so r29's ECO is that of a clean
+build at ``42e0f9f``. The shift sessions now pad removal misses ahead of
+the missing pins before the hold repair, and the slew round takes an
+output port as a load.
+
+The first shift session put its cells on the reset trees and on the two
+reset pins of the sym reset synchronizer (``eco_removal_1_3``), not at
+``sym_rst_n``, and its hold repair then inserted 53 buffers. After the
+functional sessions the bypass mux input read +0.89 ns and the
+synchronizer's reset pins +0.90 ns at ss. The slew round found no pin over
+the limit. The reroute met DRT-1231 twice, on the same nets as r28, and
+converged. Its checks read the following.
+
+.. code-block:: text
+
+   ss_100C_1v60   max  setup               -0.078      1
+   u_clock_reset.u_reset_sym.stage1_reg/RESET_B   13.68   14.79   -1.11 (VIOLATED)
+   u_clock_reset.u_reset_sym.stage2_reg/RESET_B   13.70   14.79   -1.09 (VIOLATED)
+   u_clock_reset.u_reset_sym.u_bypass.u_cell/A1   13.33   13.41   -0.08 (VIOLATED)
+
+The cause is the same exchange between the modes. The functional setup
+repair resized ``eco_removal_1_3`` from dlygate4sd3_1 to dlymetal6s4s_1,
+since the two reset pins were within its 0.40 ns margin, and the final
+shift session found their removal short again (-0.082 ns at ss) and put a
+second dlygate4sd3_1 ahead of them. The functional sessions now leave the
+shift session's cells as they are (``e81b54c``). r29's sign-off was
+stopped in its first minutes, since the ECO's check had already shown the
+miss.
+
+5 Shift cells held in the functional sessions (run r30)
+=======================================================
+
+Run r30 repeated r29 in a third copy of r28's build folder with the ECO of
+``e81b54c``, and its stamps again found every stage up to the route
+current. The functional setup repair resized 10 cells and left the shift
+session's cells alone, so the sym reset synchronizer's reset pins read
++0.16 ns and the bypass mux input +0.69 ns at ss before the reroute. The
+final shift session padded four AXI address registers' reset pins and put
+one hold buffer at ``axi_rst_n``, whose functional bound kept +0.70 ns.
+The reroute met DRT-1231 on the same two nets and converged (9,186
+violations to 0 in 9 iterations), and its antenna rounds put 106 and 1
+diodes. The ECO's checks on the extracted ECO database are given below.
+
+=============== ========= ========= ========= ========= ==========
+Mode, corner    Setup     Hold      Recovery  Removal   Slew pins
+=============== ========= ========= ========= ========= ==========
+func, ss        +0.289    +0.367    +0.378    +0.216    0
+func, ff        +5.230    +0.065    +2.364    +0.107    0
+shift, ss       +16.043   +0.367    +13.577   +0.149    0
+shift, ff       +18.126   +0.065    +19.575   +0.105    0
+=============== ========= ========= ========= ========= ==========
+
+The synchronizer's reset pins gained 0.22 ns in the reroute (+0.38 ns),
+and the axi_clk clock gate enables read +0.29 ns.
+
+The ECO to views took 40 minutes and the sign-off run 38. Its main lines
+are given below.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 188 s
+   FAIL  slack        48 of 49 items passed, 192 s
+         fail pending/*: nothing fails under the pending row passaic_sctx:slack: remove the row
+   PASS  clocks       16 of 16 items passed, 425 s
+   PASS  lvs          11 of 11 items passed, 963 s
+   PASS  drc          3 of 3 items passed, 1858 s
+   PASS  rtl          7 of 7 items passed, 2266 s
+   SIGNOFF FAIL passaic_sctx (not signed off): 28 passed; failed: slack
+
+Slack failed only on the pending row of ``e81b54c``, which no longer
+matched a miss. The row was removed (``66b0ea6``), and ``signoff run
+--only slack`` on the same build, from a checkout of that commit, read the
+following.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 160 s
+   figures: period_ns=13.333 setup_slack_ns=0.28989 hold_slack_ns=0.064311
+
+The worst slack of each mode and corner, from sign-off's timing reports
+(hold includes removal), is given below.
+
+========== ============ ========= =========
+Mode       Corner       Setup     Hold
+========== ============ ========= =========
+func       ss_100C_1v60 +0.290    +0.217
+func       tt_025C_1v80 +1.805    +0.145
+func       ff_n40C_1v95 +2.363    +0.064
+shift      ss_100C_1v60 +13.577   +0.148
+shift      tt_025C_1v80 +17.806   +0.127
+shift      ff_n40C_1v95 +18.126   +0.064
+========== ============ ========= =========
+
+The own checks on the final database are given below. Insertion of
+core_clk and axi_clk still misses 3.5 ns, so ``make signoff`` ended with an
+error from the own clock report. ``runs/signoff.csv`` holds r30's
+figures.
+
+================================== ==================== ====================
+Figure                             r25                  r30
+================================== ==================== ====================
+core_clk insertion / skew, ss      3.940 / 0.526 ns     3.944 / 0.505 ns
+axi_clk insertion / skew, ss       3.758 / 0.308 ns     3.770 / 0.273 ns
+sym_clk insertion / skew, ss       2.073 / 0.282 ns     2.368 / 0.490 ns
+idle power over full load          12.79%               13.09%
+stop and restart, mismatches       0 of 94,637 chips    0 of 94,637 chips
+four-state reset                   40 of 40             40 of 40
+scan shift, chains and flops       8, 11,122            8, 11,122
+floorplan and scan targets         pass                 pass
+================================== ==================== ====================
+
+6 Not changed and not checked
+=============================
+
+The tree and global-route stages still repair setup with both corners in
+one session. By the same fault, core_clk to axi_clk paths read about
+0.9 ns pessimistic at ss there and axi_clk to core_clk paths as much
+optimistic. The ECO and sign-off time one corner a session, so this costs
+only repair effort.
+
+The final shift session pads removal at 0.0 ns and then repairs hold at
+0.05 ns, and the hold repair counts removal checks too, so it can still
+put a cell at a reset port. In r30 it put one at ``axi_rst_n``, whose
+functional bound kept +0.70 ns.
+
+No single run from a clean checkout went through every stage with the
+scripts of ``e81b54c``. r30's build equals one because the stages up to
+the route hash the same inputs at ``ae4a822`` and ``e81b54c``, but no run
+showed it. r29's sign-off was stopped in its first minutes.

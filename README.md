@@ -11,24 +11,26 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r25 (`runs/r25_clean_run.rst`, build of `f8eef0d`), drawn by
+run r30 (`runs/r28_fast_corner_hold.rst`, build of `e81b54c`), drawn by
 `flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
 buffers in the west column, channel 1 in the east column, the tap SRAM at
 north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**. The table gives each target of the
-specification against run r25 (`runs/r25_clean_run.rst`), `make signoff`
-from a clean clone at the pinned count of 8 threads, whose build equals
-one of `f8eef0d`. Its sign-off misses functional setup at ss by 0.120 ns
-at three axi_clk clock gate enables, and its own clock report misses
-insertion. Run r26 (`runs/r26_slew_round_trial.rst`), the same ECO scripts
-on run r24's routed database, met setup (+0.158 ns) and every other
-sign-off check, with the lock check not applicable in its second checkout.
-Figures that rest on the typical-only SRAM models are estimates.
+The design is **not signed off**, because its own clock report misses
+insertion. The table gives each target of the specification against run
+r30 (`runs/r28_fast_corner_hold.rst`). Run r30 is the ECO of `e81b54c`,
+the final stages, the whole sign-off run and the own checks, on the routed
+database of run r28, which was `make signoff` from a clean clone at the
+pinned count of 8 threads. Its stamps found every stage up to the route
+current, so its build equals a clean build of `e81b54c`. Sign-off passed
+every check except slack, which failed only because the pending list of
+that commit still held a slack row. With the row removed (`66b0ea6`),
+slack alone passed on the same build. Figures that rest on the
+typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r25) |
+| Target | Limit | Measured (run r30) |
 |---|---|---|
 | Bench, every run on the RTL | pass | pass (17 of 17 sign-off items) |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
@@ -39,12 +41,12 @@ Figures that rest on the typical-only SRAM models are estimates.
 | Equivalence, structure, crossings | pass | pass (equivalence with scan_en and scan_mode at 0) |
 | Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,430 |
 | Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
-| Setup, every mode and corner, extracted, 5% OCV | met | **missed**: func -0.120 ns at ss (3 endpoints), +1.708 at tt, +2.327 at ff; shift met (estimate on SRAM paths); run r26 +0.158 ns at ss |
-| Hold, every mode and corner | met | met: func +0.103 ns, shift +0.073 ns, both at ff |
+| Setup, every mode and corner, extracted, 5% OCV | met | met: func +0.290 ns at ss, +1.805 at tt, +2.363 at ff; shift +13.577 ns at ss (estimate on SRAM paths) |
+| Hold, every mode and corner | met | met: func and shift +0.064 ns at ff |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | core_clk 3.940 / 0.526, axi_clk 3.758 / 0.308, sym_clk 2.073 / 0.282 ns at ss (hand-off SPEF); all within limits at ff: insertion fails for core_clk and axi_clk |
-| Clock edges, slew and capacitance | sign-off's limits | met (r24: 2 slew pins at ss, which the ECO's slew round now splits) |
-| Idle power over full load (standard cells, estimate) | at most 15% | 12.79% (4.941 of 38.629 mW, extracted) |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 3.944 / 0.505, axi_clk 3.770 / 0.273, sym_clk 2.368 / 0.490 ns at ss (hand-off SPEF); all within limits at ff: insertion fails for core_clk and axi_clk |
+| Clock edges, slew and capacitance | sign-off's limits | met |
+| Idle power over full load (standard cells, estimate) | at most 15% | 13.09% (5.073 of 38.764 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, 11,122 flops, pass (a netlist with one chain cut fails) |
@@ -93,46 +95,49 @@ are given below. The runs between them are in `runs/README.rst`.
 | ECO clock edge session takes slow sinks at their pins | leaf drivers at the die edge, 14 slew pins, core_clk skew 1.704 ns, shift port skew 1.31 ns (r23) | 2 slew pins, core_clk skew 0.558 ns, port skew and clock edges met | r24 |
 | ECO slew round after the diodes (split, reroute, both modes timed again) | 2 slew pins at ss on one `wmask0` net with 22 diodes (r24) | no slew pin; electrical passes in sign-off, setup and hold unchanged | r26, r25 |
 | ECO reroute retried on DRT-1231 with the nets of the pins that the log names | reroute of every net after the first stop (r25's first ECO attempt, stopped) | four attempts with kept wires, converged in 13 iterations | r25 |
+| Hold repaired at global routing with the fast corner alone, none after the tree; ECO setup repair 0.40 ns past zero | core_clk to axi_clk hold read 0.93 ns short at ff with both corners loaded; sign-off setup -0.120 ns at the axi_clk gate enables (r25) | +0.13 ns with ff alone; the gate enables +0.298 ns in sign-off | r28 |
+| ECO: removal cells ahead of the missing pins before the shift hold repair, the shift session's cells held in the functional sessions, output ports as loads in the slew round | shift cells at `sym_rst_n` broke its functional bound, -0.623 ns at ss, and `s_axi_rdata[29]` 1.032 ns (r28 sign-off) | setup +0.290 ns, no slew pin, every sign-off check passes | r29, r30 |
 
 Runs r21 and r22 could not finish the ECO's reroute, because both
 detailed routes spent their iterations in a crowded window at the core
 centre, where the tree stage packs the clock root cluster into placed logic
 (`runs/r22_cluster_reserve.rst`). With room kept there during global
 placement, run r23 (`runs/r23_reserve_run.rst`) routed and took the ECO to
-sign-off, where setup, hold, recovery and removal pass in both modes at
-every corner. Its remaining misses came from the ECO's clock edge session,
-which took two macro clk0 pins at their cells' origins and put their leaf
-drivers at the die edge. Run r24 repeated the ECO with sinks taken at
-their pins, and run r26 added the ECO's slew round after the antenna
-diodes on r24's database. Run r25 built the same scripts from a clean
-clone. Its ECO met setup before the reroute (+0.123 ns at ss) and lost
-0.24 ns in it on three axi_clk gate enables, which r24's reroute had not
-lost.
+sign-off. Runs r24 to r26 mended the ECO's clock edge session, its slew
+round and its routing retry. Run r25 built those scripts from a clean
+clone and missed setup by 0.120 ns at three axi_clk clock gate enables.
+
+Run r28 (`runs/r28_fast_corner_hold.rst`) found the cause in the flow's
+hold repair. With both corners loaded in one session, OpenSTA takes
+axi_clk's latency up to its gate from the other corner, so paths from
+core_clk to axi_clk read about 0.9 ns short of hold at ff and took delay
+cells that they did not need. Hold is now repaired at global routing in a
+session with the fast corner alone. The gate enables then met by 0.30 ns,
+but the ECO's shift sessions and its functional setup repair undid each
+other on the reset synchronizer of `sym_rst_n` (r28 and r29). Run r30 pads
+removal ahead of the missing pins and keeps the shift session's cells out
+of the functional repair, and its sign-off passed.
 
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
-antenna repair, an ECO stage, filler and GDS. In run r25, hold, recovery
-and removal in both modes at every corner, setup at tt and ff and in the
-shift mode, clock edges, port budgets and skew, slew, capacitance,
-DRC, LVS, routing, placement, grid, antennas, equivalence, structure,
-crossings, gate-level simulation, power, IR drop, parasitics, corners, SDC
-and exceptions pass, and so do the own four-state, stop/restart, idle
-power, scan shift and floorplan checks, and the own clock report's skew.
+antenna repair, an ECO stage, filler and GDS. In run r30, setup, hold,
+recovery and removal in both modes at every corner, clock edges, port
+budgets and skew, slew, capacitance, DRC, LVS, routing, placement, grid,
+antennas, equivalence, structure, crossings, gate-level simulation, power,
+IR drop, parasitics, corners, SDC and exceptions pass, and so do the own
+four-state, stop/restart, idle power, scan shift and floorplan checks, and
+the own clock report's skew.
 
-Open, each in `signoff/pending` with its figure from run r25:
+Open, in `signoff/pending` with its figure from run r30:
 
-- Functional setup at ss, -0.120 ns at three axi_clk clock gate enables
-  (`_71488_`, `_71487_`, `_71491_`), reached from the tap loader on the
-  free core_clk branch through 24 cells. The ECO's setup repair had
-  reached +0.123 ns before its reroute. Runs r23, r24 and r26 met setup
-  with the same scripts. A setup repair after the reroute, tried on r25's
-  ECO database (run r27), ended at -0.058 ns with 12 new slew pins and is
-  not in the flow.
-- Clock insertion of core_clk (3.940 ns) and axi_clk (3.758 ns) against
+- Clock insertion of core_clk (3.944 ns) and axi_clk (3.770 ns) against
   3.5 ns at ss (four clock structures tried, runs r03, r06, r10 and r14).
   The own clock report fails on insertion, so `make signoff` ends with an
   error after the sign-off.
+- No run from one clean checkout has gone through every stage with the
+  scripts of `e81b54c`. r30's build equals one, since the stages up to the
+  route hash the same inputs at `ae4a822` and `e81b54c`.
 
 ## Layout of the repository
 
@@ -164,7 +169,7 @@ and the ECO the kit's own OpenRCX rules for each corner
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; in run r23, detailed routing to views took 2 h 12 min and the sign-off run 70 min |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; in run r28, the stages to views took 2 h 10 min with one restart of the global-route stage (route 21 min, ECO 45 min), and the sign-off run 70 min |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
