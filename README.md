@@ -116,7 +116,9 @@ session with the fast corner alone. The gate enables then met by 0.30 ns,
 but the ECO's shift sessions and its functional setup repair undid each
 other on the reset synchronizer of `sym_rst_n` (r28 and r29). Run r30 pads
 removal ahead of the missing pins and keeps the shift session's cells out
-of the functional repair, and its sign-off passed.
+of the functional repair. Its sign-off passed every check but slack,
+which failed only on the stale pending row and passed alone once the row
+was removed.
 
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
@@ -129,12 +131,12 @@ IR drop, parasitics, corners, SDC and exceptions pass, and so do the own
 four-state, stop/restart, idle power, scan shift and floorplan checks, and
 the own clock report's skew.
 
-Open, in `signoff/pending` with its figure from run r30:
+Open:
 
 - Clock insertion of core_clk (3.944 ns) and axi_clk (3.770 ns) against
   3.5 ns at ss (four clock structures tried, runs r03, r06, r10 and r14).
   The own clock report fails on insertion, so `make signoff` ends with an
-  error after the sign-off.
+  error after the sign-off. The figure stands in `signoff/pending`.
 - No run from one clean checkout has gone through every stage with the
   scripts of `e81b54c`. r30's build equals one, since the stages up to the
   route hash the same inputs at `ae4a822` and `e81b54c`.
