@@ -22,16 +22,14 @@ The stage times, from the log dates, are given below.
 Stage     Minutes        Notes
 ========= ============== ==================================================
 synth     2              47,382 cells
-floorplan,0.5            die 3104.54 um by 2224.96 um
-pdn
+floorplan 0.5            die 3104.54 um by 2224.96 um, with the grid
 place     22             3,164,493 um2, ideal-clock setup met at ss
 scan      0.5            8 chains
 cts       5              3,216,105 um2
 grt       40             five diode rounds (4,511 diodes in the first)
 route     93             two detailed routes and two diode rounds
 eco       not finished   see section 2
-final,    not reached
-views
+final     not reached    views not reached either
 sign-off  not reached    ``signoff run -j 8 --record`` and the own checks
 ========= ============== ==================================================
 

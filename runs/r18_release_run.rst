@@ -64,18 +64,19 @@ shift hold                              -0.274 (1)     -0.274 (1)
 
 On r16's routed database the new ECO gave, before its reroute:
 
-========================================= ============== ===============
-Figure                                    ECO of r16     this ECO
-========================================= ============== ===============
-setup at ss before repair                 -0.510 (two   -0.802 (one
-                                          corners)       corner, kit
-                                                         rules)
-setup at ss after repair, edits estimated +0.022         -0.010
-hold at ff before repair                  -0.235 (8)     +0.020
-shift hold at ss after repair             -0.236 (1,     +0.369
-                                          RSZ-0064)
-slew pins at ss after the design repair   9 (flow rules) 127 (kit rules)
-========================================= ============== ===============
+========================================= ================ =================
+Figure                                    ECO of r16       this ECO
+========================================= ================ =================
+setup at ss before repair                 -0.510           -0.802
+setup at ss after repair, edits estimated +0.022           -0.010
+hold at ff before repair                  -0.235 (8)       +0.020
+shift hold at ss after repair             -0.236 (1)       +0.369
+slew pins at ss after the design repair   9 (flow rules)   127 (kit rules)
+========================================= ================ =================
+
+The ECO of r16 timed both corners in one session, and this ECO one corner
+a session with the kit's extraction rules. The shift hold miss of r16's
+ECO is the endpoint that RSZ-0064 left.
 
 That trial then routed to zero violations through two antenna rounds, but
 its session stopped with a Tcl error where it restores the fences, because
