@@ -126,7 +126,7 @@ $(FLOW_DIR)/scan.odb: $(STAMPS)/scan
 
 # Clock trees and post-tree repair
 $(STAMPS)/cts: $(FLOW_DIR)/scan.odb FORCE
-	$(call stamp,cts,$(FLOW_DIR)/scan.odb flow/scripts/cts.tcl flow/scripts/common.tcl $(SDC_FILES),$(call settings,cts) $(call settings,place))
+	$(call stamp,cts,$(FLOW_DIR)/scan.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/common.tcl $(SDC_FILES),$(call settings,cts) $(call settings,place))
 
 $(FLOW_DIR)/cts.odb: $(STAMPS)/cts
 	$(NICE) $(OPENROAD) -no_init -exit -log $(LOGS)/cts.log flow/scripts/cts.tcl > /dev/null
