@@ -61,7 +61,7 @@ B2     high     Half the macro clock pins face    Port 0 only, control face towa
 B3     medium   Capture flops far from the dout   Capture flops fenced in each data electrical check in
                 pins exceed the pin load limit.   channel under the dout0 pins,     sign-off,
                                                   and locked there through the      ``scripts/check_floorplan.py``,
-                                                  tree stage's legalizations.       runs r18, r26, r30
+                                                  tree stage's legalizations.       runs r18, r26, r30, r31
 B4     medium   The throughput table left out     Latency added; 32-chip batch      ``workload``
                 read, load and switch latency.    below 26 codes per cycle.         (``chip_rate_mcps``)
 B5     low      The derated macro read delay is   Budget corrected to about 5.4 ns. timing at ss, macro read

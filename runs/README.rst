@@ -91,8 +91,13 @@ r29   r28's routed database, ECO at ECO check   -1.11    not      +0.06  --     
       of the pins)                              check)                             route)
 r30   r28's routed database, ECO at sign-off    +0.29    0.00     +0.06  0         0        3,238,892
       e81b54c (shift cells held)                                  (ff)
+r31   make signoff, clean clone of  sign-off    +0.29    0.00     +0.06  0         0        3,238,892
+      8d592cf (SIGNOFF PASS)                                      (ff)
+r32   Yosys gate copies in place of sign-off    +0.21    0.00     +0.04  0         0        3,236,979
+      tree forks, r31's stages to                                 (ff)
+      scan (not in the flow)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r30), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r31, equal to r30's), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

@@ -11,7 +11,7 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r30 (`runs/r28_fast_corner_hold.rst`, build of `e81b54c`), drawn by
+run r31 (`runs/r31_clean_signoff.rst`, clean clone of `8d592cf`), drawn by
 `flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
 buffers in the west column, channel 1 in the east column, the tap SRAM at
 north centre, and the logic in the centre between them.
@@ -19,18 +19,17 @@ north centre, and the logic in the centre between them.
 ## Targets and results
 
 The design is **not signed off**, because its own clock report misses
-insertion. The table gives each target of the specification against run
-r30 (`runs/r28_fast_corner_hold.rst`). Run r30 is the ECO of `e81b54c`,
-the final stages, the whole sign-off run and the own checks, on the routed
-database of run r28, which was `make signoff` from a clean clone at the
-pinned count of 8 threads. Its stamps found every stage up to the route
-current, so its build equals a clean build of `e81b54c`. Sign-off passed
-every check except slack, which failed only because the pending list of
-that commit still held a slack row. With the row removed (`66b0ea6`),
-slack alone passed on the same build. Figures that rest on the
-typical-only SRAM models are estimates.
+insertion. The sign-off run itself passes. The table gives each target of
+the specification against run r31 (`runs/r31_clean_signoff.rst`), which is
+`make signoff` from a clean clone of `8d592cf` with an empty build folder,
+at the pinned count of 8 threads. It read `SIGNOFF PASS` with every check
+passed, in both modes at every corner, and its figures equal those of run
+r30, which had reached the same database by continuing an earlier routed
+database. The flow scripts have not changed since `8d592cf`, except that
+the tree stage's stamp now also hashes the script that builds the trees.
+Figures that rest on the typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r30) |
+| Target | Limit | Measured (run r31) |
 |---|---|---|
 | Bench, every run on the RTL | pass | pass (17 of 17 sign-off items) |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
@@ -54,8 +53,9 @@ typical-only SRAM models are estimates.
 | DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
 | Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
 
-Release 1.0 (tag `v1.0`, run r18) remains the last tagged release. Its
-figures are in `runs/r18_release_run.rst`.
+Release 1.1 (tag `v1.1`) is the build of run r31. It is not signed off,
+since insertion misses 3.5 ns. Release 1.0 (tag `v1.0`, run r18) came
+before it, with its figures in `runs/r18_release_run.rst`.
 
 ## Status
 
@@ -97,6 +97,8 @@ are given below. The runs between them are in `runs/README.rst`.
 | ECO reroute retried on DRT-1231 with the nets of the pins that the log names | reroute of every net after the first stop (r25's first ECO attempt, stopped) | four attempts with kept wires, converged in 13 iterations | r25 |
 | Hold repaired at global routing with the fast corner alone, none after the tree; ECO setup repair 0.40 ns past zero | core_clk to axi_clk hold read 0.93 ns short at ff with both corners loaded; sign-off setup -0.120 ns at the axi_clk gate enables (r25) | +0.13 ns with ff alone; the gate enables +0.298 ns in sign-off | r28 |
 | ECO: removal cells ahead of the missing pins before the shift hold repair, the shift session's cells held in the functional sessions, output ports as loads in the slew round | shift cells at `sym_rst_n` broke its functional bound, -0.623 ns at ss, and `s_axi_rdata[29]` 1.032 ns (r28 sign-off) | setup +0.290 ns, no slew pin, every sign-off check passes | r29, r30 |
+| `make signoff` from a clean clone of `8d592cf` | r30 continued r28's routed database | `SIGNOFF PASS`, figures equal to r30's | r31 |
+| Yosys gate copies in place of tree forks (not taken into the flow) | core_clk / axi_clk insertion 3.944 / 3.770 ns, idle 13.09% (r31) | 3.899 / 3.665 ns, idle 13.36%; sign-off failed on one antenna net left by the ECO's slew round | r32 |
 
 Runs r21 and r22 could not finish the ECO's reroute, because both
 detailed routes spent their iterations in a crowded window at the core
@@ -120,26 +122,35 @@ of the functional repair. Its sign-off passed every check but slack,
 which failed only on the stale pending row and passed alone once the row
 was removed.
 
+Run r31 (`runs/r31_clean_signoff.rst`) then built `8d592cf` from a clean
+clone through every stage, the ECO included, and read `SIGNOFF PASS`.
+Run r32 (`runs/r32_gate_copies.rst`) tried a fifth clock structure, in
+which each Yosys gate whose tree still forks is copied in the root cluster
+and each copy drives its own share of the leaves. It took 0.045 ns off
+core_clk insertion and 0.105 ns off axi_clk on the final database, both
+still over 3.5 ns, and its sign-off failed on one antenna net that the
+ECO's slew round left. It is not in the flow. The record gives the stage
+chain that limits insertion and the change that would be needed.
+
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
-antenna repair, an ECO stage, filler and GDS. In run r30, setup, hold,
-recovery and removal in both modes at every corner, clock edges, port
-budgets and skew, slew, capacitance, DRC, LVS, routing, placement, grid,
-antennas, equivalence, structure, crossings, gate-level simulation, power,
-IR drop, parasitics, corners, SDC and exceptions pass, and so do the own
-four-state, stop/restart, idle power, scan shift and floorplan checks, and
-the own clock report's skew.
+antenna repair, an ECO stage, filler and GDS. In run r31, from a clean
+checkout, the sign-off run passed every check: setup, hold, recovery and
+removal in both modes at every corner, clock edges, port budgets and skew,
+slew, capacitance, DRC, LVS, routing, placement, grid, antennas,
+equivalence, structure, crossings, gate-level simulation, power, IR drop,
+parasitics, corners, SDC and exceptions. The own four-state, stop/restart,
+idle power, scan shift and floorplan checks pass, and so does the own
+clock report's skew.
 
 Open:
 
 - Clock insertion of core_clk (3.944 ns) and axi_clk (3.770 ns) against
-  3.5 ns at ss (four clock structures tried, runs r03, r06, r10 and r14).
-  The own clock report fails on insertion, so `make signoff` ends with an
-  error after the sign-off. The figure stands in `signoff/pending`.
-- No run from one clean checkout has gone through every stage with the
-  scripts of `e81b54c`. r30's build equals one, since the stages up to the
-  route hash the same inputs at `ae4a822` and `e81b54c`.
+  3.5 ns at ss. Five clock structures have been tried (runs r03, r06, r10,
+  r14 and r32). The own clock report fails on insertion, so `make signoff`
+  ends with an error after the sign-off. The figure, the attempts and what
+  limits it stand in `signoff/pending` and `runs/r32_gate_copies.rst`.
 
 ## Layout of the repository
 
@@ -171,7 +182,7 @@ and the ECO the kit's own OpenRCX rules for each corner
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; in run r28, the stages to views took 2 h 10 min with one restart of the global-route stage (route 21 min, ECO 45 min), and the sign-off run 70 min |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; in run r31, from a clean clone, the stages to views took 97 min (route 31 min, ECO 32 min) and the sign-off run 37 min |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
