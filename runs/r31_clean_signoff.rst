@@ -95,9 +95,10 @@ floorplan and scan targets         pass
 hand-off results and manifest      pass
 ================================== ======================================
 
-4 Not checked
-=============
+4 CI
+====
 
-The whole CI was not run on ``8d592cf``. Its last whole run was on
-``66b0ea6``, and the commits between change only run records, the README,
-``runs/signoff.csv`` and a figure.
+The whole CI (``.ci/run`` on a clean clone of ``e564186``, with an empty
+HOME) passed 9 of 9, its flow step in 1,313 seconds. The commits after it
+change only run records, the README, the review table and the pending
+list, and the lock check passes on the last of them.
