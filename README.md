@@ -151,6 +151,9 @@ Open:
   r14 and r32). The own clock report fails on insertion, so `make signoff`
   ends with an error after the sign-off. The figure, the attempts and what
   limits it stand in `signoff/pending` and `runs/r32_gate_copies.rst`.
+- The ECO's antenna rounds end after three attempts even where a net
+  still breaks a rule, and the stage goes on. Run r32 reached sign-off
+  with one such net, which sign-off failed. Run r31 had none.
 
 ## Layout of the repository
 
