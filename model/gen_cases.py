@@ -1009,6 +1009,28 @@ def tap_reset():
     return b.build()
 
 
+def stop_alias():
+    """A core_clk stop of exactly 16 frames, over the commit of the next one."""
+    b = Builder("stop_alias", 1, 3, 0x1000, 25, seed=1818)
+    sets = [(2, tap_words(b.rng, 5, 1500)), (6, tap_words(b.rng, 9, 1400))]
+    standard_setup(b, ch_cfg(2, 1, 31), ch_cfg(6, 1, 88), sets)
+
+    # Traffic in frames 1 and 2, and segments of frame 3 sent before the stop
+    for frame in range(1, 3):
+        b.single(0, 2, frame, 0, 6)
+        b.single(1, 5, frame, 6, 10)
+    b.single(0, 2, 3, 0, 2, send=(2, 2))
+    b.single(1, 2, 3, 6, 2, send=(2, 2))
+
+    # The four-bit frame count comes back to its value, and so does the tag
+    b.stop(2, 25, "core", round(16 * 1024 * cases.SYM_NS))
+
+    for frame in range(21, 25):
+        b.single(0, 1, frame, 0, 6)
+        b.single(1, 3, frame, 6, 10)
+    return b.build()
+
+
 def idle():
     """Configuration and strobes with no segment, for the standby power run."""
     b = Builder("idle", 4, 2, 0x1240, 8, seed=1111)
@@ -1020,7 +1042,7 @@ def idle():
 
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
          frame_errors, regs, reset_valid, meet, reset_release, strobe_sym, strobe_core,
-         tap_left, tap_reset, idle]
+         tap_left, tap_reset, stop_alias, idle]
 
 
 # --------------------------------------------------------------------------

@@ -439,6 +439,11 @@ class Evaluation:
             else:
                 d.may = range(d.first, d.last + 2)
                 d.idle = range(d.first + 1, d.last + 2)
+            # A core stop over the commit and the strobe of the next frame drops
+            # that frame in any design, so it may hold segments
+            following = d.first + 1
+            if d.kind == "stop core" and d.start < self.commit(following) and d.end > following * self.length:
+                d.idle = range(following + 1, max(d.idle, default=following) + 1)
             self.may.update(d.may)
 
     def _enable_strobe(self, after):

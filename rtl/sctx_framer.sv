@@ -177,6 +177,10 @@ module sctx_framer (
   logic [15:0] frame_number_q;
   logic [15:0] expected_fill;
   logic        frame_committed;
+  logic        commit_read;
+  logic        read_start;
+  logic        commit_ready;
+  logic        stale_fill;
   logic        commit_now;
   logic        reload;
   logic        out_of_step;
@@ -195,15 +199,31 @@ module sctx_framer (
   assign writable      = fill_known && !busy[fill_buffer] && !clear_pending;
   assign expected_fill = frame_number_q + {8'd0, minislots};
 
-  assign commit_now = fill_known
+  // The frame count has four bits, so a core_clk stop of a multiple of 16
+  // frames shows no change. Each commit therefore reads the frame number
+  // again and waits out the settle window, in which a strobe that raced the
+  // read would show as a count change.
+  assign read_start = fill_known
                     && !frame_committed
                     && position_reached
                     && (settle == 3'd0)
                     && !frame_change
-                    && (check_step == 2'd0);
+                    && (check_step == 2'd0)
+                    && !commit_read;
 
-  assign reload        = (check_step == 2'd2) && cfg_enable && (!fill_known || (fill_frame != expected_fill));
-  assign out_of_step   = (check_step == 2'd2) && fill_known && (fill_frame != expected_fill);
+  assign commit_ready = fill_known
+                      && !frame_committed
+                      && position_reached
+                      && (settle == 3'd0)
+                      && !frame_change
+                      && (check_step == 2'd0)
+                      && commit_read;
+
+  assign commit_now = commit_ready && (fill_frame == expected_fill);
+  assign stale_fill = commit_ready && (fill_frame != expected_fill);
+
+  assign reload        = ((check_step == 2'd2) && (!fill_known || (fill_frame != expected_fill)) || stale_fill) && cfg_enable;
+  assign out_of_step   = ((check_step == 2'd2) && fill_known && (fill_frame != expected_fill)) || stale_fill;
   assign overrun       = commit_now && busy[fill_buffer];
   assign commit_accept = commit_now && !dropping && !drop_start;
   assign other_busy    = busy[~fill_buffer] && !(frame_release && (oldest == ~fill_buffer));
@@ -217,14 +237,20 @@ module sctx_framer (
       check_step      <= '0;
       frame_number_q  <= '0;
       frame_committed <= 1'b0;
+      commit_read     <= 1'b0;
     end else begin
       if (frame_change) begin
         settle          <= 3'd4;
         since_change    <= 3'd0;
         check_step      <= 2'd1;
         frame_committed <= 1'b0;
+        commit_read     <= 1'b0;
       end else begin
-        if (settle != 3'd0) begin
+        if (read_start) begin
+          settle         <= 3'd4;
+          frame_number_q <= tb_frame_number;
+          commit_read    <= 1'b1;
+        end else if (settle != 3'd0) begin
           settle <= settle - 3'd1;
         end
         if (since_change != 3'd7) begin

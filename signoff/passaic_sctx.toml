@@ -120,7 +120,8 @@ reason = "frame configuration, written only while CTRL.ENABLE is 0, when the sym
 [[extra_bench]]
 top      = "passaic_sctx_tb"
 files    = ["tb/passaic_sctx_tb.sv"]
-plusargs = ["+case=strobe_sym", "+case=strobe_core", "+case=tap_left", "+case=tap_reset"]
+plusargs = ["+case=strobe_sym", "+case=strobe_core", "+case=tap_left", "+case=tap_reset",
+            "+case=stop_alias"]
 
 # --------------------------------------------------------------------------
 # Power
