@@ -131,6 +131,7 @@ module passaic_sctx #(
   logic [7:0][14:0]    cfg_prof_seed;
   logic [7:0][7:0]     cfg_prof_gain;
   logic                tap_rd_en;
+  logic                tap_rd_start;
   logic [7:0]          tap_rd_addr;
   logic [31:0]         tap_rd_data;
   logic [1:0]          tap_loaded;
@@ -182,6 +183,7 @@ module passaic_sctx #(
     .cfg_prof_seed      (cfg_prof_seed),
     .cfg_prof_gain      (cfg_prof_gain),
     .tap_rd_en          (tap_rd_en),
+    .tap_rd_start       (tap_rd_start),
     .tap_rd_addr        (tap_rd_addr),
     .tap_sram_enable    (tap_sram_enable),
     .tap_sram_write     (tap_sram_write),
@@ -897,6 +899,7 @@ module passaic_sctx #(
     .load_busy      (load_busy),
     .load_needed    (load_needed),
     .tap_rd_en      (tap_rd_en),
+    .tap_rd_start   (tap_rd_start),
     .tap_rd_addr    (tap_rd_addr),
     .tap_rd_data    (tap_rd_data),
     .tap_write      (tap_write),

@@ -44,6 +44,7 @@ module sctx_axi_regs (
 
   // Tap SRAM port 0, loader first
   input  logic                tap_rd_en,
+  input  logic                tap_rd_start,
   input  logic [7:0]          tap_rd_addr,
   output logic                tap_sram_enable,
   output logic                tap_sram_write,
@@ -72,10 +73,12 @@ module sctx_axi_regs (
   // Access sequencing
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     AXI_IDLE,
     AXI_TAKE,
-    AXI_EXECUTE,
+    AXI_DECIDE,
+    AXI_CHECK,
+    AXI_TAP,
     AXI_RESPOND
   } axi_state_t;
 
@@ -86,9 +89,15 @@ module sctx_axi_regs (
   logic [3:0]  access_strb;
   logic        tap_pending;
   logic        tap_done;
+  logic        tap_error;
   logic [31:0] tap_read_data;
 
   logic        core_in_reset;
+  logic [1:0]  resp_q;
+  logic [31:0] value_q;
+  logic        cfg_write;
+  logic [1:0]  check_resp;
+  logic [1:0]  tap_resp;
   logic [9:0]  word;
   logic        hit_id;
   logic        hit_ctrl;
@@ -111,11 +120,21 @@ module sctx_axi_regs (
   logic        write_apply;
   logic        tap_start;
   logic [1:0]  access_resp;
-  logic        execute_done;
-  logic [1:0]  execute_resp;
-  logic [31:0] execute_data;
 
-  assign core_in_reset = !core_rst_n;
+  // ==========================================================================
+  // Core reset as seen by the slave
+  // ==========================================================================
+
+  // The core reset asserts at any moment, so one flop takes it and every
+  // decision of the slave and the tap port uses that flop. Core values that
+  // a decision samples are checked against it one axi_clk cycle later.
+  always_ff @(posedge clk_core or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      core_in_reset <= 1'b1;
+    end else begin
+      core_in_reset <= !core_rst_n;
+    end
+  end
 
   // ==========================================================================
   // Address decode
@@ -237,36 +256,37 @@ module sctx_axi_regs (
     end
   end
 
-  assign write_apply = (axi_state == AXI_EXECUTE) && access_write && (access_resp == RESP_OKAY) && !hit_tap;
-  assign tap_start   = (axi_state == AXI_EXECUTE) && hit_tap && (access_resp == RESP_OKAY) && !tap_pending;
-
-  // A core reset abandons a pending SRAM access, which then answers SLVERR
-  assign execute_done = (axi_state == AXI_EXECUTE) && !tap_start && (!tap_pending || tap_done || core_in_reset);
-
-  always_comb begin
-    if (!tap_pending) begin
-      execute_resp = access_resp;
-      execute_data = current_value;
-    end else if (tap_done) begin
-      execute_resp = RESP_OKAY;
-      execute_data = tap_read_data;
-    end else begin
-      execute_resp = RESP_SLVERR;
-      execute_data = 32'd0;
-    end
-  end
+  assign write_apply = (axi_state == AXI_DECIDE) && access_write && (access_resp == RESP_OKAY) && !hit_tap;
+  assign tap_start   = (axi_state == AXI_CHECK) && hit_tap && (resp_q == RESP_OKAY) && !core_in_reset;
+  assign check_resp  = (hit_core && core_in_reset) ? RESP_SLVERR : resp_q;
+  assign tap_resp    = (tap_error || core_in_reset) ? RESP_SLVERR : RESP_OKAY;
 
   // ==========================================================================
   // AXI handshake
   // ==========================================================================
 
+  // The access is held in registers without reset, so that an AXI reset
+  // never changes the tap SRAM's address, data or mask between edges.
+  always_ff @(posedge clk_axi) begin
+    if (axi_state == AXI_IDLE) begin
+      if (s_axi_awvalid && s_axi_wvalid) begin
+        access_write <= 1'b1;
+      end else if (s_axi_arvalid) begin
+        access_write <= 1'b0;
+      end
+    end
+    if (axi_state == AXI_TAKE) begin
+      access_addr <= access_write ? s_axi_awaddr : s_axi_araddr;
+      access_data <= s_axi_wdata;
+      access_strb <= s_axi_wstrb;
+    end
+  end
+
   always_ff @(posedge clk_axi or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       axi_state     <= AXI_IDLE;
-      access_write  <= 1'b0;
-      access_addr   <= '0;
-      access_data   <= '0;
-      access_strb   <= '0;
+      resp_q        <= RESP_OKAY;
+      value_q       <= '0;
       tap_pending   <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
@@ -282,11 +302,9 @@ module sctx_axi_regs (
           if (s_axi_awvalid && s_axi_wvalid) begin
             s_axi_awready <= 1'b1;
             s_axi_wready  <= 1'b1;
-            access_write  <= 1'b1;
             axi_state     <= AXI_TAKE;
           end else if (s_axi_arvalid) begin
             s_axi_arready <= 1'b1;
-            access_write  <= 1'b0;
             axi_state     <= AXI_TAKE;
           end
         end
@@ -295,23 +313,38 @@ module sctx_axi_regs (
           s_axi_awready <= 1'b0;
           s_axi_wready  <= 1'b0;
           s_axi_arready <= 1'b0;
-          access_addr   <= access_write ? s_axi_awaddr : s_axi_araddr;
-          access_data   <= s_axi_wdata;
-          access_strb   <= s_axi_wstrb;
-          axi_state     <= AXI_EXECUTE;
+          axi_state     <= AXI_DECIDE;
         end
 
-        AXI_EXECUTE: begin
+        AXI_DECIDE: begin
+          resp_q    <= access_resp;
+          value_q   <= current_value;
+          axi_state <= AXI_CHECK;
+        end
+
+        // A core reset that began before the decision shows here at latest
+        AXI_CHECK: begin
           if (tap_start) begin
             tap_pending <= 1'b1;
+            axi_state   <= AXI_TAP;
+          end else begin
+            s_axi_bvalid <= access_write;
+            s_axi_bresp  <= check_resp;
+            s_axi_rvalid <= !access_write;
+            s_axi_rresp  <= check_resp;
+            s_axi_rdata  <= ((check_resp == RESP_OKAY) && !access_write) ? value_q : 32'd0;
+            axi_state    <= AXI_RESPOND;
           end
-          if (execute_done) begin
+        end
+
+        AXI_TAP: begin
+          if (tap_done) begin
             tap_pending  <= 1'b0;
             s_axi_bvalid <= access_write;
-            s_axi_bresp  <= execute_resp;
+            s_axi_bresp  <= tap_resp;
             s_axi_rvalid <= !access_write;
-            s_axi_rresp  <= execute_resp;
-            s_axi_rdata  <= ((execute_resp == RESP_OKAY) && !access_write) ? execute_data : 32'd0;
+            s_axi_rresp  <= tap_resp;
+            s_axi_rdata  <= ((tap_resp == RESP_OKAY) && !access_write) ? tap_read_data : 32'd0;
             axi_state    <= AXI_RESPOND;
           end
         end
@@ -323,6 +356,10 @@ module sctx_axi_regs (
             axi_state    <= AXI_IDLE;
           end
         end
+
+        default: begin
+          axi_state <= AXI_IDLE;
+        end
       endcase
     end
   end
@@ -330,6 +367,18 @@ module sctx_axi_regs (
   // ==========================================================================
   // Configuration registers
   // ==========================================================================
+
+  // The write is decided in one flop on the core reset, like the registers,
+  // and applied on the next edge from the held access. An AXI reset that
+  // clears the slave's state at the decision then applies the whole write or
+  // none of it.
+  always_ff @(posedge clk_axi or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_write <= 1'b0;
+    end else begin
+      cfg_write <= write_apply;
+    end
+  end
 
   always_ff @(posedge clk_axi or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -345,7 +394,7 @@ module sctx_axi_regs (
       cfg_prof_kbytes <= '0;
       cfg_prof_seed   <= '0;
       cfg_prof_gain   <= '0;
-    end else if (write_apply) begin
+    end else if (cfg_write) begin
       if (hit_ctrl) begin
         cfg_enable <= merged[0];
       end
@@ -375,42 +424,67 @@ module sctx_axi_regs (
   // Tap window on the core clock
   // ==========================================================================
 
-  logic tap_issue;
+  logic tap_go;
   logic tap_issued;
   logic tap_issue_d1;
   logic tap_issue_d2;
+  logic tap_issue_d3;
 
-  // The loader owns the port whenever it reads. An access still waiting
-  // when a core reset starts is answered SLVERR, so it must not reach the
-  // SRAM during the reset.
-  assign tap_issue = tap_pending && !tap_issued && !tap_rd_en && !core_in_reset;
+  // The loader is served first. The window's turn on SRAM port 0 is decided
+  // in one flop without reset, so that no reset changes the port between
+  // edges. The raw core reset stops a grant on the edge after the reset
+  // starts, before core_in_reset follows.
+  always_ff @(posedge clk_core) begin
+    tap_go <= tap_pending
+           && !tap_issued
+           && !tap_go
+           && !tap_rd_en
+           && !tap_rd_start
+           && !core_in_reset
+           && core_rst_n;
+  end
 
-  assign tap_sram_enable = tap_rd_en || tap_issue;
-  assign tap_sram_write  = !tap_rd_en && tap_issue && access_write;
+  assign tap_sram_enable = tap_rd_en || tap_go;
+  assign tap_sram_write  = tap_go && access_write;
   assign tap_sram_mask   = access_strb;
-  assign tap_sram_addr   = tap_rd_en ? tap_rd_addr : access_addr[9:2];
+  assign tap_sram_addr   = tap_go ? access_addr[9:2] : tap_rd_addr;
   assign tap_sram_wdata  = access_data;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // An access that a core reset meets before its turn is dropped with an
+  // error. Read data pass one more edge, so that a core reset during the
+  // capture is seen before the slave answers.
+  always_ff @(posedge clk_core or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       tap_issued    <= 1'b0;
       tap_issue_d1  <= 1'b0;
       tap_issue_d2  <= 1'b0;
+      tap_issue_d3  <= 1'b0;
       tap_done      <= 1'b0;
+      tap_error     <= 1'b0;
       tap_read_data <= '0;
     end else begin
-      tap_issue_d1 <= tap_issue;
+      tap_issue_d1 <= tap_go;
       tap_issue_d2 <= tap_issue_d1;
+      tap_issue_d3 <= tap_issue_d2;
       if (!tap_pending) begin
         tap_issued <= 1'b0;
         tap_done   <= 1'b0;
+        tap_error  <= 1'b0;
       end else begin
-        if (tap_issue) begin
+        if (tap_go) begin
           tap_issued <= 1'b1;
         end
         if (tap_issue_d2) begin
-          tap_done      <= 1'b1;
           tap_read_data <= tap_sram_rdata;
+        end
+        if (tap_issue_d3) begin
+          tap_done <= 1'b1;
+        end
+        if (core_in_reset) begin
+          tap_error <= 1'b1;
+          if (!tap_issued && !tap_go) begin
+            tap_done <= 1'b1;
+          end
         end
       end
     end

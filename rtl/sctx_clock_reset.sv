@@ -58,11 +58,22 @@ module sctx_clock_reset (
   logic axi_gate_rst_n;
   logic core_link_in_n;
   logic sym_link_in_n;
+  logic sym_rst_n_core;
+  logic sym_for_link_n;
 
-  // A link synchronizer takes the other domain's synchronized reset, not its
-  // port, so that sym_rst_n reaches u_reset_sym alone. The other domain's
-  // synchronizer clears asynchronously, so assertion still needs no clock.
-  assign core_link_in_n = core_rst_n & sym_rst_n_sync;
+  // The sym reset reaches the core link through a core_clk synchronizer, so
+  // that it clears the core link on a core_clk edge. Cleared at once, the link
+  // logic would change between edges under logic on core_rst_n alone. In shift
+  // the reset port drives the tree, so no shifting flop drives a clear pin.
+  sctx_sync #(.WIDTH(1)) u_sync_sym_reset (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (sym_rst_n_sync),
+    .q     (sym_rst_n_core)
+  );
+
+  assign sym_for_link_n = scan_mode ? sym_rst_n_sync : sym_rst_n_core;
+  assign core_link_in_n = core_rst_n & sym_for_link_n;
 
   // The hold is a functional flop, so it is kept off the reset tree in shift
   assign sym_link_in_n = sym_rst_n_sync & core_rst_n_sync & ~(sym_hold & ~scan_mode);
@@ -130,13 +141,11 @@ module sctx_clock_reset (
     end
   end
 
-  // axi_clk is core_clk divided by two
-  always_ff @(posedge clk_core or negedge axi_gate_rst_n) begin
-    if (!axi_gate_rst_n) begin
-      axi_enable <= 1'b0;
-    end else begin
-      axi_enable <= ~axi_enable;
-    end
+  // axi_clk is core_clk divided by two. The AXI reset clears the enable on a
+  // core_clk edge, never through a clear pin, so that the enable changes only
+  // while the gate's latch is closed and every axi_clk pulse is whole.
+  always_ff @(posedge clk_core) begin
+    axi_enable <= axi_gate_rst_n & ~axi_enable;
   end
 
   // ==========================================================================
@@ -179,6 +188,33 @@ module sctx_clock_reset (
   );
 
   assign axi_clk_out = clk_axi;
+
+  // ==========================================================================
+  // axi_clk gate enable check
+  // ==========================================================================
+
+  // The enable must hold while core_clk is low, when the gate's latch is
+  // open. The check logic drives nothing, so synthesis removes it.
+  logic axi_enable_low;
+  logic enable_check_armed;
+
+  always_ff @(negedge clk_core) begin
+    axi_enable_low <= axi_enable;
+  end
+
+  always_ff @(negedge clk_core or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      enable_check_armed <= 1'b0;
+    end else begin
+      enable_check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (enable_check_armed && !scan_mode) begin
+      assert (axi_enable === axi_enable_low);
+    end
+  end
 
   // ==========================================================================
   // Grant to clock check

@@ -17,6 +17,7 @@ module sctx_tap_loader (
   output logic [1:0]      load_needed,
 
   output logic            tap_rd_en,
+  output logic            tap_rd_start,
   output logic [7:0]      tap_rd_addr,
   input  logic [31:0]     tap_rd_data,
 
@@ -77,7 +78,8 @@ module sctx_tap_loader (
   logic [4:0] return_index_1;
   logic [4:0] return_index_2;
 
-  assign set_base = {cfg_tap_set[load_channel], 4'd0} + {1'b0, cfg_tap_set[load_channel], 3'd0};
+  assign set_base     = {cfg_tap_set[load_channel], 4'd0} + {1'b0, cfg_tap_set[load_channel], 3'd0};
+  assign tap_rd_start = load_start && !load_busy && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,7 +92,7 @@ module sctx_tap_loader (
     end else if (flush) begin
       load_busy <= 1'b0;
       tap_rd_en <= 1'b0;
-    end else if (load_start && !load_busy) begin
+    end else if (tap_rd_start) begin
       load_busy <= 1'b1;
       copy_channel <= load_channel;
       copy_set <= cfg_tap_set[load_channel];

@@ -91,10 +91,17 @@ from   = ["u_framer.sym_hold_reg"]
 reason = "sym hold from the core-side heartbeat watchdog, asserted at once and released through the sym reset synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_clock_reset.u_reset_sym.stage2_reg"]
+to     = ["u_clock_reset.u_sync_sym_reset.stage1_reg"]
+reason = "synchronized sym reset, taken into the core link synchronizer through sctx_sync on core_clk, so that it clears the core link on a core_clk edge"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_clock_reset.u_reset_core.stage2_reg", "u_clock_reset.u_reset_sym.stage2_reg"]
-reason = "synchronized core and sym resets, each clearing the other domain's link synchronizer at once and released through it"
+from   = ["u_clock_reset.u_reset_core.stage2_reg"]
+reason = "synchronized core reset, clearing the sym link synchronizer at once and released through it"
 
 [[crossing]]
 scheme = "qualified"
