@@ -312,3 +312,7 @@ stop-restart:
 four-state:
 	$(PYTHON) scripts/four_state.py
 
+# Reset-domain crossings of the RTL, against the allowed list
+.PHONY: reset-crossings
+reset-crossings:
+	$(PYTHON) scripts/reset_crossings.py
