@@ -59,10 +59,11 @@ module sctx_chip_fifo (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      entries <= '0;
-    end else if (write && !full && !clear) begin
+  // The entries have no reset. The core reset clears the write side at once
+  // but reaches the sym side a little later, and in between the sym side
+  // may still read an entry, which must then hold a whole chip.
+  always_ff @(posedge clk_core) begin
+    if (write && !full && !clear) begin
       entries[write_bin[2:0]] <= write_data;
     end
   end

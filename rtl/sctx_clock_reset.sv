@@ -58,17 +58,28 @@ module sctx_clock_reset (
   logic axi_gate_rst_n;
   logic core_link_in_n;
   logic sym_link_in_n;
+  logic sym_reset_caught_n;
   logic sym_rst_n_core;
   logic sym_for_link_n;
 
   // The sym reset reaches the core link through a core_clk synchronizer, so
   // that it clears the core link on a core_clk edge. Cleared at once, the link
-  // logic would change between edges under logic on core_rst_n alone. In shift
-  // the reset port drives the tree, so no shifting flop drives a clear pin.
+  // logic would change between edges under logic on core_rst_n alone. The
+  // catch flop holds a sym reset that comes and goes while core_clk is
+  // stopped until the synchronizer has taken it. In shift the reset port
+  // drives the tree, so no shifting flop drives a clear pin.
+  always_ff @(posedge clk_core or negedge sym_rst_n_sync) begin
+    if (!sym_rst_n_sync) begin
+      sym_reset_caught_n <= 1'b0;
+    end else begin
+      sym_reset_caught_n <= 1'b1;
+    end
+  end
+
   sctx_sync #(.WIDTH(1)) u_sync_sym_reset (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (sym_rst_n_sync),
+    .d     (sym_reset_caught_n),
     .q     (sym_rst_n_core)
   );
 

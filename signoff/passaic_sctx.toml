@@ -91,11 +91,11 @@ from   = ["u_framer.sym_hold_reg"]
 reason = "sym hold from the core-side heartbeat watchdog, asserted at once and released through the sym reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 modes  = ["func"]
 from   = ["u_clock_reset.u_reset_sym.stage2_reg"]
-to     = ["u_clock_reset.u_sync_sym_reset.stage1_reg"]
-reason = "synchronized sym reset, taken into the core link synchronizer through sctx_sync on core_clk, so that it clears the core link on a core_clk edge"
+to     = ["u_clock_reset.sym_reset_caught_n_reg"]
+reason = "synchronized sym reset, clearing the catch flop at once; the catch flop reaches the core link synchronizer through sctx_sync on core_clk, so the sym reset clears the core link on a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
