@@ -312,7 +312,16 @@ stop-restart:
 four-state:
 	$(PYTHON) scripts/four_state.py
 
-# Reset-domain crossings of the RTL, against the allowed list
-.PHONY: reset-crossings
+# Reset-domain crossings of the RTL, against the allowed list, and the same
+# check on a copy whose core link takes the sym reset at once
+.PHONY: reset-crossings reset-crossings-bad
 reset-crossings:
 	$(PYTHON) scripts/reset_crossings.py
+
+reset-crossings-bad:
+	@mkdir -p $(LOGS)
+	! $(PYTHON) scripts/reset_crossings.py --out build/reset_crossings_bad \
+	  --patch tests/reset_crossings/link_at_once.patch > $(LOGS)/reset_crossings_bad.log 2>&1
+	grep -qE "^sym_rst_n +u_framer.busy +u_ingress.state .*FAIL" $(LOGS)/reset_crossings_bad.log
+	grep -q "^FAIL reset crossings" $(LOGS)/reset_crossings_bad.log
+	@echo "reset_crossings.py failed on the core link that takes the sym reset at once, as it must"

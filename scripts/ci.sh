@@ -51,6 +51,8 @@ step_fails stop-restart-bad python3 scripts/stop_restart.py --cases tests/stop_r
 step four-state python3 scripts/four_state.py --out build/ci/four_state
 step_fails four-state-bad python3 scripts/four_state.py --out build/ci/four_state_bad \
     --patch tests/four_state/axi_handshake_no_reset.patch
+step reset-crossings python3 scripts/reset_crossings.py --out build/ci/reset_crossings
+step reset-crossings-bad make reset-crossings-bad
 
 # Flow through global placement, its checks and the early sign-off
 step flow make ci-flow
