@@ -1031,6 +1031,20 @@ def stop_alias():
     return b.build()
 
 
+def stop_commit():
+    """core_clk stops of two frames that start one to three sym_clk cycles after the commit point."""
+    b = Builder("stop_commit", 1, 3, 0x3300, 20, seed=2323)
+    sets = [(2, tap_words(b.rng, 5, 1500)), (6, tap_words(b.rng, 9, 1400))]
+    standard_setup(b, ch_cfg(2, 1, 31), ch_cfg(6, 1, 88), sets)
+    for start, shift in ((1, 1), (7, 2), (13, 3)):
+        b.single(0, 2, start, 0, 6)
+        b.single(1, 5, start, 6, 10)
+        b.stop(start, b.commit_position(), "core", round(2 * 1024 * cases.SYM_NS), shift=shift)
+        b.single(0, 1, start + 5, 0, 6)
+        b.single(1, 3, start + 5, 6, 10)
+    return b.build()
+
+
 def idle():
     """Configuration and strobes with no segment, for the standby power run."""
     b = Builder("idle", 4, 2, 0x1240, 8, seed=1111)
@@ -1042,7 +1056,7 @@ def idle():
 
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
          frame_errors, regs, reset_valid, meet, reset_release, strobe_sym, strobe_core,
-         tap_left, tap_reset, stop_alias, idle]
+         tap_left, tap_reset, stop_alias, stop_commit, idle]
 
 
 # --------------------------------------------------------------------------

@@ -128,7 +128,7 @@ reason = "frame configuration, written only while CTRL.ENABLE is 0, when the sym
 top      = "passaic_sctx_tb"
 files    = ["tb/passaic_sctx_tb.sv"]
 plusargs = ["+case=strobe_sym", "+case=strobe_core", "+case=tap_left", "+case=tap_reset",
-            "+case=stop_alias"]
+            "+case=stop_alias", "+case=stop_commit"]
 
 # --------------------------------------------------------------------------
 # Power
