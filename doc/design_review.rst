@@ -49,8 +49,9 @@ L3     high     After a core reset in mid-burst   ``mac_tuser`` marks descriptor
                 a payload word is taken as a      word 0; the ingress discards      inside a segment)
                 descriptor.                       words until it.
 L4     medium   An asynchronous reset of a        axi_clk comes from a root gate    ``reset_axi``,
-                divider flop cuts an axi_clk      whose enable is reset through a   ``reset_core``; pulse
-                pulse short.                      core_clk synchronizer.            width in timing
+                divider flop cuts an axi_clk      whose enable the AXI reset clears ``reset_core``; enable
+                pulse short.                      on a core_clk edge through a      assertion in every run;
+                                                  core_clk synchronizer.            pulse width in timing
 L5     medium   A stopped clock misses two toggle Gray counts and a four-phase      ``frame_errors`` (stops
                 events, so output resumes two     level handshake, no toggles.      over one and two
                 frames late.                                                        strobes)
@@ -159,8 +160,8 @@ generator keeps reads clear of it.
 core_clk side of the window's SRAM handshake (``tap_issued`` and
 ``tap_done``) but not ``tap_pending``, which is on axi_clk. A write still
 waiting behind the loader when the reset started was therefore issued to the
-SRAM during the reset and answered SLVERR. ``tap_issue`` now also waits for
-the core domain to leave reset. A write that has reached the SRAM but is not
+SRAM during the reset and answered SLVERR. The window's turn on the SRAM
+(now ``tap_go``) also waits for the core domain to leave reset. A write that has reached the SRAM but is not
 yet answered when the reset starts still answers SLVERR with its word
 written, which section 2.2 of the interface now allows. Where the model
 cannot rule that out, the run accepts either word when the write is read
@@ -199,4 +200,48 @@ F4     low      "Asserts within two core_clk      Bound restated with two       
                 periods" left out two             clear-to-output delays and the    bounds in timing
                 clear-to-output delays and the    tree.
                 link tree.
+====== ======== ================================= ================================= ==========================
+
+5 Review of the reset crossing changes
+======================================
+
+The changes that isolate reset assertions between domains (specification,
+sections 2.13, 5 and 6.1), the commit-time read of the frame number
+(section 2.10) and the AXI answers around a core reset (interface,
+section 2) were reviewed in the same way by a reviewer who had only the
+requirements, the specification and the interface. The findings are given
+in the table below.
+
+====== ======== ================================= ================================= ==========================
+ID     Severity Failing case                      Fix                               Covered by
+====== ======== ================================= ================================= ==========================
+G1     high     A sym reset that asserts and      A catch flop, cleared by the sym  no run: the case generator
+                releases while core_clk is        reset at once and set on a        keeps segments and reads
+                stopped is never sampled by the   core_clk edge, feeds the core_clk clear of a stop's frames
+                core_clk synchronizer, so the     synchronizer.
+                core link keeps its fill frame.
+G2     high     The core reset clears the chip    The FIFO entries have no reset,   ``scripts/reset_crossings.py``
+                FIFO entries before it reaches    so an entry read before the sym   (entries allowed with this
+                the sym link, so the sym side can link clears holds a whole chip.   reason); no simulation, which
+                send a cleared entry with valid                                     has no tree delay
+                high.
+G3     medium   axi_clk can give one more edge    Interface: the master is reset    ``reset_axi``,
+                after ``axi_rst_n`` falls, so a   with ``axi_rst_n``, and the extra ``reset_release`` (the
+                master that is not reset can      edge is stated.                   bench master drops its
+                split its write channels.                                           valids at each AXI reset)
+G4     medium   A core_clk stop inside the        Specification: the                ``stop_commit`` (the stop
+                four-cycle commit wait commits    resynchronization that such a     three sym_clk cycles after
+                from the read taken before the    stop causes drops that frame.     the commit point commits
+                stop.                                                               from the old read, and no
+                                                                                    chip is wrong)
+G5     medium   A waiting tap write whose turn    Interface: such a write can be    ``tap_reset``
+                falls on the edge on which the    written and answer SLVERR.
+                core reset starts can be written.
+G6     low      A metastable synchronizer adds    Interface: the free strobe edges  ``strobe_sym``,
+                one sym_clk edge to the strobes   count one more edge with a        ``strobe_core`` (no
+                that are free after a reset.      metastable synchronizer.          synchronizer goes
+                                                                                    metastable in simulation)
+G7     low      An AXI reset at the decision of a Specification and interface: a    ``reset_axi``
+                configuration write can apply it  write in progress at an AXI reset
+                without a response.               may or may not be applied.
 ====== ======== ================================= ================================= ==========================

@@ -254,14 +254,16 @@ The logic that either reset must clear (both ends of the chip FIFOs,
 production, the fill frame and mini-slot tables, the frame check and the
 resynchronization handshake) is on two link resets, one in each domain,
 each with a two-flop synchronizer of its own. The core link synchronizer is
-cleared by ``core_rst_n`` and the synchronized sym reset, and the sym link
-synchronizer by the synchronized core and sym resets and the sym hold. The
-other domain's reset is always taken after its synchronizer, so each reset
-port reaches only the synchronizers of its own domain. A link reset asserts
-within two core_clk periods, two clear-to-output delays and its tree's
-insertion delay of either port, whether the other clock runs or not, and is
-released two cycles of its own clock after the last of its inputs rises, so
-both ends of the link leave reset only after both domains have.
+cleared by ``core_rst_n`` at once and by the synchronized sym reset through a
+further two-flop synchronizer on core_clk, so a sym reset clears the core
+link on a core_clk edge and only while core_clk runs. The sym link
+synchronizer is cleared at once by the synchronized core and sym resets and
+by the sym hold. The other domain's reset is always taken after its
+synchronizer, so each reset port reaches only synchronizers of its own
+domain. A link reset is released two cycles of its own clock after the last
+of its inputs rises, so both ends of the link leave reset only after both
+domains have. The specification (section 6.1) gives how each reset's
+assertion is kept from logic that it does not clear.
 
 The chip need keep no order between the three resets, and may assert and
 release them together at power-up. After a core reset the configuration must

@@ -81,10 +81,12 @@ cycle when the read is taken. The response follows at the earliest in the
 next cycle and is held until accepted. Section 2.2 gives the order when a
 read and a write are waiting together.
 
-axi_clk stops while ``axi_rst_n`` is low and restarts after it rises. An
-access that is waiting when axi_clk restarts is taken (``awready`` and
-``wready``, or ``arready``, high) by the fifth rising edge of axi_clk after
-``axi_rst_n`` rises.
+axi_clk stops while ``axi_rst_n`` is low and restarts after it rises. It
+can give one more rising edge after ``axi_rst_n`` falls, because the reset
+stops it on a core_clk edge. The AXI master must be reset by ``axi_rst_n``
+as well. An access that is presented when axi_clk restarts is taken
+(``awready`` and ``wready``, or ``arready``, high) by the fifth rising edge
+of axi_clk after ``axi_rst_n`` rises.
 
 The responses are OKAY (0), SLVERR (2) and DECERR (3). An access to an
 unmapped address gets DECERR, with read data 0. A write with SLVERR or
@@ -117,10 +119,11 @@ writes honour ``wstrb``. Address bits 1 and 0 are ignored, so an access
 always covers the whole word. The configuration registers are clocked by axi_clk
 and cleared by the core reset. Accesses to registers of the core domain
 (column Domain) and to the tap window get SLVERR while the core domain is in
-reset, with read data 0. The core domain leaves reset on the second rising
-edge of core_clk after ``core_rst_n`` rises (the third if its synchronizer
-goes metastable), so an access whose address is taken on or after the third
-edge is answered as outside the reset.
+reset, with read data 0. An access whose address is taken while
+``core_rst_n`` is low, or on the first rising edge of core_clk after it
+rises, gets SLVERR. One taken on the second edge is answered as outside the
+reset, or with SLVERR if the synchronizer goes metastable, and one taken
+later is answered as outside the reset.
 
 ======= =============== ===== ====== ====== ===============================
 Address Name            Type  Domain Reset  Fields
@@ -213,25 +216,32 @@ resynchronization              stays low in its frame. A fault found at it
 Strobe during a sym reset      Ignored; valid low.
 Strobe on the edge on which    Order free: ignored, so that tracking starts
 ``sym_rst_n`` rises or the     at the next strobe, or taken as the first
-four edges after it            strobe after the reset. The frame check
-                               leaves reset two sym_clk edges after the
-                               timebase, so a strobe on the third or fourth
+four edges after it (five if   strobe after the reset. The frame check
+a synchronizer goes            leaves reset two sym_clk edges after the
+metastable)                    timebase, so a strobe on the third or fourth
                                edge can be taken by the timebase and the
                                core but not checked, and that frame is then
                                dropped with a resynchronization.
 Strobe in the first two        Order free in the same way: the frame check
 sym_clk edges after the core   leaves reset two sym_clk edges after the
 domain leaves a core reset     core domain does, so the first frame can be
-                               dropped with a resynchronization.
+(three if a synchronizer goes  dropped with a resynchronization.
+metastable)
 Access during a core reset     Core registers and the tap window: SLVERR,
-                               read data 0. ``ID``: OKAY. A tap window
-                               access that is waiting for the SRAM when the
-                               reset starts answers SLVERR, and a write
-                               then changes nothing. A write that had
-                               reached the SRAM but was not yet answered
-                               when the reset started can answer SLVERR
-                               with its word written, so software writes
-                               a tap word again after a cut write.
+                               read data 0. ``ID``: OKAY. An access to a
+                               core register that is in progress when the
+                               reset starts answers SLVERR, or OKAY if the
+                               reset starts in the last core_clk cycle
+                               before the answer. A tap window access that
+                               is waiting for the SRAM when the reset
+                               starts answers SLVERR, and a write then
+                               changes nothing. A write that had reached
+                               the SRAM but was not yet answered when the
+                               reset started can answer SLVERR with its
+                               word written, and so can a write whose turn
+                               on the SRAM falls on the edge on which the
+                               reset starts. Software therefore writes a
+                               tap word again after a cut write.
 Access during an AXI reset     No handshake; ``awready``, ``wready``,
                                ``arready``, ``bvalid`` and ``rvalid`` are
                                low. An access in progress is abandoned

@@ -297,7 +297,7 @@ through Gray-coded synchronizers: the frame count (4 bits, one step per
 strobe), the chip position (12 bits, cleared at each strobe, one step every
 8 sym_clk cycles) and a heartbeat (2 bits, one step every sym_clk cycle).
 It holds the frame number of the last strobe in a register, which the core
-reads after the frame count changes.
+reads after the frame count changes and again before each commit.
 
 The frame count and chip position change on the same sym_clk edge at a
 strobe but pass through separate synchronizers, so for some cycles the core
@@ -310,8 +310,13 @@ fill frame becomes N + M, its table is cleared, and production is dropped as
 in a resynchronization.
 
 The core commits the fill frame when the chip position of the frame before
-it reaches K x 128 - 64, the same point for idle and active frames. The
-fill frame then advances by M. Its new buffer is the one that the frame
+it reaches K x 128 - 64, the same point for idle and active frames. It
+first reads the frame number N again and waits four core_clk cycles, in
+which a strobe that met the read would show as a frame count change, and
+commits only if the fill frame is N + M. Otherwise it is out of step as
+above. The frame count has four bits, so a core_clk stop of a multiple of
+16 frames shows no count change and is found by this read. The fill frame
+then advances by M. Its new buffer is the one that the frame
 being produced is using, so the framer stalls until production of that frame
 ends. The MAC therefore has about one frame less 64 chips to deliver a
 frame's segments.
@@ -331,7 +336,12 @@ CODES_PER_CYCLE is below 26): it reads one interval of one channel, computes
 a batch, then does the same for the other channel. Each chip FIFO entry
 holds a kind, a tag (bits 3:0 of the frame index) and 12-bit I and Q. The
 kinds are first chip (0), chip (1), last chip (2) and idle marker (3). A
-frame of one chip is not possible, since K is at least 1.
+frame of one chip is not possible, since K is at least 1. A frame is
+committed only as the frame after the one whose number was read at the
+commit. A core_clk stop inside the four-cycle wait can commit from a read
+taken before it, but a stop that spans a strobe always empties a FIFO and
+ends in a resynchronization, which drops that frame. A tag therefore never
+names a frame from before a stop.
 
 2.12 Chip output
 ----------------
@@ -393,9 +403,10 @@ core_rst_n  Clears the whole core_clk domain, the configuration registers,
             and the tap window complete with SLVERR. The sym-side timebase
             counts run on. The tap SRAM keeps its contents.
 axi_rst_n   Clears the AXI slave's handshake state. An access in progress
-            is abandoned without a response. axi_clk stops for the reset
-            and restarts with whole pulses. Configuration and traffic are
-            not affected.
+            is abandoned without a response, and a write in progress may
+            or may not be applied. axi_clk stops for the reset and
+            restarts with whole pulses. Configuration and traffic are
+            otherwise not affected.
 sym_rst_n   Clears the sym_clk domain, including the timebase counts, and
             both ends of the chip FIFOs, the core's production, committed
             frames and fill frame, and the resynchronization handshake.
@@ -418,26 +429,37 @@ last of them rises.
 =========== ======== ====================================================
 Link reset  Clock    Cleared by
 =========== ======== ====================================================
-core link   core_clk ``core_rst_n``, synchronized sym reset
-sym link    sym_clk  synchronized core reset, synchronized sym reset,
-                     sym hold
+core link   core_clk ``core_rst_n`` at once, synchronized sym reset
+                     through a catch flop and a two-flop synchronizer
+                     on core_clk
+sym link    sym_clk  synchronized core reset and synchronized sym reset
+                     at once, sym hold
 =========== ======== ====================================================
 
 The other domain's reset is taken at the output of its synchronizer's scan
 bypass, never from its port, so ``sym_rst_n`` reaches only the sym reset
-synchronizer and ``core_rst_n`` only the core and core link synchronizers.
-In shift that output is the other reset port itself, so no shifting flop
-drives a clear pin. Assertion still needs no clock, because a synchronizer
-clears both its flops asynchronously, and a link reset asserts with the
-other domain's clock stopped. Two bounds hold the assertion path: the path
+synchronizer and ``core_rst_n`` only synchronizers on core_clk. In shift
+that output is the other reset port itself, and the core link takes it
+without the extra synchronizer, so no shifting flop drives a clear pin.
+
+The core link feeds logic that only the core reset clears, so a sym reset
+must reach it on a core_clk edge (section 6). The core link therefore
+asserts just after the second or third core_clk edge after the sym reset
+synchronizer's output falls, and only while core_clk runs. The catch flop
+is cleared by the sym reset at once and set again on a core_clk edge, so it
+holds a sym reset that comes and goes while core_clk is stopped, and the
+core link then asserts after the second or third edge once core_clk
+restarts. The sym link feeds no logic that the core reset leaves running,
+so the core reset clears it at once, with no clock, because a synchronizer
+clears both its flops asynchronously. Two bounds hold that path: the path
 from a reset port to its synchronizers is held to one core_clk period, and
 the path from a synchronizer's output to the other domain's link
 synchronizer is held to one core_clk period by the bound on crossings
-between sym_clk and the core clocks (section 6). A link reset therefore
+between sym_clk and the core clocks (section 6). The sym link therefore
 asserts within two core_clk periods, two clear-to-output delays and its
-tree's insertion delay of the port. The frame check on the sym link leaves
-reset two sym_clk cycles after the sym timebase, and the interface gives
-the strobes that this makes free in their order.
+tree's insertion delay of ``core_rst_n``. The frame check on the sym link
+leaves reset two sym_clk cycles after the sym timebase, and the interface
+gives the strobes that this makes free in their order.
 
 3 Throughput
 ============
@@ -526,7 +548,10 @@ and on no other cycle. The macros' ``clk0`` pins stay on the free branch.
 axi_clk is core_clk divided by two with a root clock gate whose enable flop
 toggles every cycle, so the branch has the same tree and insertion delay as
 the other gated branches, and every pulse is a whole core_clk high phase.
-The enable flop is reset from ``axi_rst_n`` through a core_clk synchronizer.
+The AXI reset reaches the enable flop through a core_clk synchronizer and
+clears it on a core_clk edge, never through a clear pin, so the enable
+changes only while core_clk is high and the gate's latch is closed. An
+assertion checks this in every bench run.
 axi_clk is forwarded on ``axi_clk_out``, and the AXI port budgets count from
 the mean arrival of axi_clk at the block's registers. The configuration
 registers are clocked by axi_clk and reset by the core reset.
@@ -556,6 +581,9 @@ Frame count, chip position,      sym to core  Gray counts through two-flop
 heartbeat                                     synchronizers
 Frame number of the last strobe  sym to core  held register, read after the
                                               synchronized frame count changes
+                                              and before each commit, each
+                                              read followed by four cycles
+                                              without a count change
 Chip FIFO pointers               both ways    Gray pointers through two-flop
                                               synchronizers
 Chip FIFO entries                core to sym  flop array, read behind the
@@ -568,13 +596,70 @@ Frame configuration (K, C)       axi to sym   static: written only while
                                               ``CTRL.ENABLE`` is 0
 Reset ports                      outside      reset synchronizers of their own
                                               domain
-Synchronized core and sym        both ways    asynchronous assertion, release
-resets                                        through the other domain's link
+Synchronized sym reset           sym to core  catch flop and two-flop
+                                              synchronizer into the core link
                                               synchronizer
+Synchronized core reset          core to sym  asynchronous assertion, release
+                                              through the sym link synchronizer
 ================================ ============ ==================================
 
 No crossing uses a toggle, because a stopped clock would miss an even number
 of events.
+
+6.1 Reset assertion
+-------------------
+
+A reset clears its flops at a moment unrelated to any clock. Logic that the
+same reset does not clear, and whose clock runs, must not take those flops'
+outputs on that moment, or two receivers of one event can disagree. Every
+such path is isolated as given in the table below, and
+``scripts/reset_crossings.py`` checks the RTL for any other.
+
+=========== ================================= ================================
+Reset       Running logic that it does not    Isolation
+            clear
+=========== ================================= ================================
+sym_rst_n   core logic on the core reset      The core link takes the sym
+            alone (ingress, encoder, segment  reset through a core_clk
+            writer, root gate enables, status synchronizer and changes on
+            counters), fed by the core link   core_clk edges.
+core_rst_n  AXI slave                         One flop on core_clk takes the
+                                              core reset. Each access is
+                                              decided in registers and
+                                              answered one axi_clk cycle
+                                              later, with SLVERR for core
+                                              registers once that flop shows
+                                              the reset.
+core_rst_n  tap SRAM port                     The window's turn on port 0 is
+and                                           one flop without reset, which
+axi_rst_n                                     also selects the address. The
+                                              address, data and mask come
+                                              from registers without reset.
+                                              The raw core reset stops a turn
+                                              on the next edge.
+axi_rst_n   configuration registers (core     A write is decided in one flop
+            reset)                            on the core reset and applied
+                                              on the next edge from the held
+                                              access.
+axi_rst_n   axi_clk gate                      The enable is cleared on a
+                                              core_clk edge (section 5).
+core_rst_n  sym side of the chip FIFOs,       The entries have no reset, so
+            until the sym link clears         an entry read before the sym
+                                              link clears holds a whole chip.
+                                              The cleared write pointer shows
+                                              on the sym side two sym_clk
+                                              edges later at the earliest,
+                                              after the sym link has cleared.
+=========== ================================= ================================
+
+A flop that takes a changing input alone has at least half a core_clk cycle to
+settle before its output is used. The window's turn, the held access and
+the axi_clk gate enable have no reset for this reason, and each follows its
+inputs within one core_clk edge of a reset. The chip FIFO entries have no
+reset either, and are read only behind the write pointer. The frame
+buffers are written by logic on the core and core link resets, and a write
+that a reset cuts can leave a word mixed. No frame reads it, because either
+reset drops every frame and clears the mini-slot tables.
 
 7 Sizing
 ========
