@@ -148,7 +148,10 @@ Address Name            Type  Domain Reset  Fields
 ======= =============== ===== ====== ====== ===============================
 
 FRAME resets to K = 4 and CODES_LOG2 = 2 (C = 4, M = 32). Counters
-saturate at their all-ones value. Reserved bits read 0.
+saturate at their all-ones value. Reserved bits read 0. ``STATE.TRACKING``
+is 1 while the core knows its fill frame. It is set at the first frame count
+change that the core sees with ``CTRL.ENABLE`` set, and cleared when
+``CTRL.ENABLE`` is cleared and by a core or sym reset.
 
 2.1 Write checks
 ----------------
@@ -178,7 +181,11 @@ Case                           Outcome
 Read and write waiting at one  The write is taken first. The read is taken
 edge                           after the write's response is accepted, so a
                                read of the same register returns the value
-                               after the write.
+                               after the write. The order is decided at the
+                               edge at which the slave is idle. A read that
+                               waits alone at that edge is taken on the
+                               next edge, even if the write is then
+                               complete.
 Write address without its data The read is taken. The write waits until its
 and a read                     data is valid.
 AXI tap window and tap loader  The loader is served first. The AXI access
@@ -204,7 +211,10 @@ fill frame                     reaches it.
 Segment still being written at Not granted, counted in ``STAT_LATE``.
 its frame's commit
 Overlapping segments in one    The later one's symbols and profile win.
-frame
+frame                          If the later one is cut at the commit and
+                               not granted, the overlapped mini-slots keep
+                               the earlier one's grant and profile, and
+                               their symbols are free.
 Status event and a read of its Order free: the read returns the count
 counter in one cycle           before or after the event.
 Frame strobe during a          The strobe is checked as usual and valid
@@ -245,7 +255,9 @@ Access during a core reset     Core registers and the tap window: SLVERR,
 Access during an AXI reset     No handshake; ``awready``, ``wready``,
                                ``arready``, ``bvalid`` and ``rvalid`` are
                                low. An access in progress is abandoned
-                               without a response.
+                               without a response. A write in progress may
+                               or may not have been applied, so software
+                               writes it again.
 First access after a core      Completes normally. Core registers and the
 reset                          tap window answer as outside the reset from
                                the edge given in section 2.

@@ -79,11 +79,15 @@ Word     Bits    Field
 The segment's mini-slots are ``first`` to ``first + count - 1``. A
 descriptor whose mini-slots run past M - 1, or whose count is 0, is an error:
 the segment is consumed, nothing is written, and ``STAT_ERR.DESC`` counts it.
+A descriptor error is found before the frame number is compared, so the
+segment is consumed and counted in ``STAT_ERR.DESC`` alone, whatever its
+frame number, also while the fill frame is unknown.
 
 The ingress frames segments by the payload byte count. A word whose
 ``mac_tuser`` or ``mac_tlast`` disagrees with that framing is counted in
 ``STAT_ERR.FRAMING`` and otherwise handled by the byte count. After a core
-reset the ingress discards words until one with ``mac_tuser`` high.
+reset the ingress discards words until one with ``mac_tuser`` high. Words
+discarded after a core reset are not counted in ``STAT_ERR.FRAMING``.
 
 2.2 Acceptance by frame number
 ------------------------------
@@ -105,7 +109,8 @@ is held unknown as well, so segments stall and no frame is committed. The sym
 side then finds no FIFO entry at each strobe and requests a
 resynchronization, so valid stays low and ``STAT_ERR.RESYNC`` counts once per
 frame. A change of ``CTRL.ENABLE`` to 1 takes effect at the next frame count
-change that the core sees.
+change that the core sees. Clearing ``CTRL.ENABLE`` stops commits. Frames
+already committed are still sent.
 
 A segment is granted when its last symbol has been written while its frame is
 still the fill frame. Its mini-slots are then marked in the frame's mini-slot
@@ -151,7 +156,8 @@ taken is the most significant bit u[n-1] of the group.
 systematic feedback encoder with state t[2:0]. The coded bit is y = t[0];
 the symbol's b bits are {u[n-1:0], y}. The state then becomes
 t[0] = t[1], t[1] = t[2] xor u[0], t[2] = t[0] (old values on the right),
-which has the parity-check polynomials h0 = 1 + D^3 and h1 = D.
+which has the parity-check polynomials h0 = 1 + D^3 and h1 = D^2, with D a
+delay of one symbol.
 
 **Mapping.** The b bits split into bi bits for I (the upper bits) and bq
 bits for Q (the lower bits). Each part is a Gray code of its level index l
@@ -222,7 +228,9 @@ The entry of code c is the value pair (vI, vQ):
   ``PROFILE.GAIN`` (0 to 255), >> is an arithmetic shift and clamp limits
   to -127 to 127.
 
-The profile's modulation and gain are read at readout time.
+The profile's modulation and gain are read for each batch of chips
+(section 2.11), so a change takes effect at a batch inside an interval.
+Change a profile only while no committed frame uses it.
 
 2.7 Codes and spreading
 -----------------------
@@ -241,7 +249,10 @@ a channel is
 
 with the frame index taken as (frame number) >> log2(M), so that it follows
 the timebase alone and is restored from the frame number after any reset or
-clock stop. Without hopping h = 0.
+clock stop. Without hopping h = 0. ``HOP_EN`` and ``HOP_SEED`` are read when
+production of a frame starts. A change written during frame F before its
+commit point is used from frame F+1, and one written after it from F+1 or
+F+2.
 
 Chip t of interval j is the sum over the 128 codes of the entry's value
 times the code chip, for I and Q apart. The spreader passes
@@ -319,7 +330,17 @@ above. The frame count has four bits, so a core_clk stop of a multiple of
 then advances by M. Its new buffer is the one that the frame
 being produced is using, so the framer stalls until production of that frame
 ends. The MAC therefore has about one frame less 64 chips to deliver a
-frame's segments.
+frame's segments, and each segment must be written by the commit point.
+
+The framer writes the segments of a frame one after another. It spends one
+core_clk cycle on each symbol that the encoder yields, dropped ones
+included, and on each padding byte, so a segment takes count x C x K
+cycles plus those of its dropped symbols, and about four cycles more from
+the cycle that its descriptor is loaded. The encoder can be slower. Its
+Reed-Solomon stage takes 2T cycles at the start of each segment to build the
+generator and two cycles per data byte, so a symbol of n coded bits takes
+at least n / 4 cycles, and above four bits per symbol the encoder sets the
+pace.
 
 2.11 Production
 ---------------
@@ -363,7 +384,10 @@ A chip that is due while its FIFO is empty, or a strobe that comes while a
 channel is still sending, also leads to valid low until the next strobe and
 a resynchronization request. A strobe that is not good starts tracking anew
 from itself, keeps valid low for that frame, and requests a
-resynchronization.
+resynchronization. At a strobe that comes while a channel is still sending,
+or one that is not good, the chip of the frame in progress that is due on
+the edge after the strobe edge still leaves, and valid is low from the next
+edge.
 
 Resynchronization is a four-phase level handshake. The sym side raises its
 request. The core drops everything it has committed or is producing, stops
