@@ -266,19 +266,14 @@ module sctx_axi_regs (
   // ==========================================================================
 
   // The access is held in registers without reset, so that an AXI reset
-  // never changes the tap SRAM's address, data or mask between edges.
+  // never changes the tap SRAM's address, data, mask or direction between
+  // edges. awready is high in TAKE exactly when a write was taken.
   always_ff @(posedge clk_axi) begin
-    if (axi_state == AXI_IDLE) begin
-      if (s_axi_awvalid && s_axi_wvalid) begin
-        access_write <= 1'b1;
-      end else if (s_axi_arvalid) begin
-        access_write <= 1'b0;
-      end
-    end
     if (axi_state == AXI_TAKE) begin
-      access_addr <= access_write ? s_axi_awaddr : s_axi_araddr;
-      access_data <= s_axi_wdata;
-      access_strb <= s_axi_wstrb;
+      access_write <= s_axi_awready;
+      access_addr  <= s_axi_awready ? s_axi_awaddr : s_axi_araddr;
+      access_data  <= s_axi_wdata;
+      access_strb  <= s_axi_wstrb;
     end
   end
 
