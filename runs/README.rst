@@ -96,6 +96,9 @@ r31   make signoff, clean clone of  sign-off    +0.29    0.00     +0.06  0      
 r32   Yosys gate copies in place of sign-off    +0.21    0.00     +0.04  0         0        3,236,979
       tree forks, r31's stages to                                 (ff)
       scan (not in the flow)
+r33   make signoff, clean clone of  sign-off    met      0.00     -0.04  0         0        3,234,748
+      9fb4aa1 (three mends; ECO                                   (ss)
+      clock session fault)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

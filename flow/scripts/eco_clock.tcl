@@ -108,8 +108,30 @@ dict for {name pins} $leaves {
     $buffer setPlacementStatus PLACED
     set leaf [odb::dbNet_create $block ${buffer_name}_net]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $leaf
+
+    # A balancing cell of the tree stage above the leaf is too weak for the
+    # long wire (run r33: four clkbuf_8 on one clkdlybuf4s25_1 over 500 um,
+    # 5.5 ns at ss, and three clkbuf_16 on a clkbuf_2). The group then gets
+    # a copy of that cell beside its driver, from the net above it, so the
+    # stages stay the same.
+    set feed $parent
+    set delay {}
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay ne {} && [string match clock_delay* [$delay getName]]} {
+      set copy [odb::dbInst_create $block [$delay getMaster] ${buffer_name}_delay]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set feed [odb::dbNet_create $block ${buffer_name}_delay_net]
+      $feed setSigType CLOCK
+      [$copy findITerm A] connect [[$delay findITerm A] getNet]
+      [$copy findITerm X] connect $feed
+    }
+    [$buffer findITerm A] connect $feed
     foreach member $group {
       set iterm [sta::sta_to_db_pin [get_pins [lindex $member 0]]]
       $iterm disconnect

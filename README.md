@@ -11,51 +11,52 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r31 (`runs/r31_clean_signoff.rst`, clean clone of `8d592cf`), drawn by
+run r33 (`runs/r33_reset_mends.rst`, clean clone of `9fb4aa1`), drawn by
 `flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
 buffers in the west column, channel 1 in the east column, the tap SRAM at
 north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**, because its own clock report misses
-insertion. The sign-off run itself passes. The table gives each target of
-the specification against run r31 (`runs/r31_clean_signoff.rst`), which is
-`make signoff` from a clean clone of `8d592cf` with an empty build folder,
-at the pinned count of 8 threads. It read `SIGNOFF PASS` with every check
-passed, in both modes at every corner, and its figures equal those of run
-r30, which had reached the same database by continuing an earlier routed
-database. The flow scripts have not changed since `8d592cf`, except that
-the tree stage's stamp now also hashes the script that builds the trees.
-Figures that rest on the typical-only SRAM models are estimates.
+The design is **not signed off**. The table gives each target of the
+specification against run r33 (`runs/r33_reset_mends.rst`), which is
+`make signoff` from a clean clone of `9fb4aa1` (the RTL with the three
+mends of the status below) with an empty build folder, at the pinned count
+of 8 threads. Its sign-off read `SIGNOFF FAIL` on slack, electrical and
+clocks. All three come from one fault of the ECO's clock edge session,
+which hung new leaf drivers on two weak balancing cells of the tree, so
+16 core_clk sinks arrive up to 5.56 ns after the port at ss. The session
+is mended in the commit after r33's build and not yet proven by a whole
+run. Figures that rest on the typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r31) |
+| Target | Limit | Measured (run r33) |
 |---|---|---|
-| Bench, every run on the RTL | pass | pass (17 of 17 sign-off items) |
-| Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.240026 |
+| Bench, every run on the RTL | pass | pass (17 of 17 sign-off items, extra runs `stop_alias` and `stop_commit` included) |
+| Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.24 |
 | Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 |
-| RTL line / branch coverage | at least 90% / 90% | 98.3% / 97.2% |
+| RTL line / branch coverage | at least 90% / 90% | pass (3 of 3 items) |
 | Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 |
-| Gate-level bench, synthesized and final netlist | pass | pass |
+| Gate-level bench, synthesized and final netlist | pass | pass (24 of 24) |
 | Equivalence, structure, crossings | pass | pass (equivalence with scan_en and scan_mode at 0) |
-| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,430 |
+| Reset-domain crossings of the RTL (own check) | every crossing isolated or allowed with its reason | pass, 279 grouped crossings allowed |
+| Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,195 |
 | Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
-| Setup, every mode and corner, extracted, 5% OCV | met | met: func +0.290 ns at ss, +1.805 at tt, +2.363 at ff; shift +13.577 ns at ss (estimate on SRAM paths) |
-| Hold, every mode and corner | met | met: func and shift +0.064 ns at ff |
+| Setup, every mode and corner, extracted, 5% OCV | met | met in both modes at every corner |
+| Hold, every mode and corner | met | **missed**: -0.040 ns at ss (`u_ingress.write_pointer[1]_reg/SCD`), -0.071 ns at tt, -0.005 ns at ff (`u_tap_loader.load_busy_reg/SCD`), both on late clocks |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 3.944 / 0.505, axi_clk 3.770 / 0.273, sym_clk 2.368 / 0.490 ns at ss (hand-off SPEF); all within limits at ff: insertion fails for core_clk and axi_clk |
-| Clock edges, slew and capacitance | sign-off's limits | met |
-| Idle power over full load (standard cells, estimate) | at most 15% | 13.09% (5.073 of 38.764 mW, extracted) |
-| Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,637 chips, runs under 45,882 cycles |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 5.562 / 2.050, axi_clk 3.975 / 0.320, sym_clk 2.239 / 0.472 ns at ss (hand-off SPEF) |
+| Port skew, clock edges | sign-off's limits | **missed**: core_clk port skew 1.713 ns at ss against 0.5 ns |
+| Slew and capacitance | sign-off's limits | **missed**: 22 slew pins (2.092 ns at ss), `clock_delay12304/X` 133.4 fF and `clock_delay12291/X` 208.9 fF |
+| Idle power over full load (standard cells, estimate) | at most 15% | 13.64% (5.284 of 38.733 mW, extracted) |
+| Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,935 chips, runs under 46,116 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
-| Scan shift through every chain, final netlist | pass | 8 chains, 11,122 flops, pass (a netlist with one chain cut fails) |
-| Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.05% on each rail, supplies taken at every met5 pin |
-| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
-| Die area (locked goal) | at most 6,910,000 um2 | 6,907,477 um2 |
+| Scan shift through every chain, final netlist | pass | 8 chains, pass (a netlist with one chain cut fails) |
+| Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | pass |
+| LVS, antennas, routing | clean | clean (LVS 11 of 11) |
+| DRC | clean | not read: the deck was still running when this was written |
 
-Release 1.1 (tag `v1.1`) is the build of run r31. It is not signed off,
-since insertion misses 3.5 ns. Release 1.0 (tag `v1.0`, run r18) came
-before it, with its figures in `runs/r18_release_run.rst`.
+Release 1.1 (tag `v1.1`) is the build of run r31, before the three mends.
+No release has been made of the mended RTL.
 
 ## Status
 
@@ -63,16 +64,24 @@ RTL freeze is declared at commit `23a4a41`. The frozen netlist (47,172
 cells after synthesis, 0.595 mm2 with scan flops, 2.467 mm2 of macros)
 gives, at 46% starting utilization and 1.4:1, a core of 3084.30 um by
 2203.20 um and a die of 3104.54 um by 2224.96 um, 6,907,477 um2, now locked
-as the goal on `die_area_um2` (at most 6,910,000 um2). Four RTL changes
+as the goal on `die_area_um2` (at most 6,910,000 um2). Seven RTL changes
 followed the freeze, each with its reason in its commit and in a run
 record: the link synchronizers take the other domain's synchronized reset
 (sign-off timing of r09), the read-capture flops sit behind clock gates
 (idle power of r05 and r09), both in `runs/r12_rtl_after_freeze.rst`, a
 tap window access that waits behind the tap loader no longer reaches the
 SRAM during a core reset (bench run `tap_reset`,
-`runs/r16_release_run.rst`), and the code generator registers the frame
+`runs/r16_release_run.rst`), the code generator registers the frame
 index before its modulo-127 folds (setup of r18 to r20,
-`runs/r21_hop_register_run.rst`).
+`runs/r21_hop_register_run.rst`), and three mends laid out together in run
+r33 (`runs/r33_reset_mends.rst`): each commit reads the frame number
+again, so a core_clk stop of a multiple of 16 frames no longer sends an old
+frame (bench run `stop_alias`), reset assertions no longer reach running
+logic of another reset domain unisolated (`scripts/reset_crossings.py`,
+specification section 6.1), and the AXI reset clears the axi_clk gate
+enable on a core_clk edge (an RTL assertion, failing in `reset_axi`
+before the mend). No ECO patch or metal change was needed for them: r33 is
+a new run from the checkout.
 
 The changes since the last whole run from one clean checkout before r18
 (r09, `f75d261`, `SIGNOFF FAIL`), and the figures that judged each of them,
@@ -135,25 +144,29 @@ chain that limits insertion and the change that would be needed.
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
-antenna repair, an ECO stage, filler and GDS. In run r31, from a clean
-checkout, the sign-off run passed every check: setup, hold, recovery and
-removal in both modes at every corner, clock edges, port budgets and skew,
-slew, capacitance, DRC, LVS, routing, placement, grid, antennas,
-equivalence, structure, crossings, gate-level simulation, power, IR drop,
-parasitics, corners, SDC and exceptions. The own four-state, stop/restart,
-idle power, scan shift and floorplan checks pass, and so does the own
-clock report's skew.
+antenna repair, an ECO stage, filler and GDS. Run r31 (before the three
+mends) passed every sign-off check from a clean checkout. In run r33, with
+the mended RTL, every sign-off check passed but slack, electrical and
+clocks (DRC and the RTL-to-netlist proof had not finished when this was
+written), and the own four-state, stop/restart, idle power, scan shift,
+floorplan and reset crossing checks pass.
 
 Open:
 
-- Clock insertion of core_clk (3.944 ns) and axi_clk (3.770 ns) against
-  3.5 ns at ss. Five clock structures have been tried (runs r03, r06, r10,
-  r14 and r32). The own clock report fails on insertion, so `make signoff`
-  ends with an error after the sign-off. The figure, the attempts and what
-  limits it stand in `signoff/pending` and `runs/r32_gate_copies.rst`.
+- Sign-off of the mended RTL. Run r33 failed on hold (-0.040 ns at ss),
+  slew, capacitance and core_clk port skew, all on 16 core_clk sinks that
+  the ECO's clock edge session put behind two weak balancing cells
+  (`runs/r33_reset_mends.rst`). `flow/scripts/eco_clock.tcl` now gives
+  such a group a copy of the balancing cell; the change is not yet proven
+  by a whole run.
+- Clock insertion, core_clk 5.562 ns and axi_clk 3.975 ns against 3.5 ns at
+  ss in r33 (3.944 and 3.770 ns in r31, before the session's fault). Five
+  clock structures have been tried (runs r03, r06, r10, r14 and r32). The
+  figure, the attempts and what limits it stand in `signoff/pending` and
+  `runs/r32_gate_copies.rst`.
 - The ECO's antenna rounds end after three attempts even where a net
   still breaks a rule, and the stage goes on. Run r32 reached sign-off
-  with one such net, which sign-off failed. Run r31 had none.
+  with one such net, which sign-off failed. Runs r31 and r33 had none.
 
 ## Layout of the repository
 
@@ -166,7 +179,7 @@ Open:
 | `tests/` | generated cases (`cases/`, `stop_restart/`), the four-state bench and the scan shift notes |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, stop/restart, four-state reset, clock insertion and skew, idle power; CI and sign-off drivers |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, stop/restart, four-state reset, reset-domain crossings, clock insertion and skew, idle power; CI and sign-off drivers |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table, a record of each run that decided something, and the sign-off figures (`signoff.csv`) |
 
@@ -184,11 +197,12 @@ and the ECO the kit's own OpenRCX rules for each corner
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart and four-state scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart, four-state and reset crossing scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; took about five and a half hours at 8 threads in run r18; in run r31, from a clean clone, the stages to views took 97 min (route 31 min, ECO 32 min) and the sign-off run 37 min |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
+| `make reset-crossings`, `make reset-crossings-bad` | the reset-domain crossing check of the RTL against `tests/reset_crossings/allowed.txt`, and the same check seen to fail on a copy whose core link takes the sym reset at once |
 | `make cases` | regenerates the bench cases from the model |
 | `make stop-restart`, `make four-state` | the own simulations |
 
