@@ -74,8 +74,9 @@ attempt.
 ==========
 
 Sign-off failed on three checks, all from one cause in the ECO's clock
-edge session. Every other check passed, DRC, LVS and the RTL-to-netlist
-proof still running when this was written (section 5).
+edge session. Every other check passed, DRC (3 of 3) and LVS (11 of 11)
+among them. The RTL-to-netlist proof was still running when this was
+written.
 
 .. code-block:: text
 

@@ -52,8 +52,7 @@ run. Figures that rest on the typical-only SRAM models are estimates.
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | pass |
-| LVS, antennas, routing | clean | clean (LVS 11 of 11) |
-| DRC | clean | not read: the deck was still running when this was written |
+| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
 
 Release 1.1 (tag `v1.1`) is the build of run r31, before the three mends.
 No release has been made of the mended RTL.
@@ -147,8 +146,8 @@ signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
 antenna repair, an ECO stage, filler and GDS. Run r31 (before the three
 mends) passed every sign-off check from a clean checkout. In run r33, with
 the mended RTL, every sign-off check passed but slack, electrical and
-clocks (DRC and the RTL-to-netlist proof had not finished when this was
-written), and the own four-state, stop/restart, idle power, scan shift,
+clocks (the RTL-to-netlist proof had not finished when this was written),
+and the own four-state, stop/restart, idle power, scan shift,
 floorplan and reset crossing checks pass.
 
 Open:
