@@ -75,8 +75,9 @@ attempt.
 
 Sign-off failed on three checks, all from one cause in the ECO's clock
 edge session. Every other check passed, DRC (3 of 3) and LVS (11 of 11)
-among them. The RTL-to-netlist proof was still running when this was
-written.
+among them, and the RTL-to-netlist proof (7 of 7). The verdict was
+``SIGNOFF FAIL passaic_sctx: 26 passed; failed: slack, clocks,
+electrical``.
 
 .. code-block:: text
 
