@@ -145,9 +145,8 @@ both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
 antenna repair, an ECO stage, filler and GDS. Run r31 (before the three
 mends) passed every sign-off check from a clean checkout. In run r33, with
-the mended RTL, every sign-off check passed but slack, electrical and
-clocks, the RTL-to-netlist proof included,
-and the own four-state, stop/restart, idle power, scan shift,
+the mended RTL, every sign-off check passed, the RTL-to-netlist proof
+included, except slack, electrical and clocks, and the own four-state, stop/restart, idle power, scan shift,
 floorplan and reset crossing checks pass.
 
 Open:
