@@ -99,6 +99,9 @@ r32   Yosys gate copies in place of sign-off    +0.21    0.00     +0.04  0      
 r33   make signoff, clean clone of  sign-off    met      0.00     -0.04  0         0        3,234,748
       9fb4aa1 (three mends; ECO                                   (ss)
       clock session fault)
+r34   r33's routed database, ECO at sign-off    met      0.00     met    0         0        3,240,386
+      c0b4c4d (6 slew pins on the
+      tap SRAM; DRC, LVS not read)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run

@@ -128,3 +128,40 @@ reset crossings (RTL)              pass, 279 grouped crossings allowed
 ================================== ======================================
 
 RUN_NAME was not set, so the hand-off manifest names this run "unnamed".
+
+5 Run r34: the mended clock edge session
+========================================
+
+Run r34 takes r33's build to the routed database (copied, so every stage
+up to the route has the inputs of ``c0b4c4d``) and runs ``make signoff``
+from the ECO on, with the mended ``eco_clock.tcl``. The session made the
+same 18 leaf drivers and gave the 10 groups behind balancing cells a copy
+of that cell. The late sinks are gone.
+
+======================================== ============== ==============
+Figure (ss unless noted)                 r33            r34
+======================================== ============== ==============
+core_clk insertion / skew (own report)   5.562 / 2.050  4.085 / 0.580
+axi_clk insertion / skew (own report)    3.975 / 0.320  3.969 / 0.315
+worst hold, func (sign-off)              -0.040         met
+core_clk port skew (sign-off)            1.713          met
+slew pins over 1 ns (sign-off)           22             6
+idle power over full load                13.64%         13.68%
+======================================== ============== ==============
+
+Sign-off of r34 passed slack (48 of 48), clocks (16 of 16) and every
+other check that finished before the stop, and failed electrical on six
+pins of the tap SRAM's port 0:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         slew/func/ss_100C_1v60: 6 pins over; worst u_tap_sram.u_macro/din0[0] 1.022 ns (at most 1),
+                                 u_tap_sram.u_macro/wmask0[1] 1.016 ns
+
+These pins are driven by the held access registers, which lost their
+reset in the mends and now sit with the AXI slave. The ECO's slew round
+did not split them. DRC, LVS and the RTL-to-netlist proof of r34 had not
+finished at the stop, and the own clock report still fails on insertion.
+Stop/restart (0 of 94,935 chips), four-state, scan shift, floorplan and
+idle power pass.

@@ -11,7 +11,7 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r33 (`runs/r33_reset_mends.rst`, clean clone of `9fb4aa1`), drawn by
+run r34 (`runs/r33_reset_mends.rst`, section 5, ECO of `c0b4c4d` on r33's routed database), drawn by
 `flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
 buffers in the west column, channel 1 in the east column, the tap SRAM at
 north centre, and the logic in the centre between them.
@@ -19,40 +19,43 @@ north centre, and the logic in the centre between them.
 ## Targets and results
 
 The design is **not signed off**. The table gives each target of the
-specification against run r33 (`runs/r33_reset_mends.rst`), which is
-`make signoff` from a clean clone of `9fb4aa1` (the RTL with the three
-mends of the status below) with an empty build folder, at the pinned count
-of 8 threads. Its sign-off read `SIGNOFF FAIL` on slack, electrical and
-clocks. All three come from one fault of the ECO's clock edge session,
-which hung new leaf drivers on two weak balancing cells of the tree, so
-16 core_clk sinks arrive up to 5.56 ns after the port at ss. The session
-is mended in the commit after r33's build and not yet proven by a whole
-run. Figures that rest on the typical-only SRAM models are estimates.
+specification against run r34 (`runs/r33_reset_mends.rst`, section 5). Run
+r33 is `make signoff` from a clean clone of `9fb4aa1` (the RTL with the
+three mends of the status below) with an empty build folder, at the pinned
+count of 8 threads. Its ECO's clock edge session hung new leaf drivers on
+two weak balancing cells, and its sign-off failed on slack, electrical and
+clocks. Run r34 repeats the ECO and everything after it on r33's routed
+database with that session mended (`c0b4c4d`, the flow of this commit).
+Its sign-off passed slack and clocks and failed electrical on six slew
+pins of the tap SRAM at up to 1.022 ns against 1.0 ns. DRC, LVS and the
+RTL-to-netlist proof of r34 had not finished at the time of writing. They
+passed for r33, whose layout differs only in the ECO's clock edits. Figures
+that rest on the typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r33) |
+| Target | Limit | Measured (run r34) |
 |---|---|---|
 | Bench, every run on the RTL | pass | pass (17 of 17 sign-off items, extra runs `stop_alias` and `stop_commit` included) |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.24 |
 | Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 |
 | RTL line / branch coverage | at least 90% / 90% | pass (3 of 3 items) |
 | Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 |
-| Gate-level bench, synthesized and final netlist | pass | pass (24 of 24) |
+| Gate-level bench, synthesized and final netlist | pass | pass (24 of 24); RTL-to-netlist proof not finished for r34 (7 of 7 in r33) |
 | Equivalence, structure, crossings | pass | pass (equivalence with scan_en and scan_mode at 0) |
 | Reset-domain crossings of the RTL (own check) | every crossing isolated or allowed with its reason | pass, 279 grouped crossings allowed |
 | Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,195 |
 | Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
-| Setup, every mode and corner, extracted, 5% OCV | met | met in both modes at every corner |
-| Hold, every mode and corner | met | **missed**: -0.040 ns at ss (`u_ingress.write_pointer[1]_reg/SCD`), -0.071 ns at tt, -0.005 ns at ff (`u_tap_loader.load_busy_reg/SCD`), both on late clocks |
+| Setup, every mode and corner, extracted, 5% OCV | met | met in both modes at every corner (ECO's own view +0.066 ns at ss) |
+| Hold, every mode and corner | met | met (48 of 48 slack items; r33: -0.040 ns at ss on late clocks) |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 5.562 / 2.050, axi_clk 3.975 / 0.320, sym_clk 2.239 / 0.472 ns at ss (hand-off SPEF) |
-| Port skew, clock edges | sign-off's limits | **missed**: core_clk port skew 1.713 ns at ss against 0.5 ns |
-| Slew and capacitance | sign-off's limits | **missed**: 22 slew pins (2.092 ns at ss), `clock_delay12304/X` 133.4 fF and `clock_delay12291/X` 208.9 fF |
-| Idle power over full load (standard cells, estimate) | at most 15% | 13.64% (5.284 of 38.733 mW, extracted) |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 4.085 / 0.580, axi_clk 3.969 / 0.315, sym_clk 2.241 / 0.473 ns at ss (hand-off SPEF); insertion fails for core_clk and axi_clk |
+| Port skew, clock edges | sign-off's limits | met (16 of 16; r33: 1.713 ns) |
+| Slew and capacitance | sign-off's limits | **missed**: 6 slew pins at ss, `u_tap_sram.u_macro/din0[0]` 1.022 ns and `wmask0[1]` 1.016 ns against 1.0 ns; capacitance met |
+| Idle power over full load (standard cells, estimate) | at most 15% | 13.68% (5.296 of 38.720 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,935 chips, runs under 46,116 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | pass |
-| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas) |
+| DRC, LVS, antennas | clean | antennas clean; DRC and LVS not finished for r34 (clean in r33: DRC 3 of 3, LVS 11 of 11) |
 
 Release 1.1 (tag `v1.1`) is the build of run r31, before the three mends.
 No release has been made of the mended RTL.
@@ -144,27 +147,27 @@ Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
 antenna repair, an ECO stage, filler and GDS. Run r31 (before the three
-mends) passed every sign-off check from a clean checkout. In run r33, with
-the mended RTL, every sign-off check passed, the RTL-to-netlist proof
-included, except slack, electrical and clocks, and the own four-state, stop/restart, idle power, scan shift,
-floorplan and reset crossing checks pass.
+mends) passed every sign-off check from a clean checkout. With the mended
+RTL, run r33 passed every sign-off check but slack, electrical and clocks,
+DRC, LVS and the RTL-to-netlist proof included, and run r34 then passed
+slack and clocks too. The own four-state, stop/restart, idle power, scan
+shift, floorplan and reset crossing checks pass.
 
 Open:
 
-- Sign-off of the mended RTL. Run r33 failed on hold (-0.040 ns at ss),
-  slew, capacitance and core_clk port skew, all on 16 core_clk sinks that
-  the ECO's clock edge session put behind two weak balancing cells
-  (`runs/r33_reset_mends.rst`). `flow/scripts/eco_clock.tcl` now gives
-  such a group a copy of the balancing cell; the change is not yet proven
-  by a whole run.
-- Clock insertion, core_clk 5.562 ns and axi_clk 3.975 ns against 3.5 ns at
-  ss in r33 (3.944 and 3.770 ns in r31, before the session's fault). Five
-  clock structures have been tried (runs r03, r06, r10, r14 and r32). The
-  figure, the attempts and what limits it stand in `signoff/pending` and
-  `runs/r32_gate_copies.rst`.
+- Sign-off of the mended RTL. Run r34 fails electrical alone on six slew
+  pins of the tap SRAM's data and mask (1.022 ns against 1.0 ns at ss),
+  driven by the held access registers, which the ECO's slew round did not
+  split. DRC, LVS and the RTL proof of r34 were not read. The first
+  attempt, r33, failed on a fault of the ECO's clock edge session that is
+  mended (`runs/r33_reset_mends.rst`).
+- Clock insertion, core_clk 4.085 ns and axi_clk 3.969 ns against 3.5 ns at
+  ss in r34 (3.944 and 3.770 ns in r31). Five clock structures have been
+  tried (runs r03, r06, r10, r14 and r32). The figure, the attempts and
+  what limits it stand in `signoff/pending` and `runs/r32_gate_copies.rst`.
 - The ECO's antenna rounds end after three attempts even where a net
   still breaks a rule, and the stage goes on. Run r32 reached sign-off
-  with one such net, which sign-off failed. Runs r31 and r33 had none.
+  with one such net, which sign-off failed. Runs r31, r33 and r34 had none.
 
 ## Layout of the repository
 
