@@ -257,6 +257,8 @@ set eco_setup_goal          0.30
 set eco_setup_rounds        4
 set eco_setup_passes        10
 set eco_slew_margin         20
+# The slew limit of both modes' constraints (set_max_transition)
+set eco_slew_limit          1.0
 set eco_split_buffer        sky130_fd_sc_hd__buf_8
 set eco_cap_margin          10
 set eco_dont_use {

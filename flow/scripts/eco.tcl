@@ -426,10 +426,11 @@ proc slew_violator_nets {} {
       set net [get_nets -quiet $name]
     }
     if {$net ne ""} {
-      dict set nets [get_full_name $net] 1
+      set db_net [sta::sta_to_db_net $net]
+      dict set nets [$db_net getName] $db_net
     }
   }
-  return [dict keys $nets]
+  return [dict values $nets]
 }
 
 # A net that the design repair leaves over the slew limit is long, and its
@@ -438,13 +439,17 @@ proc slew_violator_nets {} {
 # loads and drives every load. Pins are taken where they lie, since a
 # macro's origin can be 680 um from its pin, and diodes are left out of the
 # centre of the loads.
+# Nets are taken as database objects, since a name read back from the
+# timer has lost the escapes of its brackets: looked up by that name, the
+# nets of u_tap_sram.u_macro/din0[0] and wmask0[1] were not found in run
+# r34, and both stayed over the limit at 1.022 and 1.016 ns.
 proc split_slow_nets {buffer prefix} {
   global route_diode_cell
   set block [ord::get_db_block]
   set index 0
-  foreach name [slew_violator_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+  foreach net [slew_violator_nets] {
+    set name [$net getName]
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set source {}
@@ -480,9 +485,80 @@ proc split_slow_nets {buffer prefix} {
     set x [to_um [expr {([lindex $source 0] + $sum_x / [llength $loads]) / 2}]]
     set y [to_um [expr {([lindex $source 1] + $sum_y / [llength $loads]) / 2}]]
     set buffer_name ${prefix}_[incr index]
-    insert_buffer -net [get_full_name [get_nets $name]] -buffer_cell $buffer -location [list $x $y] \
+    insert_buffer -net [get_nets $name] -buffer_cell $buffer -location [list $x $y] \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
     puts [format "Split %s at (%.1f, %.1f) um, %d loads" $name $x $y [llength $loads]]
+  }
+  return $index
+}
+
+# A trunk net of the clock tree stage runs from its buffer beside a clock
+# gate at the centre to the gate's tree in a column. The design repair
+# leaves clock nets alone, and the longest trunk (clock_trunk_net_7, about
+# 1,300 um west to the tree of u_fb_ch0_buf1_a's capture clock) read
+# 0.989 ns at ss after routing and 1.003 ns at sign-off once the ECO had
+# routed it again (run r34), against 1.0 ns. The next slowest trunk read
+# 0.691 ns. A trunk whose slowest load is within the slew margin of the
+# limit gets a copy of its buffer halfway between the buffer and the
+# centre of its loads, and the copy drives those loads. Halving the wire
+# about offsets the added stage, and the timing repair that follows sees
+# the new latency. Diodes stay on the far half, where the router put them.
+proc split_slow_trunks {limit margin prefix} {
+  set block [ord::get_db_block]
+  set bound [expr {$limit * (1.0 - $margin / 100.0)}]
+  set index 0
+  foreach net [$block getNets] {
+    if {![string match clock_trunk_net_* [$net getName]]} {
+      continue
+    }
+    set driver {}
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend loads $iterm
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [sta::get_property $pin slew_max])}]
+    }
+    if {$worst <= $bound} {
+      continue
+    }
+    if {$driver eq {} || $loads eq {}} {
+      error "Trunk net [$net getName] has no driver or no loads"
+    }
+    lassign [[$driver findITerm X] getAvgXY] found x0 y0
+    if {!$found} {
+      lassign [$driver getLocation] x0 y0
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($x0 + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($y0 + $sum_y / [llength $loads]) / 2}]
+    set name ${prefix}_[incr index]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set far [odb::dbNet_create $block ${name}_net]
+    $far setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $far
+    }
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $far
+    puts [format "Trunk %s at %.3f ns: %s at (%.1f, %.1f) um drives its %d loads" [$net getName] \
+      $worst $name [to_um $x] [to_um $y] [llength $loads]]
   }
   return $index
 }
@@ -671,6 +747,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 legalize_changes $before
 restore_extraction route $before
 split_slow_nets $eco_split_buffer eco_split
+split_slow_trunks $eco_slew_limit $eco_slew_margin eco_trunk
 legalize_changes $before
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 write_edits $replayed [netlist_snapshot $block] $build/eco_design_edits.tcl "design repair"
