@@ -299,6 +299,10 @@ set eco_antenna_margin      10
 # routed and timed again
 set eco_slew_rounds         2
 
+# Clock nets within this margin (percent) of the slew limit are split in
+# those rounds, since the ECO's extraction reads a little below sign-off's
+set eco_clock_split_margin  5
+
 # --------------------------------------------------------------------------
 # Final database and views
 # --------------------------------------------------------------------------

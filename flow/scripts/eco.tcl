@@ -563,6 +563,89 @@ proc split_slow_trunks {limit margin prefix} {
   return $index
 }
 
+# A clock net near the slew limit after routing has its slow loads taken
+# over by a copy of its buffer, placed halfway to them, and the other
+# loads keep their latency. In run r35 the ECO's reroute put 540 um of a
+# 2,560 um clock net on met2 (73 um in r34) and 11 diodes on it, and the
+# clock edge session's copies of clock_delay12291 in the east column read
+# 1.000 ns at ss in the ECO's extraction and 1.003 ns in sign-off's, so
+# the margin covers the difference between the two.
+proc split_slow_clock_nets {limit margin prefix} {
+  global route_diode_cell
+  set block [ord::get_db_block]
+  set bound [expr {$limit * (1.0 - $margin / 100.0)}]
+  set index 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isDoNotTouch] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+
+    # Loads over the bound
+    set driver {}
+    set slow {}
+    set worst 0.0
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [sta::get_property $pin slew_max]
+      if {$slew <= $bound} {
+        continue
+      }
+      set worst [expr {max($worst, $slew)}]
+      lappend slow $iterm
+      if {[[[$iterm getInst] getMaster] getName] ne $route_diode_cell} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    if {$driver eq {} || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} {
+      puts [format "Clock net %s at %.3f ns: no buffer drives it, left as it is" $name $worst]
+      continue
+    }
+
+    # Copy of the driver halfway to them
+    lassign [[$driver findITerm X] getAvgXY] found x0 y0
+    if {!$found} {
+      lassign [$driver getLocation] x0 y0
+    }
+    set x [expr {($x0 + $sum_x / $count) / 2}]
+    set y [expr {($y0 + $sum_y / $count) / 2}]
+    set copy_name ${prefix}_[incr index]
+    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set slow_net [odb::dbNet_create $block ${copy_name}_net]
+    $slow_net setSigType CLOCK
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $slow_net
+    }
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $slow_net
+    puts [format "Clock net %s at %.3f ns: %s at (%.1f, %.1f) um drives its %d slow loads" $name \
+      $worst $copy_name [to_um $x] [to_um $y] [llength $slow]]
+  }
+  return $index
+}
+
 # scan_clk is data in the functional mode, so a timing repair would resize
 # its buffers and skew the shift-mode ports. Its nets up to the root muxes
 # are kept there. The design repair may size them for slew (a buf_2 drove

@@ -38,6 +38,7 @@ if {$step eq "slew"} {
   unset_case_analysis [get_ports {scan_mode scan_en}]
   report_check_types -max_slew -violators
   set split [split_slow_nets $eco_split_buffer eco_slew_$::env(ECO_ROUND)]
+  incr split [split_slow_clock_nets $eco_slew_limit $eco_clock_split_margin eco_slew_clock_$::env(ECO_ROUND)]
   legalize_changes $before
   check_placement -verbose
 
