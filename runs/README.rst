@@ -100,10 +100,15 @@ r33   make signoff, clean clone of  sign-off    met      0.00     -0.04  0      
       9fb4aa1 (three mends; ECO                                   (ss)
       clock session fault)
 r34   r33's routed database, ECO at sign-off    met      0.00     met    0         0        3,240,386
-      c0b4c4d (6 slew pins on the
-      tap SRAM; DRC, LVS not read)
+      c0b4c4d (6 slew pins; DRC,
+      LVS not read)
+r35   r33's routed database, ECO at sign-off    met      0.00     met    0         0        3,240,443
+      85a941a (1 slew pin on a
+      clock net; DRC not read)
+r37   r33's routed database, ECO at sign-off    +0.05    0.00     +0.07  0         0        3,240,471
+      950cef8 (SIGNOFF PASS)                                      (ff)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r31, equal to r30's), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r37), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

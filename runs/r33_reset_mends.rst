@@ -151,7 +151,7 @@ idle power over full load                13.64%         13.68%
 
 Sign-off of r34 passed slack (48 of 48), clocks (16 of 16) and every
 other check that finished before the stop, and failed electrical on six
-pins of the tap SRAM's port 0:
+pins at ss:
 
 .. code-block:: text
 
@@ -159,9 +159,14 @@ pins of the tap SRAM's port 0:
          slew/func/ss_100C_1v60: 6 pins over; worst u_tap_sram.u_macro/din0[0] 1.022 ns (at most 1),
                                  u_tap_sram.u_macro/wmask0[1] 1.016 ns
 
-These pins are driven by the held access registers, which lost their
-reset in the mends and now sit with the AXI slave. The ECO's slew round
-did not split them. DRC, LVS and the RTL-to-netlist proof of r34 had not
-finished at the stop, and the own clock report still fails on insertion.
+Two of them are the tap SRAM's ``din0[0]`` and ``wmask0[1]``, driven by
+the held access registers. The other four lie on ``clock_trunk_net_7``
+(two clkbuf_16 inputs and two diodes at up to 1.003 ns), the trunk to the
+tree of ``u_fb_ch0_buf1_a``'s capture clock. The ECO's split looked the
+tap SRAM nets up by names without the escapes of their brackets and did
+not find them, and it leaves clock nets alone. Run r35
+(``runs/r35_slew_splits.rst``) mends both. DRC, LVS and the RTL-to-netlist
+proof of r34 had not finished at the stop, and the own clock report still
+fails on insertion.
 Stop/restart (0 of 94,935 chips), four-state, scan shift, floorplan and
 idle power pass.

@@ -11,51 +11,49 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r34 (`runs/r33_reset_mends.rst`, section 5, ECO of `c0b4c4d` on r33's routed database), drawn by
+run r37 (`runs/r35_slew_splits.rst`, ECO of `950cef8` on r33's routed database), drawn by
 `flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
 buffers in the west column, channel 1 in the east column, the tap SRAM at
 north centre, and the logic in the centre between them.
 
 ## Targets and results
 
-The design is **not signed off**. The table gives each target of the
-specification against run r34 (`runs/r33_reset_mends.rst`, section 5). Run
-r33 is `make signoff` from a clean clone of `9fb4aa1` (the RTL with the
-three mends of the status below) with an empty build folder, at the pinned
-count of 8 threads. Its ECO's clock edge session hung new leaf drivers on
-two weak balancing cells, and its sign-off failed on slack, electrical and
-clocks. Run r34 repeats the ECO and everything after it on r33's routed
-database with that session mended (`c0b4c4d`, the flow of this commit).
-Its sign-off passed slack and clocks and failed electrical on six slew
-pins of the tap SRAM at up to 1.022 ns against 1.0 ns. DRC, LVS and the
-RTL-to-netlist proof of r34 had not finished at the time of writing. They
-passed for r33, whose layout differs only in the ECO's clock edits. Figures
-that rest on the typical-only SRAM models are estimates.
+The mended RTL is signed off: run r37 reads `SIGNOFF PASS`. The table
+gives each target of the specification against run r37
+(`runs/r35_slew_splits.rst`). Run r33 is `make signoff` from a clean clone
+of `9fb4aa1` (the RTL with the three mends of the status below) with an
+empty build folder, at the pinned count of 8 threads. Run r37 takes r33's
+build up to the routed database and runs `make signoff` from the ECO on
+with the flow of `950cef8`. The stages before the ECO have the same inputs
+in both commits. Run r36, `make signoff` in a clean clone, was still
+running at the time of writing; its route stage matched r33's line for
+line. One own target, clock insertion, is missed. Figures that rest on
+the typical-only SRAM models are estimates.
 
-| Target | Limit | Measured (run r34) |
+| Target | Limit | Measured (run r37) |
 |---|---|---|
 | Bench, every run on the RTL | pass | pass (17 of 17 sign-off items, extra runs `stop_alias` and `stop_commit` included) |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.24 |
 | Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 |
 | RTL line / branch coverage | at least 90% / 90% | pass (3 of 3 items) |
 | Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 |
-| Gate-level bench, synthesized and final netlist | pass | pass (24 of 24); RTL-to-netlist proof not finished for r34 (7 of 7 in r33) |
+| Gate-level bench, synthesized and final netlist | pass | pass (24 of 24); RTL-to-netlist proof 7 of 7 (301 of 34,421 compare points rest on 20,000 random cycles, as sign-off notes) |
 | Equivalence, structure, crossings | pass | pass (equivalence with scan_en and scan_mode at 0) |
 | Reset-domain crossings of the RTL (own check) | every crossing isolated or allowed with its reason | pass, 279 grouped crossings allowed |
 | Cells (synthesized, CODES_PER_CYCLE = 32) | about 38,000 planned, 76,000 locked as the ceiling | 47,195 |
 | Starting utilization at 1.4:1 | 46% | 45.99% at the floorplan (3104.54 x 2224.96 um die) |
-| Setup, every mode and corner, extracted, 5% OCV | met | met in both modes at every corner (ECO's own view +0.066 ns at ss) |
-| Hold, every mode and corner | met | met (48 of 48 slack items; r33: -0.040 ns at ss on late clocks) |
+| Setup, every mode and corner, extracted, 5% OCV | met | met in both modes at every corner (+0.052 ns at ss) |
+| Hold, every mode and corner | met | met (48 of 48 slack items; +0.070 ns func at ff, +0.037 ns shift) |
 | Recovery and removal on every reset pin | met | met in both modes at every corner |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 4.085 / 0.580, axi_clk 3.969 / 0.315, sym_clk 2.241 / 0.473 ns at ss (hand-off SPEF); insertion fails for core_clk and axi_clk |
-| Port skew, clock edges | sign-off's limits | met (16 of 16; r33: 1.713 ns) |
-| Slew and capacitance | sign-off's limits | **missed**: 6 slew pins at ss, `u_tap_sram.u_macro/din0[0]` 1.022 ns and `wmask0[1]` 1.016 ns against 1.0 ns; capacitance met |
-| Idle power over full load (standard cells, estimate) | at most 15% | 13.68% (5.296 of 38.720 mW, extracted) |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 4.089 / 0.596, axi_clk 3.969 / 0.317, sym_clk 2.240 / 0.473 ns at ss (hand-off SPEF); insertion fails for core_clk and axi_clk |
+| Port skew, clock edges | sign-off's limits | met (16 of 16) |
+| Slew and capacitance | sign-off's limits | met (19 of 19 electrical items) |
+| Idle power over full load (standard cells, estimate) | at most 15% | 13.71% (5.309 of 38.725 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,935 chips, runs under 46,116 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, pass (a netlist with one chain cut fails) |
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | pass |
-| DRC, LVS, antennas | clean | antennas clean; DRC and LVS not finished for r34 (clean in r33: DRC 3 of 3, LVS 11 of 11) |
+| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11, antennas 1 of 1) |
 
 Release 1.1 (tag `v1.1`) is the build of run r31, before the three mends.
 No release has been made of the mended RTL.
@@ -110,6 +108,7 @@ are given below. The runs between them are in `runs/README.rst`.
 | ECO: removal cells ahead of the missing pins before the shift hold repair, the shift session's cells held in the functional sessions, output ports as loads in the slew round | shift cells at `sym_rst_n` broke its functional bound, -0.623 ns at ss, and `s_axi_rdata[29]` 1.032 ns (r28 sign-off) | setup +0.290 ns, no slew pin, every sign-off check passes | r29, r30 |
 | `make signoff` from a clean clone of `8d592cf` | r30 continued r28's routed database | `SIGNOFF PASS`, figures equal to r30's | r31 |
 | Yosys gate copies in place of tree forks (not taken into the flow) | core_clk / axi_clk insertion 3.944 / 3.770 ns, idle 13.09% (r31) | 3.899 / 3.665 ns, idle 13.36%; sign-off failed on one antenna net left by the ECO's slew round | r32 |
+| ECO splits: nets taken as database objects, a copy of the buffer on a trunk near the slew limit, and on the slow loads of a clock net within 5% of it after routing | 6 slew pins at ss, tap SRAM `din0[0]` 1.022 ns and a clock trunk at 1.003 ns (r34); 1 pin on a rerouted clock net at 1.003 ns (r35) | no slew pin, core_clk skew 0.596 ns, `SIGNOFF PASS` | r35, r37 |
 
 Runs r21 and r22 could not finish the ECO's reroute, because both
 detailed routes spent their iterations in a crowded window at the core
@@ -143,31 +142,38 @@ still over 3.5 ns, and its sign-off failed on one antenna net that the
 ECO's slew round left. It is not in the flow. The record gives the stage
 chain that limits insertion and the change that would be needed.
 
+Runs r35 to r37 (`runs/r35_slew_splits.rst`) mended the ECO's slew
+splits. Its split had looked the tap SRAM nets up by names without the
+escapes of their brackets, so it never found them, and it left clock nets
+alone, so the longest clock trunk and a clock net that the ECO's reroute
+slowed stayed at 1.003 ns. The ECO now splits a trunk near the limit
+before its timing repair, and in its slew round puts the slow loads of a
+clock net within 5% of the limit behind a copy of the net's buffer.
+
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
-antenna repair, an ECO stage, filler and GDS. Run r31 (before the three
-mends) passed every sign-off check from a clean checkout. With the mended
-RTL, run r33 passed every sign-off check but slack, electrical and clocks,
-DRC, LVS and the RTL-to-netlist proof included, and run r34 then passed
-slack and clocks too. The own four-state, stop/restart, idle power, scan
-shift, floorplan and reset crossing checks pass.
+antenna repair, an ECO stage, filler and GDS. The mended RTL passes every
+sign-off check in run r37, DRC, LVS and the RTL-to-netlist proof included.
+The own four-state, stop/restart, idle power, scan shift, floorplan and
+reset crossing checks pass.
 
 Open:
 
-- Sign-off of the mended RTL. Run r34 fails electrical alone on six slew
-  pins of the tap SRAM's data and mask (1.022 ns against 1.0 ns at ss),
-  driven by the held access registers, which the ECO's slew round did not
-  split. DRC, LVS and the RTL proof of r34 were not read. The first
-  attempt, r33, failed on a fault of the ECO's clock edge session that is
-  mended (`runs/r33_reset_mends.rst`).
-- Clock insertion, core_clk 4.085 ns and axi_clk 3.969 ns against 3.5 ns at
-  ss in r34 (3.944 and 3.770 ns in r31). Five clock structures have been
+- Clock insertion, core_clk 4.089 ns and axi_clk 3.969 ns against 3.5 ns at
+  ss in r37 (3.944 and 3.770 ns in r31). Five clock structures have been
   tried (runs r03, r06, r10, r14 and r32). The figure, the attempts and
   what limits it stand in `signoff/pending` and `runs/r32_gate_copies.rst`.
+  core_clk skew meets its limit with 4 ps to spare (0.596 ns).
 - The ECO's antenna rounds end after three attempts even where a net
   still breaks a rule, and the stage goes on. Run r32 reached sign-off
-  with one such net, which sign-off failed. Runs r31, r33 and r34 had none.
+  with one such net, which sign-off failed. Runs r31, r33 and r35 to r37
+  had none.
+- Review finding G1 (a sym reset that comes and goes while core_clk is
+  stopped) is covered by no bench run, and G2 (chip FIFO entries read
+  while the core reset clears them) only by the structural reset crossing
+  check (`doc/design_review.rst`, section 5).
+- No release has been tagged for the mended RTL.
 
 ## Layout of the repository
 
