@@ -118,6 +118,10 @@ and its worst hold in the shift mode +0.037 ns. The RTL proof
 notes that 301 of its 34,421 compare points rest on 20,000 random cycles
 and not on a proof. ``runs/signoff.csv`` holds r37's figures.
 
+Sign-off of r36 also read ``SIGNOFF PASS`` (29 passed), and its recorded
+figures equal r37's. Its whole run took 345 minutes, while r35's sign-off
+and r37 shared the machine.
+
 Stop/restart (0 of 94,935 chips), four-state (40 of 40), scan shift (8
 chains, and the netlist with one chain cut fails), floorplan and idle
 power passed in r35 and r37. The own clock report fails on insertion

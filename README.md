@@ -25,9 +25,11 @@ of `9fb4aa1` (the RTL with the three mends of the status below) with an
 empty build folder, at the pinned count of 8 threads. Run r37 takes r33's
 build up to the routed database and runs `make signoff` from the ECO on
 with the flow of `950cef8`. The stages before the ECO have the same inputs
-in both commits. Run r36, `make signoff` in a clean clone, was still
-running at the time of writing; its route stage matched r33's line for
-line. One own target, clock insertion, is missed. Figures that rest on
+in both commits. Run r36, `make signoff` in a clean clone with an empty
+build folder (its checkout moved from `85a941a` to `950cef8` during its
+route stage, before the ECO), also reads `SIGNOFF PASS`, with a hand-off
+netlist, LEF, Liberty and picture equal to r37's byte for byte. One own
+target, clock insertion, is missed. Figures that rest on
 the typical-only SRAM models are estimates.
 
 | Target | Limit | Measured (run r37) |
@@ -154,7 +156,8 @@ Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
 signoff`), with scan chains, balanced clock trees, routing on met1 to met4,
 antenna repair, an ECO stage, filler and GDS. The mended RTL passes every
-sign-off check in run r37, DRC, LVS and the RTL-to-netlist proof included.
+sign-off check in runs r36 and r37, DRC, LVS and the RTL-to-netlist proof
+included.
 The own four-state, stop/restart, idle power, scan shift, floorplan and
 reset crossing checks pass.
 
