@@ -105,7 +105,7 @@ r34   r33's routed database, ECO at sign-off    met      0.00     met    0      
 r35   r33's routed database, ECO at sign-off    met      0.00     met    0         0        3,240,443
       85a941a (1 slew pin on a
       clock net; DRC not read)
-r36   make signoff, clean clone;  sign-off    +0.05    0.00     +0.07  0         0        3,240,471
+r36   make signoff, clean clone;    sign-off    +0.05    0.00     +0.07  0         0        3,240,471
       checkout moved from 85a941a                                 (ff)
       to 950cef8 before the ECO
       (SIGNOFF PASS)
