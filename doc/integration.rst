@@ -240,9 +240,11 @@ Reset          Effect
                registers and the tap window complete with SLVERR. The sym-side
                timebase runs on and the tap SRAM keeps its contents.
 ``axi_rst_n``  Clears the AXI slave's handshake state and abandons an access
-               in progress without a response. axi_clk and
-               ``axi_clk_out`` stop for the reset and restart with whole
-               pulses. Configuration and traffic are not affected.
+               in progress without a response. A write in progress may or
+               may not be applied. axi_clk and ``axi_clk_out`` can give one
+               more rising edge after ``axi_rst_n`` falls, then stop for the
+               reset and restart with whole pulses. Configuration and
+               traffic are otherwise not affected.
 ``sym_rst_n``  Clears the sym_clk domain with its timebase, both ends of the
                chip FIFOs, the core's production, committed frames and fill
                frame, and the resynchronization handshake. Valid is low and
@@ -271,7 +273,7 @@ be written again before ``CTRL.ENABLE`` is set, while the tap SRAM keeps
 its contents. After a core or sym reset, output resumes at the first frame committed after the
 first strobe that follows the reset, and a burst that was cut must be sent
 again from an open segment. Because axi_clk stops during ``axi_rst_n``, an
-AXI master on ``axi_clk_out`` should be reset with it.
+AXI master on ``axi_clk_out`` must be reset with it.
 
 5 Scan
 ======
