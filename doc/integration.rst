@@ -254,14 +254,17 @@ Reset          Effect
 
 The logic that either reset must clear (both ends of the chip FIFOs,
 production, the fill frame and mini-slot tables, the frame check and the
-resynchronization handshake) is on two link resets, one in each domain,
-each with a two-flop synchronizer of its own. The core link synchronizer is
-cleared by ``core_rst_n`` at once and by the synchronized sym reset through a
-further two-flop synchronizer on core_clk, so a sym reset clears the core
+resynchronization handshake) is on two link resets, one in each domain, each
+with a two-flop synchronizer of its own. The core link synchronizer is
+cleared by ``core_rst_n`` at once and by the synchronized sym reset through
+a further two-flop synchronizer on core_clk, so a sym reset clears the core
 link on a core_clk edge and only while core_clk runs. The sym link
 synchronizer is cleared at once by the synchronized core and sym resets and
-by the sym hold. The other domain's reset is always taken after its
-synchronizer, so each reset port reaches only synchronizers of its own
+by the sym hold, and stays cleared after a sym reset until that reset has
+reached the core link. A sym reset during a core_clk stop therefore keeps
+valid low until core_clk has restarted and output resumes at the first frame
+committed after the restart. The other domain's reset is always taken after
+its synchronizer, so each reset port reaches only synchronizers of its own
 domain. A link reset is released two cycles of its own clock after the last
 of its inputs rises, so both ends of the link leave reset only after both
 domains have. The specification (section 6.1) gives how each reset's

@@ -457,7 +457,8 @@ core link   core_clk ``core_rst_n`` at once, synchronized sym reset
                      through a catch flop and a two-flop synchronizer
                      on core_clk
 sym link    sym_clk  synchronized core reset and synchronized sym reset
-                     at once, sym hold
+                     at once, sym hold, and a sym reset that has not yet
+                     reached the core link
 =========== ======== ====================================================
 
 The other domain's reset is taken at the output of its synchronizer's scan
@@ -470,10 +471,17 @@ The core link feeds logic that only the core reset clears, so a sym reset
 must reach it on a core_clk edge (section 6). The core link therefore
 asserts just after the second or third core_clk edge after the sym reset
 synchronizer's output falls, and only while core_clk runs. The catch flop
-is cleared by the sym reset at once and set again on a core_clk edge, so it
-holds a sym reset that comes and goes while core_clk is stopped, and the
-core link then asserts after the second or third edge once core_clk
-restarts. The sym link feeds no logic that the core reset leaves running,
+is cleared by the sym reset at once and set again on a core_clk edge once
+its synchronizer's output is low, so it holds a sym reset that comes and
+goes while core_clk is stopped, and the core link then asserts after the
+second edge once core_clk restarts. Until then the sym link stays in reset,
+because the core end of the link still holds its write pointer and entries
+from before the stop. It is released two sym_clk cycles after the core link
+asserts, and valid stays low until output resumes at the first frame
+committed after the restart. With core_clk running, the core link is
+already in reset when the sym reset ends, so this adds no delay. A sym
+reset therefore always clears both ends of the link before either leaves
+reset. The sym link feeds no logic that the core reset leaves running,
 so the core reset clears it at once, with no clock, because a synchronizer
 clears both its flops asynchronously. Two bounds hold that path: the path
 from a reset port to its synchronizers is held to one core_clk period, and
@@ -586,8 +594,8 @@ scan_clk, and every clock gate passes the clock through its test enable
 (``scan_en``). Every reset synchronizer is bypassed, the link synchronizers
 included, so each reset port drives its domain's trees directly. The core
 and sym link trees then follow ``core_rst_n`` and ``sym_rst_n`` together,
-and the sym hold is kept off the sym link tree because it comes from a
-functional flop. In this mode the reset ports are timed as ordinary inputs
+and the sym hold and the catch flop are kept off the sym link tree because
+they are functional flops. In this mode the reset ports are timed as ordinary inputs
 against scan_clk, with the port budgets of ``constraints/shift.sdc``.
 
 6 Crossings
@@ -623,6 +631,9 @@ Reset ports                      outside      reset synchronizers of their own
 Synchronized sym reset           sym to core  catch flop and two-flop
                                               synchronizer into the core link
                                               synchronizer
+Sym reset taken by the core link core to sym  asynchronous assertion with the
+                                              sym reset, release through the
+                                              sym link synchronizer
 Synchronized core reset          core to sym  asynchronous assertion, release
                                               through the sym link synchronizer
 ================================ ============ ==================================
