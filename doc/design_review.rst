@@ -215,11 +215,14 @@ in the table below.
 ====== ======== ================================= ================================= ==========================
 ID     Severity Failing case                      Fix                               Covered by
 ====== ======== ================================= ================================= ==========================
-G1     high     A sym reset that asserts and      A catch flop, cleared by the sym  no run: the case generator
-                releases while core_clk is        reset at once and set on a        keeps segments and reads
-                stopped is never sampled by the   core_clk edge, feeds the core_clk clear of a stop's frames
-                core_clk synchronizer, so the     synchronizer.
-                core link keeps its fill frame.
+G1     high     A sym reset that asserts and      A catch flop, cleared by the sym  ``stop_reset`` (sym reset
+                releases while core_clk is        reset at once and set on a        inside a core_clk stop of
+                stopped is never sampled by the   core_clk edge, feeds the core_clk 17 frames, with chips of
+                core_clk synchronizer, so the     synchronizer. The sym link stays  the next frame queued)
+                core link keeps its fill frame,   in reset until the sym reset has
+                and the sym end reads the core    reached the core link.
+                end's entries from before the
+                stop.
 G2     high     The core reset clears the chip    The FIFO entries have no reset,   ``scripts/reset_crossings.py``
                 FIFO entries before it reaches    so an entry read before the sym   (entries allowed with this
                 the sym link, so the sym side can link clears holds a whole chip.   reason); no simulation, which

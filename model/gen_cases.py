@@ -1045,6 +1045,31 @@ def stop_commit():
     return b.build()
 
 
+def stop_reset():
+    """A sym reset inside a core_clk stop of 17 frames, with chips of the next frame queued."""
+    b = Builder("stop_reset", 1, 3, 0x2140, 27, seed=2424)
+    sets = [(3, tap_words(b.rng, 7, 1500)), (8, tap_words(b.rng, 4, 1600))]
+    standard_setup(b, ch_cfg(3, 1, 45), ch_cfg(8), sets)
+
+    # Both channels granted in frames 1 to 3
+    for frame in range(1, 4):
+        b.single(0, (2, 1, 6)[frame - 1], frame, 0, 8)
+        b.single(1, 5, frame, 8, 8)
+
+    # The stop comes after the commit of frame 3, so its first chips wait in the
+    # chip FIFOs. The sym reset covers the strobe of frame 3, and the tag of
+    # frame 3 comes round again at frame 19, before core_clk restarts.
+    stopped = b.case.time(20, 40) - b.case.time(2, 125)
+    b.stop(2, 125, "core", round(stopped * cases.CHIP_NS))
+    b.reset(2, 126, "sym", 12, shift=6)
+
+    # Traffic after the restart
+    for frame in range(23, 27):
+        b.single(0, 3, frame, 0, 10)
+        b.single(1, 2, frame, 10, 6)
+    return b.build()
+
+
 def idle():
     """Configuration and strobes with no segment, for the standby power run."""
     b = Builder("idle", 4, 2, 0x1240, 8, seed=1111)
@@ -1056,7 +1081,7 @@ def idle():
 
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
          frame_errors, regs, reset_valid, meet, reset_release, strobe_sym, strobe_core,
-         tap_left, tap_reset, stop_alias, stop_commit, idle]
+         tap_left, tap_reset, stop_alias, stop_commit, stop_reset, idle]
 
 
 # --------------------------------------------------------------------------

@@ -100,13 +100,6 @@ reason = "synchronized sym reset, clearing the catch flop at once; the catch flo
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_clock_reset.sym_reset_caught_n_reg", "u_clock_reset.u_sync_sym_reset.stage2_reg"]
-to     = ["u_clock_reset.u_reset_sym_link.stage1_reg", "u_clock_reset.u_reset_sym_link.stage2_reg"]
-reason = "sym reset taken by the core link: it holds the sym link synchronizer after a sym reset until the core link clears, asserted with the sym reset and released through the sym link synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
 from   = ["u_clock_reset.u_reset_core.stage2_reg"]
 reason = "synchronized core reset, clearing the sym link synchronizer at once and released through it"
 
@@ -135,7 +128,7 @@ reason = "frame configuration, written only while CTRL.ENABLE is 0, when the sym
 top      = "passaic_sctx_tb"
 files    = ["tb/passaic_sctx_tb.sv"]
 plusargs = ["+case=strobe_sym", "+case=strobe_core", "+case=tap_left", "+case=tap_reset",
-            "+case=stop_alias", "+case=stop_commit"]
+            "+case=stop_alias", "+case=stop_commit", "+case=stop_reset"]
 
 # --------------------------------------------------------------------------
 # Power
