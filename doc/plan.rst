@@ -457,8 +457,8 @@ core link   core_clk ``core_rst_n`` at once, synchronized sym reset
                      through a catch flop and a two-flop synchronizer
                      on core_clk
 sym link    sym_clk  synchronized core reset and synchronized sym reset
-                     at once, sym hold, and a sym reset that has not yet
-                     reached the core link
+                     at once, sym hold, catch flop (a sym reset that has
+                     not yet reached the core link)
 =========== ======== ====================================================
 
 The other domain's reset is taken at the output of its synchronizer's scan
@@ -476,12 +476,13 @@ its synchronizer's output is low, so it holds a sym reset that comes and
 goes while core_clk is stopped, and the core link then asserts after the
 second edge once core_clk restarts. Until then the sym link stays in reset,
 because the core end of the link still holds its write pointer and entries
-from before the stop. It is released two sym_clk cycles after the core link
-asserts, and valid stays low until output resumes at the first frame
-committed after the restart. With core_clk running, the core link is
-already in reset when the sym reset ends, so this adds no delay. A sym
-reset therefore always clears both ends of the link before either leaves
-reset. The sym link feeds no logic that the core reset leaves running,
+from before the stop. The sym link waits on the catch flop, so it is
+released two sym_clk cycles after that flop is set, and valid stays low
+until output resumes at the first frame committed after the restart. With
+core_clk running, the catch flop is set within one core_clk cycle of the
+sym reset synchronizer's release, before the next sym_clk edge, so the sym
+link's release is not delayed. A sym reset therefore always clears both
+ends of the link before either leaves reset. The sym link feeds no logic that the core reset leaves running,
 so the core reset clears it at once, with no clock, because a synchronizer
 clears both its flops asynchronously. Two bounds hold that path: the path
 from a reset port to its synchronizers is held to one core_clk period, and
@@ -631,7 +632,7 @@ Reset ports                      outside      reset synchronizers of their own
 Synchronized sym reset           sym to core  catch flop and two-flop
                                               synchronizer into the core link
                                               synchronizer
-Sym reset taken by the core link core to sym  asynchronous assertion with the
+Catch flop                       core to sym  asynchronous assertion with the
                                               sym reset, release through the
                                               sym link synchronizer
 Synchronized core reset          core to sym  asynchronous assertion, release

@@ -59,7 +59,6 @@ module sctx_clock_reset (
   logic core_link_in_n;
   logic sym_link_in_n;
   logic sym_reset_caught_n;
-  logic sym_reset_taken_n;
   logic sym_rst_n_core;
   logic sym_for_link_n;
 
@@ -73,7 +72,7 @@ module sctx_clock_reset (
     if (!sym_rst_n_sync) begin
       sym_reset_caught_n <= 1'b0;
     end else begin
-      sym_reset_caught_n <= sym_reset_taken_n;
+      sym_reset_caught_n <= sym_reset_caught_n | ~sym_rst_n_core;
     end
   end
 
@@ -87,17 +86,16 @@ module sctx_clock_reset (
   assign sym_for_link_n = scan_mode ? sym_rst_n_sync : sym_rst_n_core;
   assign core_link_in_n = core_rst_n & sym_for_link_n;
 
-  // The sym link stays in reset until the sym reset has reached the core link.
+  // The catch flop is set only once its synchronizer shows the reset, so the
+  // sym link waits on it until the sym reset has reached the core link.
   // Otherwise a sym reset during a core_clk stop would release the sym end
   // onto a write pointer and entries from before the stop. With core_clk
-  // running the core link is already clearing when the sym reset ends, so the
-  // release timing is unchanged.
-  assign sym_reset_taken_n = sym_reset_caught_n | ~sym_rst_n_core;
-
-  // The hold and the taken flag are functional flops, so they are kept off the
-  // reset tree in shift
+  // running the flop is set within one core_clk cycle of the sym reset
+  // synchronizer's release, before the next sym_clk edge, so the release
+  // timing is unchanged. The hold and the catch flop are functional flops,
+  // so they are kept off the reset tree in shift.
   assign sym_link_in_n = sym_rst_n_sync & core_rst_n_sync
-                       & ~(sym_hold & ~scan_mode) & (sym_reset_taken_n | scan_mode);
+                       & ~(sym_hold & ~scan_mode) & (sym_reset_caught_n | scan_mode);
 
   sctx_reset_sync u_reset_core (
     .clk       (clk_core),

@@ -100,6 +100,13 @@ reason = "synchronized sym reset, clearing the catch flop at once; the catch flo
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
+from   = ["u_clock_reset.sym_reset_caught_n_reg"]
+to     = ["u_clock_reset.u_reset_sym_link.stage1_reg", "u_clock_reset.u_reset_sym_link.stage2_reg"]
+reason = "catch flop, holding the sym link synchronizer after a sym reset until the sym reset has reached the core link; asserted with the sym reset and released through the sym link synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
 from   = ["u_clock_reset.u_reset_core.stage2_reg"]
 reason = "synchronized core reset, clearing the sym link synchronizer at once and released through it"
 
