@@ -248,3 +248,32 @@ G7     low      An AXI reset at the decision of a Specification and interface: a
                 configuration write can apply it  write in progress at an AXI reset
                 without a response.               may or may not be applied.
 ====== ======== ================================= ================================= ==========================
+
+6 Review of the sym link release
+================================
+
+The change that holds the sym link until a sym reset has reached the core
+link (specification, section 2.13) was reviewed by a reviewer who had only
+the specification, the interface, the integration notes and the RTL of the
+clock and reset unit. The findings against its first form, which took the
+catch flop or its synchronizer's low output, are given in the table below.
+
+====== ======== ================================= ================================= ==========================
+ID     Severity Failing case                      Fix                               Covered by
+====== ======== ================================= ================================= ==========================
+R1     low      A sym reset whose release a       The sym link waits on the catch   reasoning only: no bench
+                core_clk stop cuts short leaves   flop alone, which is set only     run stops core_clk between
+                the synchronizer low. A second    once its synchronizer shows the   two sym resets
+                sym reset during the stop then    reset.
+                releases the sym link before it
+                reaches the core link.
+R2     low      At the restart after R1 the       The same fix: a single flop       reasoning only (the pulse
+                catch flop rises and the          drives the term.                  was seen in a short
+                synchronizer's output falls on                                      simulation with assumed
+                one edge, so the OR can pulse                                       delays)
+                the running sym link's clear.
+====== ======== ================================= ================================= ==========================
+
+The review found the release timing with core_clk running unchanged over a
+sweep of sym resets from 1 to 79 ns at 13 phases each, and no hazard in
+the shift mode, with a core reset, or with both resets together.
