@@ -111,6 +111,20 @@ r36   make signoff, clean clone;    sign-off    +0.05    0.00     +0.07  0      
       (SIGNOFF PASS)
 r37   r33's routed database, ECO at sign-off    +0.05    0.00     +0.07  0         0        3,240,471
       950cef8 (SIGNOFF PASS)                                      (ff)
+r38   make signoff, clean clone of  sign-off    -0.84    not      met    0         0        3,239,785
+      3a6bd7c (sym link waits on                (recov-  read
+      the catch flop); sign-off                 ery)
+      stopped before it finished
+r39   clean clone of 8d592cf (r31)  clock tree  not      not      not    --        --       3,214,452
+      to the tree stage, insertion              read     read     read
+      compared with r37
+r40   tree trials on r37's scan     clock tree  not      not      not    --        --       3,215,803
+      database: root gate copies,               read     read     read                      (r40b)
+      no free root buffer, root
+      row locked (not in the flow)
+r41   root row locked, taps         clock tree  not      not      not    --        --       3,214,871
+      stepped over, on r38's scan               read     read     read
+      database (not in the flow)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
