@@ -368,7 +368,7 @@ The static IR drop limit is 3% of the supply on each rail, and it covers the
 whole path from the chip's supply to the block's cells. The block's own drop
 is analysed with a source at every met5 pin, so it adds to the drop that the
 chip's grid leaves at those pins, and the chip may use no more than 3% less
-the block's own drop. Run r18 measured 0.05% for the block, leaving 2.95% to
+the block's own drop. Run r38 measured 0.05% for the block, leaving 2.95% to
 the chip. The figure
 is an estimate, because the SRAMs' power in it is the specification's
 (4 mW for each 512x32 macro and 3 mW for the 256x32).

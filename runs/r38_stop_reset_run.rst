@@ -145,11 +145,12 @@ two reset pins. The tree stage gave the figures of section 2.
    36161 13812 12532 2156 454 164 35 7 4 4 4 0   first route
    2254 530 344 62 0                              ECO reroute, second attempt
 
-**Sign-off.** The session ended while the sign-off run was still going. 22
+**Sign-off.** The session ended while the sign-off run was still going. 25
 of its 29 checks with items had finished: lock, design, size, structure,
-bench, coverage, equiv, grid, parasitics, electrical, corners, antenna,
-macros, placement, exceptions, constrained, clocks, sdc, gatesim and power
-passed. Two checks failed:
+bench, coverage, mutants, equiv, grid, parasitics, electrical, corners,
+antenna, macros, placement, exceptions, constrained, clocks, sdc, gatesim,
+power, routing and IR (0.048% on vccd1 and on vssd1) passed. Two checks
+failed:
 
 .. code-block:: text
 
@@ -206,9 +207,8 @@ floorplan and scan targets         pass
 4 Not checked
 =============
 
-The sign-off run's mutant, RTL-to-netlist proof, routing, IR, DRC, LVS and
-goals checks had not finished when the session ended, so r38 has no verdict
-line.
+The sign-off run's RTL-to-netlist proof, DRC, LVS and goals checks had not
+finished when the session ended, so r38 has no verdict line.
 
 The placement of ``3a6bd7c`` was not repeated exactly: a second
 build of the same commit (the trial build for runs r41) placed the cells
