@@ -248,6 +248,17 @@ set eco_shift_hold_margin   0.10
 set eco_shift_final_margin  0.05
 set eco_removal_cell        sky130_fd_sc_hd__dlygate4sd3_1
 set eco_removal_rounds      4
+# The shift session pads removal against the routed tree, before the clock
+# session's edits. Its pads on a reset port's path are resized down this
+# ladder in the final shift session while their loads keep the margin: the
+# functional mode times those paths only against the port bound.
+set eco_reset_ports         {core_rst_n axi_rst_n sym_rst_n}
+set eco_removal_ladder {
+  sky130_fd_sc_hd__dlygate4sd3_1
+  sky130_fd_sc_hd__dlygate4sd2_1
+  sky130_fd_sc_hd__dlygate4sd1_1
+  sky130_fd_sc_hd__buf_4
+}
 set eco_func_removal_margin 0.10
 set eco_hold_margin         0.02
 set eco_hold_buffer_percent 1

@@ -61,6 +61,9 @@ module sctx_clock_reset (
   logic sym_reset_caught_n;
   logic sym_rst_n_core;
   logic sym_for_link_n;
+  logic core_link_rst_n_sym;
+  logic sym_link_wait;
+  logic sym_link_ready;
 
   // The sym reset reaches the core link through a core_clk synchronizer, so
   // that it clears the core link on a core_clk edge. Cleared at once, the link
@@ -72,7 +75,7 @@ module sctx_clock_reset (
     if (!sym_rst_n_sync) begin
       sym_reset_caught_n <= 1'b0;
     end else begin
-      sym_reset_caught_n <= sym_reset_caught_n | ~sym_rst_n_core;
+      sym_reset_caught_n <= 1'b1;
     end
   end
 
@@ -86,21 +89,41 @@ module sctx_clock_reset (
   assign sym_for_link_n = scan_mode ? sym_rst_n_sync : sym_rst_n_core;
   assign core_link_in_n = core_rst_n & sym_for_link_n;
 
-  // The catch flop is set only once its synchronizer shows the reset, so the
-  // sym link waits on it until the sym reset has reached the core link.
-  // Otherwise a sym reset during a core_clk stop would release the sym end
-  // onto a write pointer and entries from before the stop. With core_clk
-  // running the flop is set within one core_clk cycle of the sym reset
-  // synchronizer's release, before the next sym_clk edge, so the release
-  // timing is unchanged. The hold and the catch flop are functional flops,
-  // so they are kept off the reset tree in shift.
-  assign sym_link_in_n = sym_rst_n_sync & core_rst_n_sync
-                       & ~(sym_hold & ~scan_mode) & (sym_reset_caught_n | scan_mode);
+  // After a sym reset the sym link waits until it has seen the core link in
+  // reset, so that a sym reset during a core_clk stop cannot release the sym
+  // end onto a write pointer and entries from before the stop. The wait flop
+  // is set by the sym reset and cleared once a sym_clk synchronizer of the
+  // core link reset shows it low. The core link reset stays low for at least
+  // three core_clk cycles, longer than a sym_clk cycle, so the synchronizer
+  // sees it. The wait holds the sym link synchronizer's first stage rather
+  // than its clear, and with core_clk running and a sym reset of two sym_clk
+  // cycles or more the core link is already in reset when the sym reset
+  // synchronizer releases, so the release timing is unchanged.
+  sctx_sync #(.WIDTH(1)) u_sync_core_link (
+    .clk   (clk_sym),
+    .rst_n (core_rst_n_sync),
+    .d     (core_link_rst_n),
+    .q     (core_link_rst_n_sym)
+  );
+
+  always_ff @(posedge clk_sym or negedge sym_rst_n_sync) begin
+    if (!sym_rst_n_sync) begin
+      sym_link_wait <= 1'b1;
+    end else begin
+      sym_link_wait <= sym_link_wait & core_link_rst_n_sym;
+    end
+  end
+
+  assign sym_link_ready = ~(sym_link_wait & core_link_rst_n_sym);
+
+  // The hold is a functional flop, so it is kept off the reset tree in shift
+  assign sym_link_in_n = sym_rst_n_sync & core_rst_n_sync & ~(sym_hold & ~scan_mode);
 
   sctx_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .ready     (1'b1),
     .rst_n_out (core_rst_n_sync)
   );
 
@@ -108,6 +131,7 @@ module sctx_clock_reset (
     .clk       (clk_core),
     .rst_n     (axi_rst_n),
     .scan_mode (scan_mode),
+    .ready     (1'b1),
     .rst_n_out (axi_gate_rst_n)
   );
 
@@ -115,6 +139,7 @@ module sctx_clock_reset (
     .clk       (clk_axi),
     .rst_n     (axi_rst_n),
     .scan_mode (scan_mode),
+    .ready     (1'b1),
     .rst_n_out (axi_rst_n_sync)
   );
 
@@ -122,6 +147,7 @@ module sctx_clock_reset (
     .clk       (clk_sym),
     .rst_n     (sym_rst_n),
     .scan_mode (scan_mode),
+    .ready     (1'b1),
     .rst_n_out (sym_rst_n_sync)
   );
 
@@ -129,6 +155,7 @@ module sctx_clock_reset (
     .clk       (clk_core),
     .rst_n     (core_link_in_n),
     .scan_mode (scan_mode),
+    .ready     (1'b1),
     .rst_n_out (core_link_rst_n)
   );
 
@@ -136,6 +163,7 @@ module sctx_clock_reset (
     .clk       (clk_sym),
     .rst_n     (sym_link_in_n),
     .scan_mode (scan_mode),
+    .ready     (sym_link_ready),
     .rst_n_out (sym_link_rst_n)
   );
 

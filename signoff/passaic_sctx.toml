@@ -75,8 +75,9 @@ from   = ["u_chip_fifo0.read_gray[*]_reg", "u_chip_fifo0.write_gray[*]_reg",
           "u_frame_timing.frame_bin[3]_reg", "u_frame_timing.frame_count_gray[*]_reg",
           "u_frame_timing.heartbeat_bin[1]_reg", "u_frame_timing.heartbeat_gray[*]_reg",
           "u_frame_timing.position_bin[11]_reg", "u_frame_timing.position_gray[*]_reg",
-          "u_frame_timing.resync_request_reg", "u_framer.resync_ack_reg"]
-reason = "Gray-coded FIFO pointers, frame count, chip position and heartbeat, and the four-phase resynchronization levels, each bit through sctx_sync"
+          "u_frame_timing.resync_request_reg", "u_framer.resync_ack_reg",
+          "u_clock_reset.u_reset_core_link.stage2_reg"]
+reason = "Gray-coded FIFO pointers, frame count, chip position and heartbeat, the four-phase resynchronization levels, and the core link reset that the sym link waits for after a sym reset, each bit through sctx_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -100,15 +101,8 @@ reason = "synchronized sym reset, clearing the catch flop at once; the catch flo
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_clock_reset.sym_reset_caught_n_reg"]
-to     = ["u_clock_reset.u_reset_sym_link.stage1_reg", "u_clock_reset.u_reset_sym_link.stage2_reg"]
-reason = "catch flop, holding the sym link synchronizer after a sym reset until the sym reset has reached the core link; asserted with the sym reset and released through the sym link synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
 from   = ["u_clock_reset.u_reset_core.stage2_reg"]
-reason = "synchronized core reset, clearing the sym link synchronizer at once and released through it"
+reason = "synchronized core reset, clearing the sym link synchronizer and the sym_clk synchronizer of the core link reset at once, and released through each"
 
 [[crossing]]
 scheme = "qualified"

@@ -361,6 +361,104 @@ proc pad_short_pins {role margin rounds prefix} {
   return $round
 }
 
+# Removal pads from the shift session that lie on a reset port's path: each
+# is fed from the port's input buffer, directly or through other such pads.
+proc reset_port_pads {ports} {
+  set block [ord::get_db_block]
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {![string match eco_removal_* [$inst getName]]} {
+      continue
+    }
+    set cell $inst
+    while {1} {
+      set net [[$cell findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      if {[string match eco_removal_* [$cell getName]]} {
+        continue
+      }
+      set input [$cell findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        foreach bterm [[$input getNet] getBTerms] {
+          if {[$bterm getName] in $ports} {
+            lappend pads $inst
+          }
+        }
+      }
+      break
+    }
+  }
+  return [lsort -unique $pads]
+}
+
+# Worst slack at the pins that a pad's output reaches, through other pads.
+# The pads drive only clear and preset pins, so this is their removal
+# slack. Path searches through a pad never ended on this design.
+proc pad_removal_slack {name} {
+  set block [ord::get_db_block]
+  set worst 1e9
+  set cells [list [$block findInst $name]]
+  while {$cells ne {}} {
+    set cell [lindex $cells 0]
+    set cells [lrange $cells 1 end]
+    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match eco_removal_* [$load getName]]} {
+        lappend cells $load
+        continue
+      }
+      set pin [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {min($worst, [sta::get_property $pin slack_min])}]
+    }
+  }
+  if {$worst == 1e9} {
+    error "Pad $name reaches no pin"
+  }
+  return $worst
+}
+
+# Each pad on a reset port's path goes down the ladder while the checks it
+# reaches keep the margin. The shift session pads against the routed tree,
+# before the clock session's edits: in run r38 two delay cells at sym_rst_n
+# (2.29 ns at ss) broke the functional bound on that input by 0.84 ns, and
+# the final tree left 1.67 ns of removal slack on them.
+proc trim_reset_port_pads {ports ladder margin} {
+  foreach inst [reset_port_pads $ports] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $ladder $master]
+    if {$step < 0} {
+      puts "Removal pad $name ($master) is not on the ladder, left as it is"
+      continue
+    }
+    set start [pad_removal_slack $name]
+    set kept $master
+    set slack $start
+    foreach smaller [lrange $ladder [expr {$step + 1}] end] {
+      replace_cell $name $smaller
+      set trial [pad_removal_slack $name]
+      if {$trial < $margin} {
+        replace_cell $name $kept
+        break
+      }
+      set kept $smaller
+      set slack $trial
+    }
+    puts [format "Removal pad %s: %s at %.3f ns of slack, %s at %.3f ns" $name $master $start \
+      $kept $slack]
+  }
+}
+
 proc report_removal {title} {
   global eco_corners
   foreach corner $eco_corners {
@@ -565,7 +663,9 @@ proc split_slow_trunks {limit margin prefix} {
 
 # A clock net near the slew limit after routing has its slow loads taken
 # over by a copy of its buffer, placed halfway to them, and the other
-# loads keep their latency. In run r35 the ECO's reroute put 540 um of a
+# loads keep their latency. The copy takes the buffer's input, so the slow
+# loads gain no stage. Fed from the buffer's output, the copy added a stage
+# of about 0.6 ns at ss to nine loads of a free register fork in run r38. In run r35 the ECO's reroute put 540 um of a
 # 2,560 um clock net on met2 (73 um in r34) and 11 diodes on it, and the
 # clock edge session's copies of clock_delay12291 in the east column read
 # 1.000 ns at ss in the ECO's extraction and 1.003 ns in sign-off's, so
@@ -620,6 +720,11 @@ proc split_slow_clock_nets {limit margin prefix} {
       puts [format "Clock net %s at %.3f ns: no buffer drives it, left as it is" $name $worst]
       continue
     }
+    set feed [[$driver findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      puts [format "Clock net %s at %.3f ns: its buffer has no input net, left as it is" $name $worst]
+      continue
+    }
 
     # Copy of the driver halfway to them
     lassign [[$driver findITerm X] getAvgXY] found x0 y0
@@ -638,10 +743,10 @@ proc split_slow_clock_nets {limit margin prefix} {
       $iterm disconnect
       $iterm connect $slow_net
     }
-    [$copy findITerm A] connect $net
+    [$copy findITerm A] connect $feed
     [$copy findITerm X] connect $slow_net
-    puts [format "Clock net %s at %.3f ns: %s at (%.1f, %.1f) um drives its %d slow loads" $name \
-      $worst $copy_name [to_um $x] [to_um $y] [llength $slow]]
+    puts [format "Clock net %s at %.3f ns: %s at (%.1f, %.1f) um, fed from %s, drives its %d slow loads" \
+      $name $worst $copy_name [to_um $x] [to_um $y] [$feed getName] [llength $slow]]
   }
   return $index
 }
