@@ -39,6 +39,10 @@ if {$step eq "final"} {
   set_dont_use $flow_dont_use
   hold_scan_clk_nets
   trim_reset_port_pads $eco_reset_ports $eco_removal_ladder $eco_shift_hold_margin
+
+  # replace_cell leaves the estimate stale (EST-0104)
+  estimate_parasitics -placement
+  restore_extraction route $original
   pad_short_pins removal 0.0 $eco_removal_rounds eco_removal_final
   repair_timing -hold -hold_margin $eco_shift_final_margin \
     -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -verbose
