@@ -277,3 +277,44 @@ R2     low      At the restart after R1 the       The same fix: a single flop   
 The review found the release timing with core_clk running unchanged over a
 sweep of sym resets from 1 to 79 ns at 13 phases each, and no hazard in
 the shift mode, with a core reset, or with both resets together.
+
+7 Review of the sym link wait on the core link reset
+====================================================
+
+The form of ``3a6bd7c`` failed sign-off's crossing check, because its catch
+flop also cleared the sym link synchronizer. In ``7baba38`` the catch flop is
+a plain first stage again, and a wait flop on sym_clk holds the sym link
+synchronizer's first stage until a sym_clk synchronizer of the core link
+reset shows the core link in reset. This form was reviewed by a reviewer
+who had the specification, the interface, the integration notes and the
+RTL, with a standalone testbench of the clock and reset unit under Icarus
+and the top-level bench. The findings are given in the table below.
+
+====== ======== ================================= ================================= ==========================
+ID     Severity Failing case                      Fix                               Covered by
+====== ======== ================================= ================================= ==========================
+W1     high     After a sym reset during a        Open. Holding the core link in    ``stop_reset_sym`` (fails,
+                core_clk stop, the core link's    reset until a core_clk            listed in the testbench
+                reset after the restart is a      synchronizer shows the wait       README); in the review's
+                pulse of three core_clk cycles.   cleared passed this run but       unit testbench, random
+                If sym_clk is stopped over all of delayed the core link's release,  stops and resets locked up
+                it, the sym link stays in reset   and ``strobe_sym`` then dropped   in 7 of 1,800 rounds
+                until the next core reset or sym  frame 28 (302 chip mismatches).
+                reset.
+W2     low      A sym reset shorter than two      Specification and interface: the  simulation of the unit (the
+                sym_clk cycles can release the    free strobe edges count up to two release is unchanged for
+                sym link up to two sym_clk edges  more after such a reset.          sym resets of 26 ns or more
+                later than before.                                                  in 2,772 runs)
+W3     low      The specification and the         Both state the sym_clk stop of    reasoning
+                integration notes said that the   W1 as an exception.
+                synchronizer always sees the core
+                link's reset.
+====== ======== ================================= ================================= ==========================
+
+The review found no release of the sym link onto a write pointer or
+entries from before a sym reset, with core_clk stopped before, during or
+after the sym reset, restarted inside it, with short sym resets, a second
+sym reset soon after the first, a core reset during the wait, or the sym
+hold. It found no new path into a clear pin, no shifting flop on a clear pin
+in the shift mode, and no X on the link resets after power-up. Metastability
+was not simulated, and no gate-level run was made.

@@ -197,6 +197,12 @@ pulses, with no reset. A stop ends in dropped frames, never in a wrong or
 late chip. The block then resynchronizes on its own and sends again from the
 first frame that it commits after the handshake.
 
+One sequence is an exception. After a sym reset during a core_clk stop, the
+sym side waits to see the core link's reset, which comes after core_clk
+restarts and lasts three core_clk cycles. If sym_clk is stopped over the
+whole of it, the sym side stays in reset and sends nothing until the next
+core reset, or the next sym reset with both clocks running (section 4).
+
 ========== =================================================================
 Clock      Behaviour
 ========== =================================================================
@@ -259,8 +265,8 @@ cleared by ``core_rst_n`` at once and by the synchronized sym reset through
 a further two-flop synchronizer on core_clk, so a sym reset clears the core
 link on a core_clk edge and only while core_clk runs. The sym link
 synchronizer is cleared at once by the synchronized core and sym resets and
-by the sym hold, and stays cleared after a sym reset until that reset has
-reached the core link. A sym reset during a core_clk stop therefore keeps
+by the sym hold. After a sym reset it is released only once a sym_clk
+synchronizer of the core link reset has shown the core link in reset. A sym reset during a core_clk stop therefore keeps
 valid low until core_clk has restarted and output resumes at the first frame
 committed after the restart. The other domain's reset is always taken after
 its synchronizer, so each reset port reaches only synchronizers of its own

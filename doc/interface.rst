@@ -228,10 +228,10 @@ Strobe on the edge on which    Order free: ignored, so that tracking starts
 ``sym_rst_n`` rises or the     at the next strobe, or taken as the first
 four edges after it (five if   strobe after the reset. The frame check
 a synchronizer goes            leaves reset two sym_clk edges after the
-metastable)                    timebase, so a strobe on the third or fourth
-                               edge can be taken by the timebase and the
-                               core but not checked, and that frame is then
-                               dropped with a resynchronization.
+metastable, and up to two      timebase, so a strobe on the third or fourth
+more after a sym reset         edge can be taken by the timebase and the
+shorter than two sym_clk       core but not checked, and that frame is then
+cycles)                        dropped with a resynchronization.
 Strobe in the first two        Order free in the same way: the frame check
 sym_clk edges after the core   leaves reset two sym_clk edges after the
 domain leaves a core reset     core domain does, so the first frame can be

@@ -448,7 +448,7 @@ domain. It holds both ends of the chip FIFOs, production, the fill frame and
 mini-slot tables, the frame check and the resynchronization handshake. Each
 link reset has a two-flop synchronizer of its own, which is cleared by the
 inputs in the table below and released two cycles of its own clock after the
-last of them rises.
+last of them rises and its first stage is allowed to load.
 
 =========== ======== ====================================================
 Link reset  Clock    Cleared by
@@ -457,8 +457,8 @@ core link   core_clk ``core_rst_n`` at once, synchronized sym reset
                      through a catch flop and a two-flop synchronizer
                      on core_clk
 sym link    sym_clk  synchronized core reset and synchronized sym reset
-                     at once, sym hold, catch flop (a sym reset that has
-                     not yet reached the core link)
+                     at once, sym hold; after a sym reset its first stage
+                     loads only once the core link has been seen in reset
 =========== ======== ====================================================
 
 The other domain's reset is taken at the output of its synchronizer's scan
@@ -471,18 +471,30 @@ The core link feeds logic that only the core reset clears, so a sym reset
 must reach it on a core_clk edge (section 6). The core link therefore
 asserts just after the second or third core_clk edge after the sym reset
 synchronizer's output falls, and only while core_clk runs. The catch flop
-is cleared by the sym reset at once and set again on a core_clk edge once
-its synchronizer's output is low, so it holds a sym reset that comes and
-goes while core_clk is stopped, and the core link then asserts after the
-second edge once core_clk restarts. Until then the sym link stays in reset,
+ahead of that synchronizer is cleared by the sym reset at once and set on
+the next core_clk edge, so it holds a sym reset that comes and goes while
+core_clk is stopped, and the core link then asserts after the second edge
+once core_clk restarts. It stays low for at least three core_clk cycles.
+
+Until the core link has been in reset, the sym link must stay in reset,
 because the core end of the link still holds its write pointer and entries
-from before the stop. The sym link waits on the catch flop, so it is
-released two sym_clk cycles after that flop is set, and valid stays low
-until output resumes at the first frame committed after the restart. With
-core_clk running, the catch flop is set within one core_clk cycle of the
-sym reset synchronizer's release, before the next sym_clk edge, so the sym
-link's release is not delayed. A sym reset therefore always clears both
-ends of the link before either leaves reset. The sym link feeds no logic that the core reset leaves running,
+from before the stop. A wait flop on sym_clk is set by the sym reset, and
+a two-flop synchronizer on sym_clk takes the core link reset. While the
+wait flop is set and that synchronizer shows the core link out of reset,
+the sym link synchronizer's first stage keeps loading 0. Once the core
+link shows in reset, the wait flop clears and the sym link is released two
+sym_clk cycles later. Three core_clk cycles are longer than one sym_clk
+cycle, so the synchronizer sees the core link's reset whenever sym_clk runs
+through it. If sym_clk is stopped over the whole of that reset, the sym link
+stays in reset until the next core reset, or the next sym reset taken with
+both clocks running. After a restart, valid stays low until output resumes
+at the first frame committed after the restart. With core_clk running and a sym reset of two sym_clk
+cycles or more, the core link is in reset before the sym reset synchronizer
+releases, so the sym link's release is not delayed. A shorter sym reset can
+delay it by up to two sym_clk cycles. A sym reset therefore always clears
+both ends of the link before the sym end leaves reset.
+
+The sym link feeds no logic that the core reset leaves running,
 so the core reset clears it at once, with no clock, because a synchronizer
 clears both its flops asynchronously. Two bounds hold that path: the path
 from a reset port to its synchronizers is held to one core_clk period, and
@@ -595,7 +607,7 @@ scan_clk, and every clock gate passes the clock through its test enable
 (``scan_en``). Every reset synchronizer is bypassed, the link synchronizers
 included, so each reset port drives its domain's trees directly. The core
 and sym link trees then follow ``core_rst_n`` and ``sym_rst_n`` together,
-and the sym hold and the catch flop are kept off the sym link tree because
+and the sym hold and the wait flop are kept off the sym link tree because
 they are functional flops. In this mode the reset ports are timed as ordinary inputs
 against scan_clk, with the port budgets of ``constraints/shift.sdc``.
 
@@ -632,9 +644,8 @@ Reset ports                      outside      reset synchronizers of their own
 Synchronized sym reset           sym to core  catch flop and two-flop
                                               synchronizer into the core link
                                               synchronizer
-Catch flop                       core to sym  asynchronous assertion with the
-                                              sym reset, release through the
-                                              sym link synchronizer
+Core link reset                  core to sym  two-flop synchronizer into the
+                                              sym link's wait after a sym reset
 Synchronized core reset          core to sym  asynchronous assertion, release
                                               through the sym link synchronizer
 ================================ ============ ==================================

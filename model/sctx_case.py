@@ -441,12 +441,13 @@ class Evaluation:
                 d.idle = range(d.first + 1, d.last + 2)
             # A core stop over the commit and the strobe of the next frame drops
             # that frame in any design, so it may hold segments. So may a frame
-            # committed before a core stop or sym reset starts, because its chips
-            # leave only until its FIFO runs dry or the reset clears it.
+            # committed before a core stop, sym stop or sym reset starts, because
+            # its chips leave only until its FIFO runs dry, sym_clk stops or the
+            # reset clears it.
             following = d.first + 1
             spans = d.start < self.commit(following) and d.end > following * self.length
             committed = d.start > self.commit(following) + COMMIT_GUARD
-            if (d.kind == "stop core" and (spans or committed)) or (d.kind == "reset sym" and committed):
+            if (d.kind == "stop core" and (spans or committed)) or (d.kind in ("reset sym", "stop sym") and committed):
                 d.idle = [frame for frame in d.idle if frame != following]
             self.may.update(d.may)
 
