@@ -125,8 +125,16 @@ r40   tree trials on r37's scan     clock tree  not      not      not    --     
 r41   root row locked, taps         clock tree  not      not      not    --        --       3,214,871
       stepped over, on r38's scan               read     read     read
       database (not in the flow)
+r42   make signoff, clean clone of  clock tree  not      not      not    --        --       --
+      7baba38; stopped in the tree              read     read     read
+      stage for the ECO fault found
+      in a trial (EST-0104)
+r43   make signoff, clean clone of  sign-off    -0.91    -413.2   +0.10  0         0        3,256,046
+      c333fe7 (sym link waits on                         (1,043   (ff)
+      the core link reset)                               end-
+                                                         points)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r37), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+that finished (r37; the sign-off runs of r38 and r43 were stopped), written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.
