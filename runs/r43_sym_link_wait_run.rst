@@ -165,16 +165,17 @@ Sign-off crossings                 failed (catch flop)     passed (10 of 10)
 ================================== ======================= =======================
 
 The stages to views took 242 minutes. Sign-off ran beside the own checks
-and was stopped with the session after 17 checks. Sixteen passed: lock,
+and was stopped with the session after 18 checks. Seventeen passed: lock,
 design, size, structure, bench, coverage, crossings, equiv, grid, macros,
-parasitics, electrical, antenna, corners, placement and power. Slack
+parasitics, electrical, antenna, corners, placement, power and gatesim
+(24 of 24). Slack
 failed on functional setup at ss alone:
 
 .. code-block:: text
 
    fail setup/func/ss_100C_1v60: -0.90981 ns (at least 0), u_axi_regs.cfg_codes_log2[1]_reg/Q to _70716_/GATE; 1043 of 22925 endpoints miss, by 413.2 ns in all
 
-The gate-level, RTL-to-netlist, routing, DRC, LVS, IR, clock, constraint,
+The RTL-to-netlist, routing, DRC, LVS, IR, clock, constraint,
 mutant, goal and record checks did not finish, so ``runs/signoff.csv``
 still holds run r37's figures. Coverage and mutants were run on the same
 RTL at the current commit and pass (98.36% of lines, 97.21% of branches,

@@ -25,8 +25,8 @@ registers (`u_axi_regs.cfg_codes_log2`, `cfg_k`) into the framer's
 mini-slot table and three clock gate enables, which run r38's routed
 database met by 0.24 ns. Sign-off fails slack on that item alone (47 of 48
 items) and passes crossings, equivalence, structure, bench, coverage,
-electrical, antenna, placement, power and seven other checks. Its run was
-stopped with the session before its gate-level, RTL-to-netlist, routing,
+electrical, antenna, placement, power, gate-level simulation and seven
+other checks. Its run was stopped with the session before its RTL-to-netlist, routing,
 DRC, LVS, IR, clock, constraint, mutant and goal checks had finished. The
 project's own clock report fails on insertion delay (core_clk 4.016 ns and
 axi_clk 3.850 ns against 3.5 ns at ss), with skew met. A review found that
@@ -51,7 +51,7 @@ that of `c333fe7`.
 | Strobe to first chip, max / spread (sym_clk cycles) | at most 5 / 0 | 2 / 0 |
 | RTL line / branch coverage | at least 90% / 90% | 98.36% / 97.21% (sign-off's coverage check, HEAD) |
 | Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 (sign-off's mutant check, HEAD) |
-| Gate-level bench, synthesized and final netlist | pass | not finished: the sign-off run of r43 was stopped with the session |
+| Gate-level bench, synthesized and final netlist | pass | pass (24 of 24) |
 | Equivalence, structure, crossings | pass | pass: equivalence 6 of 6, structure 7 of 7, crossings 10 of 10 |
 | Reset-domain crossings of the RTL (own check) | every crossing isolated or allowed with its reason | pass, 280 grouped crossings allowed |
 | Standard cells | about 38,000 planned, 76,000 locked as the ceiling | 47,146 after synthesis (11,170 flops), by the flow's cell report; sign-off's size check passes (2 of 2) |
