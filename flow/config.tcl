@@ -11,7 +11,7 @@
 # Design and kit
 # --------------------------------------------------------------------------
 set flow_top          passaic_sctx
-set flow_threads      8
+set flow_threads      12
 set flow_pdk          $::env(PDK_ROOT)/sky130A/libs.ref
 set flow_tech_lef     $flow_pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set flow_cell_lefs    [list $flow_pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -100,6 +100,15 @@ set place_density         0.50
 set place_signal_layers   met1-met4
 set place_clock_layers    met3-met4
 set place_setup_margin    0.0
+
+# Ideal clock latencies (ns) that placement times with. The tree puts every
+# clock gate near the root, ahead of the registers and SRAMs that it feeds:
+# at ss on the tree stage of run r43 the gates' clock pins read 0.6 to
+# 1.4 ns and the leaves 3.5 to 3.9 ns. With one ideal latency for all,
+# placement met the paths into gate enables that the tree then left 2.4 ns
+# short.
+set place_leaf_latency    3.7
+set place_gate_latency    1.2
 set place_corner          ss_100C_1v60
 set place_port_buffer     sky130_fd_sc_hd__buf_4
 set place_max_displacement {800 400}

@@ -1098,6 +1098,33 @@ def stop_reset_sym():
     return b.build()
 
 
+def stop_reset_sym_after():
+    """The run stop_reset with sym_clk stopped for 28 us from just after
+    core_clk's first rising edge at its restart, before the core link clears."""
+    b = Builder("stop_reset_sym_after", 1, 3, 0x2140, 29, seed=2424)
+    sets = [(3, tap_words(b.rng, 7, 1500)), (8, tap_words(b.rng, 4, 1600))]
+    standard_setup(b, ch_cfg(3, 1, 45), ch_cfg(8), sets)
+
+    # Both channels granted in frames 1 to 3
+    for frame in range(1, 4):
+        b.single(0, (2, 1, 6)[frame - 1], frame, 0, 8)
+        b.single(1, 5, frame, 8, 8)
+
+    # The core_clk stop and sym reset of stop_reset. core_clk restarts with a
+    # rising edge 8.5 ns before the sym_clk stop, and the core link reset
+    # starts on its next rising edge, 4.8 ns after the stop.
+    stopped = b.case.time(20, 40) - b.case.time(2, 125)
+    b.stop(2, 125, "core", round(stopped * cases.CHIP_NS))
+    b.reset(2, 126, "sym", 12, shift=6)
+    b.stop(20, 40, "sym", 28000, shift=1)
+
+    # Traffic after the restart
+    for frame in range(24, 28):
+        b.single(0, 3, frame, 0, 10)
+        b.single(1, 2, frame, 10, 6)
+    return b.build()
+
+
 def idle():
     """Configuration and strobes with no segment, for the standby power run."""
     b = Builder("idle", 4, 2, 0x1240, 8, seed=1111)
@@ -1109,7 +1136,8 @@ def idle():
 
 CASES = [workload, reset_core, reset_axi, reset_sym, late_commit, hop_idle, taps,
          frame_errors, regs, reset_valid, meet, reset_release, strobe_sym, strobe_core,
-         tap_left, tap_reset, stop_alias, stop_commit, stop_reset, stop_reset_sym, idle]
+         tap_left, tap_reset, stop_alias, stop_commit, stop_reset, stop_reset_sym,
+         stop_reset_sym_after, idle]
 
 
 # --------------------------------------------------------------------------

@@ -63,6 +63,8 @@ module sctx_clock_reset (
   logic sym_for_link_n;
   logic core_link_rst_n_sym;
   logic sym_link_wait;
+  logic sym_link_wait_core;
+  logic core_link_sync_n;
   logic sym_link_ready;
 
   // The sym reset reaches the core link through a core_clk synchronizer, so
@@ -93,12 +95,13 @@ module sctx_clock_reset (
   // reset, so that a sym reset during a core_clk stop cannot release the sym
   // end onto a write pointer and entries from before the stop. The wait flop
   // is set by the sym reset and cleared once a sym_clk synchronizer of the
-  // core link reset shows it low. The core link reset stays low for at least
-  // three core_clk cycles, longer than a sym_clk cycle, so the synchronizer
-  // sees it. The wait holds the sym link synchronizer's first stage rather
-  // than its clear, and with core_clk running and a sym reset of two sym_clk
-  // cycles or more the core link is already in reset when the sym reset
-  // synchronizer releases, so the release timing is unchanged.
+  // core link reset shows it low. The synchronizer samples from the sym
+  // reset's release on, after the sym reset began, so a low it shows is a
+  // core link reset that cleared the core end after the sym end. A core_clk
+  // synchronizer of the wait holds the core link in reset while it shows
+  // the wait set (below), so the core link stays in reset until the sym side
+  // has seen it there, whatever either clock does in between. The wait holds
+  // the sym link synchronizer's first stage rather than its clear.
   sctx_sync #(.WIDTH(1)) u_sync_core_link (
     .clk   (clk_sym),
     .rst_n (core_rst_n_sync),
@@ -115,6 +118,13 @@ module sctx_clock_reset (
   end
 
   assign sym_link_ready = ~(sym_link_wait & core_link_rst_n_sym);
+
+  sctx_sync #(.WIDTH(1)) u_sync_sym_wait (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (sym_link_wait),
+    .q     (sym_link_wait_core)
+  );
 
   // The hold is a functional flop, so it is kept off the reset tree in shift
   assign sym_link_in_n = sym_rst_n_sync & core_rst_n_sync & ~(sym_hold & ~scan_mode);
@@ -156,8 +166,21 @@ module sctx_clock_reset (
     .rst_n     (core_link_in_n),
     .scan_mode (scan_mode),
     .ready     (1'b1),
-    .rst_n_out (core_link_rst_n)
+    .rst_n_out (core_link_sync_n)
   );
+
+  // The wait's synchronizer holds the core link in reset after the core
+  // link synchronizer has released it. Both are core_clk flops, so the core
+  // link reset still starts and ends on a core_clk edge. With both clocks
+  // running the wait clears one sym_clk cycle (24.4 ns) after the sym reset
+  // synchronizer releases, and its synchronizer shows that by the fourth
+  // core_clk edge after that release, before the core link synchronizer
+  // releases on the fifth, so the core link leaves reset when it did
+  // without the hold (one edge later if the synchronizer goes metastable
+  // on the wait's edge). A sym_clk sample of the two flops changing together
+  // can read the link out of reset as it enters reset, which only delays the
+  // wait, but never in reset when it is not.
+  assign core_link_rst_n = core_link_sync_n & ~(sym_link_wait_core & ~scan_mode);
 
   sctx_reset_sync u_reset_sym_link (
     .clk       (clk_sym),

@@ -76,8 +76,9 @@ from   = ["u_chip_fifo0.read_gray[*]_reg", "u_chip_fifo0.write_gray[*]_reg",
           "u_frame_timing.heartbeat_bin[1]_reg", "u_frame_timing.heartbeat_gray[*]_reg",
           "u_frame_timing.position_bin[11]_reg", "u_frame_timing.position_gray[*]_reg",
           "u_frame_timing.resync_request_reg", "u_framer.resync_ack_reg",
-          "u_clock_reset.u_reset_core_link.stage2_reg"]
-reason = "Gray-coded FIFO pointers, frame count, chip position and heartbeat, the four-phase resynchronization levels, and the core link reset that the sym link waits for after a sym reset, each bit through sctx_sync"
+          "u_clock_reset.u_reset_core_link.stage2_reg", "u_clock_reset.sym_link_wait_reg",
+          "u_clock_reset.u_sync_sym_wait.stage2_reg"]
+reason = "Gray-coded FIFO pointers, frame count, chip position and heartbeat, the four-phase resynchronization levels, the sym link wait and the core link reset that it waits for, each bit through sctx_sync. The core link reset is its synchronizer's last stage held low by the last stage of the wait's synchronizer: a sample taken as both change can read the link out of reset when it is entering reset, which only delays the wait, and never in reset when it is not"
 
 [[crossing]]
 scheme = "reset"
@@ -129,7 +130,8 @@ reason = "frame configuration, written only while CTRL.ENABLE is 0, when the sym
 top      = "passaic_sctx_tb"
 files    = ["tb/passaic_sctx_tb.sv"]
 plusargs = ["+case=strobe_sym", "+case=strobe_core", "+case=tap_left", "+case=tap_reset",
-            "+case=stop_alias", "+case=stop_commit", "+case=stop_reset"]
+            "+case=stop_alias", "+case=stop_commit", "+case=stop_reset", "+case=stop_reset_sym",
+            "+case=stop_reset_sym_after"]
 
 # --------------------------------------------------------------------------
 # Power

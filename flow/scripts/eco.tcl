@@ -395,7 +395,12 @@ proc reset_port_pads {ports} {
       break
     }
   }
-  return [lsort -unique $pads]
+  # By name, so that the trim takes the pads in the same order in every run
+  set named {}
+  foreach inst [lsort -unique $pads] {
+    lappend named [list [$inst getName] $inst]
+  }
+  return [lmap pair [lsort -index 0 $named] {lindex $pair 1}]
 }
 
 # Worst slack at the pins that a pad's output reaches, through other pads.

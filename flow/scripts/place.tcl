@@ -13,6 +13,17 @@ set_dont_use $flow_dont_use
 set_dont_use $place_dont_use
 set block [ord::get_db_block]
 
+# Clocks are ideal until the tree stage. The clock gates' pins are given the
+# early latency that the tree will give them and the registers' and SRAMs'
+# pins the late one, so that timing-driven placement and repair see the
+# paths into gate enables as the tree stage will time them.
+set_clock_latency $place_leaf_latency [get_clocks {core_clk axi_clk}]
+set_clock_latency $place_gate_latency \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__*lclkp*"] -filter "name == CLK"]
+set_clock_latency $place_leaf_latency [all_registers -edge_triggered -clock_pins]
+set_clock_latency $place_leaf_latency \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*"] -filter "name =~ clk*"]
+
 # Each read capture flop keeps a single short wire from its dout0 pin.
 set capture_flops {}
 foreach region [$block getRegions] {
