@@ -293,22 +293,27 @@ and the top-level bench. The findings are given in the table below.
 ====== ======== ================================= ================================= ==========================
 ID     Severity Failing case                      Fix                               Covered by
 ====== ======== ================================= ================================= ==========================
-W1     high     After a sym reset during a        Open. Holding the core link in    ``stop_reset_sym`` (fails,
-                core_clk stop, the core link's    reset until a core_clk            listed in the testbench
-                reset after the restart is a      synchronizer shows the wait       README); in the review's
-                pulse of three core_clk cycles.   cleared passed this run but       unit testbench, random
-                If sym_clk is stopped over all of delayed the core link's release,  stops and resets locked up
-                it, the sym link stays in reset   and ``strobe_sym`` then dropped   in 7 of 1,800 rounds
-                until the next core reset or sym  frame 28 (302 chip mismatches).
-                reset.
+W1     high     After a sym reset during a        A core_clk synchronizer of the    ``stop_reset_sym`` and
+                core_clk stop, the core link's    wait flop holds the core link in  ``stop_reset_sym_after``,
+                reset after the restart is a      reset until the sym side has      which fail on ``631fe8b``
+                pulse of three core_clk cycles.   seen it. The hold is applied
+                If sym_clk is stopped over all of after the last stage of the core
+                it, the sym link stays in reset   link synchronizer, so the release
+                until the next core reset or sym  with both clocks running is
+                reset. In the review's unit       unchanged. Applied at that
+                testbench, random stops and       synchronizer's clear, it delayed
+                resets locked up in 7 of 1,800    the release, and ``strobe_sym``
+                rounds.                           lost frame 28 (302 chip
+                                                  mismatches).
 W2     low      A sym reset shorter than two      Specification and interface: the  simulation of the unit (the
                 sym_clk cycles can release the    free strobe edges count up to two release is unchanged for
                 sym link up to two sym_clk edges  more after such a reset.          sym resets of 26 ns or more
                 later than before.                                                  in 2,772 runs)
-W3     low      The specification and the         Both state the sym_clk stop of    reasoning
-                integration notes said that the   W1 as an exception.
-                synchronizer always sees the core
-                link's reset.
+W3     low      The specification and the         With W1 fixed the core link       reasoning
+                integration notes said that the   stays in reset until the
+                synchronizer always sees the core synchronizer has seen it, and
+                link's reset.                     neither document states an
+                                                  exception.
 ====== ======== ================================= ================================= ==========================
 
 The review found no release of the sym link onto a write pointer or
@@ -318,3 +323,5 @@ sym reset soon after the first, a core reset during the wait, or the sym
 hold. It found no new path into a clear pin, no shifting flop on a clear pin
 in the shift mode, and no X on the link resets after power-up. Metastability
 was not simulated, and no gate-level run was made.
+
+W1 was fixed after this review, in ``97990f6``.

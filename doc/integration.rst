@@ -195,13 +195,9 @@ here and allow for the spread.
 Either functional clock can be stopped and restarted at any time with whole
 pulses, with no reset. A stop ends in dropped frames, never in a wrong or
 late chip. The block then resynchronizes on its own and sends again from the
-first frame that it commits after the handshake.
-
-One sequence is an exception. After a sym reset during a core_clk stop, the
-sym side waits to see the core link's reset, which comes after core_clk
-restarts and lasts three core_clk cycles. If sym_clk is stopped over the
-whole of it, the sym side stays in reset and sends nothing until the next
-core reset, or the next sym reset with both clocks running (section 4).
+first frame that it commits after the handshake. A stop can also overlap a
+reset of either domain, and the block then leaves reset once both clocks run
+(section 4).
 
 ========== =================================================================
 Clock      Behaviour
@@ -265,15 +261,21 @@ cleared by ``core_rst_n`` at once and by the synchronized sym reset through
 a further two-flop synchronizer on core_clk, so a sym reset clears the core
 link on a core_clk edge and only while core_clk runs. The sym link
 synchronizer is cleared at once by the synchronized core and sym resets and
-by the sym hold. After a sym reset it is released only once a sym_clk
-synchronizer of the core link reset has shown the core link in reset. A sym reset during a core_clk stop therefore keeps
-valid low until core_clk has restarted and output resumes at the first frame
-committed after the restart. The other domain's reset is always taken after
-its synchronizer, so each reset port reaches only synchronizers of its own
-domain. A link reset is released two cycles of its own clock after the last
-of its inputs rises, so both ends of the link leave reset only after both
-domains have. The specification (section 6.1) gives how each reset's
-assertion is kept from logic that it does not clear.
+by the sym hold. After a sym reset a wait flop keeps it in reset until a
+sym_clk synchronizer of the core link reset has shown the core link in
+reset. In turn, a core_clk synchronizer of the wait flop holds the core link
+in reset, after its own synchronizer has released it, until the sym side has
+seen it there. A stop of either clock during this exchange lengthens it but
+cannot end it early. With both clocks running the hold does not delay the
+core link's release unless its synchronizer goes metastable. A sym reset
+during a core_clk stop therefore keeps valid low until both clocks run, and
+output resumes at the first frame committed after both links leave reset.
+The other domain's reset is always taken after its synchronizer, so each
+reset port reaches only synchronizers of its own domain. A link reset is
+released two cycles of its own clock after the last of its inputs releases,
+so both ends of the link leave reset only after both domains have. The
+specification (section 6.1) gives how each reset's assertion is kept from
+logic that it does not clear.
 
 The chip need keep no order between the three resets, and may assert and
 release them together at power-up. After a core reset the configuration must

@@ -455,7 +455,9 @@ Link reset  Clock    Cleared by
 =========== ======== ====================================================
 core link   core_clk ``core_rst_n`` at once, synchronized sym reset
                      through a catch flop and a two-flop synchronizer
-                     on core_clk
+                     on core_clk; after its release it is held in reset
+                     while the sym link's wait flop shows set through a
+                     two-flop synchronizer on core_clk
 sym link    sym_clk  synchronized core reset and synchronized sym reset
                      at once, sym hold; after a sym reset its first stage
                      loads only once the core link has been seen in reset
@@ -483,16 +485,24 @@ a two-flop synchronizer on sym_clk takes the core link reset. While the
 wait flop is set and that synchronizer shows the core link out of reset,
 the sym link synchronizer's first stage keeps loading 0. Once the core
 link shows in reset, the wait flop clears and the sym link is released two
-sym_clk cycles later. Three core_clk cycles are longer than one sym_clk
-cycle, so the synchronizer sees the core link's reset whenever sym_clk runs
-through it. If sym_clk is stopped over the whole of that reset, the sym link
-stays in reset until the next core reset, or the next sym reset taken with
-both clocks running. After a restart, valid stays low until output resumes
-at the first frame committed after the restart. With core_clk running and a sym reset of two sym_clk
-cycles or more, the core link is in reset before the sym reset synchronizer
-releases, so the sym link's release is not delayed. A shorter sym reset can
-delay it by up to two sym_clk cycles. A sym reset therefore always clears
-both ends of the link before the sym end leaves reset.
+sym_clk cycles later. A two-flop synchronizer on core_clk takes the wait
+flop, and while it shows the wait set the core link is held in reset after
+its own synchronizer has released it. The core link therefore stays in
+reset until the sym side has seen it there. A stop of either clock at any
+point of this exchange lengthens it but cannot end it early or lose it,
+and once both clocks run valid stays low until output resumes at the first
+frame committed after both links leave reset. The hold is off in shift.
+
+With both clocks running, the wait flop clears one sym_clk cycle after the
+sym reset synchronizer releases, and its core_clk synchronizer shows this
+by the fourth core_clk edge after that release, before the core link's
+own synchronizer releases on the fifth. The hold therefore does not delay
+the core link, except by one core_clk cycle when that synchronizer goes
+metastable. With a sym reset of two sym_clk cycles or more the core link
+is in reset before the sym reset synchronizer releases, so the sym link's
+release is not delayed either. A shorter sym reset can delay it by up to
+two sym_clk cycles. A sym reset therefore always clears both ends of the
+link before the sym end leaves reset.
 
 The sym link feeds no logic that the core reset leaves running,
 so the core reset clears it at once, with no clock, because a synchronizer
@@ -646,6 +656,8 @@ Synchronized sym reset           sym to core  catch flop and two-flop
                                               synchronizer
 Core link reset                  core to sym  two-flop synchronizer into the
                                               sym link's wait after a sym reset
+Sym link wait                    sym to core  two-flop synchronizer, holding
+                                              the core link in reset
 Synchronized core reset          core to sym  asynchronous assertion, release
                                               through the sym link synchronizer
 ================================ ============ ==================================
