@@ -325,3 +325,53 @@ in the shift mode, and no X on the link resets after power-up. Metastability
 was not simulated, and no gate-level run was made.
 
 W1 was fixed after this review, in ``97990f6``.
+
+8 Review of the core link hold
+==============================
+
+The hold of ``97990f6`` was reviewed by a reviewer who had the
+requirements, the specification, the interface, the integration notes and
+the RTL of the clock and reset unit. The review used a standalone
+testbench of the unit under Icarus with random resets and whole-pulse
+stops of either clock (15,000 rounds, 7,000 of them with first stages that
+take the old or new value near an edge), release comparisons against
+``631fe8b`` over sym resets of 0.05 to 200 ns at random phases, and the
+shift mode. The findings are given in the table below.
+
+====== ======== ================================= ================================= ==========================
+ID     Severity Failing case                      Fix                               Covered by
+====== ======== ================================= ================================= ==========================
+V1     low      A sym reset shorter than about    Specification 2.13 gives the      unit comparison only: bench
+                26 ns ends before the core link   delay. The core link still        resets last whole sym_clk
+                enters reset, so the wait clears  leaves reset no later after the   cycles
+                later and the core link leaves    sym link than before.
+                reset up to three core_clk
+                cycles later than before.
+V2     low      ``core_rst_n`` asserted while the Open. Taking the hold into the    unit testbench only
+                hold is active clears the wait's  core link synchronizer's last
+                synchronizer ahead of the core    stage removes it, but sign-off's
+                link synchronizer, so the core    crossing check failed on that
+                link reset can rise for the       form, taking the held stage for
+                difference of the two clear       the first of a chain of its own.
+                paths (0.2 ns in the model).      The pulse comes only as the core
+                                                  link enters reset, and every
+                                                  flop on it is cleared again.
+V3     low      The wait's synchronizer falls on  Open, as V2. The pulse follows    unit testbench only
+                the core_clk edge on which a      the edge and ends before the
+                second sym reset clears the core  next one.
+                link synchronizer, giving a
+                pulse of the same kind (4 of
+                15,000 rounds).
+V4     low      The integration notes and the     Both are updated.                 reasoning
+                README still described the
+                lock-up of W1.
+====== ======== ================================= ================================= ==========================
+
+The review found no lock-up of either link (both released at most 147.2 ns
+after the last event) and no release of the sym link without a core link
+reset after the sym reset began. Its monitors caught a lock-up with the
+hold removed and 20 early releases with the wait removed. With sym resets
+of 26 ns or more both links released on the same edges as in ``631fe8b``.
+In shift both link resets followed the reset ports. Gate-level timing,
+metastability of the catch and wait flops, and the top-level bench were not
+part of the review.

@@ -493,16 +493,17 @@ point of this exchange lengthens it but cannot end it early or lose it,
 and once both clocks run valid stays low until output resumes at the first
 frame committed after both links leave reset. The hold is off in shift.
 
-With both clocks running, the wait flop clears one sym_clk cycle after the
-sym reset synchronizer releases, and its core_clk synchronizer shows this
-by the fourth core_clk edge after that release, before the core link's
-own synchronizer releases on the fifth. The hold therefore does not delay
-the core link, except by one core_clk cycle when that synchronizer goes
-metastable. With a sym reset of two sym_clk cycles or more the core link
-is in reset before the sym reset synchronizer releases, so the sym link's
-release is not delayed either. A shorter sym reset can delay it by up to
-two sym_clk cycles. A sym reset therefore always clears both ends of the
-link before the sym end leaves reset.
+With both clocks running and a sym reset of two sym_clk cycles or more, the
+core link is in reset before the sym reset synchronizer releases. The wait
+flop then clears one sym_clk cycle after that release, and its core_clk
+synchronizer shows this by the fourth core_clk edge after it, before the
+core link's own synchronizer releases on the fifth. Neither link's release
+is then delayed, except the core link's by one core_clk cycle when that
+synchronizer goes metastable. A shorter sym reset can delay the sym link's
+release by up to two sym_clk cycles and the core link's by up to three
+core_clk cycles, and the core link still leaves reset no later after the
+sym link than without the hold. A sym reset therefore always clears both
+ends of the link before the sym end leaves reset.
 
 The sym link feeds no logic that the core reset leaves running,
 so the core reset clears it at once, with no clock, because a synchronizer
