@@ -172,12 +172,14 @@ module sctx_clock_reset (
   // The wait's synchronizer holds the core link in reset after the core
   // link synchronizer has released it. Both are core_clk flops, so the core
   // link reset still starts and ends on a core_clk edge. With both clocks
-  // running the wait clears one sym_clk cycle (24.4 ns) after the sym reset
-  // synchronizer releases, and its synchronizer shows that by the fourth
-  // core_clk edge after that release, before the core link synchronizer
-  // releases on the fifth, so the core link leaves reset when it did
-  // without the hold (one edge later if the synchronizer goes metastable
-  // on the wait's edge). A sym_clk sample of the two flops changing together
+  // running and a sym reset of two sym_clk cycles or more, the wait clears
+  // one sym_clk cycle (24.4 ns) after the sym reset synchronizer releases,
+  // and its synchronizer shows that by the fourth core_clk edge after that
+  // release, before the core link synchronizer releases on the fifth, so
+  // the core link leaves reset when it did without the hold (one edge later
+  // if the synchronizer goes metastable on the wait's edge). After a
+  // shorter sym reset it can leave reset up to three core_clk cycles later.
+  // A sym_clk sample of the two flops changing together
   // can read the link out of reset as it enters reset, which only delays the
   // wait, but never in reset when it is not.
   assign core_link_rst_n = core_link_sync_n & ~(sym_link_wait_core & ~scan_mode);
