@@ -75,24 +75,24 @@ and ``make views-bad`` shows that the same check fails on
 Every signal pin is a met2 rectangle 0.14 um wide on the north or south
 edge. The west and east edges carry no signal pin. The groups are given by
 edge in the table below, with their span in um from the west edge, as
-placed in run r43.
+placed in run r44.
 
 ====== ============================================= ================
 Edge   Pins                                          Span (um)
 ====== ============================================= ================
-North  ``scan_in[7:0]``, ``scan_en``, ``scan_clk``,  633.2 to 649.8
+North  ``scan_in[7:0]``, ``scan_en``, ``scan_clk``,  635.0 to 651.6
        ``scan_out[7:0]``, ``scan_mode``
-North  ``mac_tdata[31:0]``, ``mac_tvalid``,          1397.7 to 1429.9
+North  ``mac_tdata[31:0]``, ``mac_tvalid``,          1399.5 to 1431.8
        ``mac_tready``, ``mac_tlast``, ``mac_tuser``
-North  ``axi_rst_n``                                 1483.3
-North  ``core_clk``, ``core_rst_n``                  1523.8 to 1524.7
-North  ``axi_clk_out``                               1565.2
-North  ``s_axi_*`` except the four below             1611.2 to 1873.3
-North  ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``  2447.4 to 2450.2
-South  ``chip0_i``, ``chip0_q``, ``chip0_valid``     1377.5 to 1399.5
-South  ``sym_clk``, ``frame_strobe``,                1643.3 to 1659.9
+North  ``axi_rst_n``                                 1524.7
+North  ``core_clk``, ``core_rst_n``                  1525.6 to 1526.5
+North  ``axi_clk_out``                               1542.2
+North  ``s_axi_*`` except the four below             1613.0 to 1875.2
+North  ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``  2449.3 to 2452.0
+South  ``chip0_i``, ``chip0_q``, ``chip0_valid``     1379.3 to 1401.4
+South  ``sym_clk``, ``frame_strobe``,                1645.2 to 1661.8
        ``frame_minislot[15:0]``, ``sym_rst_n``
-South  ``chip1_i``, ``chip1_q``, ``chip1_valid``     1701.3 to 1723.4
+South  ``chip1_i``, ``chip1_q``, ``chip1_valid``     1878.0 to 2120.8
 ====== ============================================= ================
 
 Address bits 1 and 0 of the AXI slave are not used, and their pins connect
@@ -129,7 +129,7 @@ high for one core_clk high phase (6.667 ns) and low for the next 20 ns. The
 slave's registers see its rising edge at the tree's insertion delay after a
 core_clk rising edge at the port, and ``axi_clk_out`` rises a port-to-port
 delay after the same edge, on every second core_clk edge. The figures of the
-final database of run r43, with the hand-off SPEF of each corner and the 20
+final database of run r44, with the hand-off SPEF of each corner and the 20
 fF port load of the constraints, are given in the table below. The rise at
 the port is taken at the output of its port buffer
 (``scripts/axi_clock_phase.tcl``, one corner loaded at a time).
@@ -138,12 +138,12 @@ the port is taken at the output of its port buffer
 Corner         core_clk to ``axi_clk_out`` core_clk to the slave's
                rise (ns)                   registers, mean (ns)
 ============== =========================== ================================
-ss_100C_1v60   2.50                        3.74
-ff_n40C_1v95   0.94                        1.40
+ss_100C_1v60   2.582                       3.716
+ff_n40C_1v95   0.975                       1.415
 ============== =========================== ================================
 
-The forwarded clock therefore leads the slave's registers by 1.24 ns at ss
-and 0.46 ns at ff. The AXI budgets of section 6 count from the registers,
+The forwarded clock therefore leads the slave's registers by 1.134 ns at ss
+and 0.440 ns at ff. The AXI budgets of section 6 count from the registers,
 so a master whose clock tree adds about that much to ``axi_clk_out`` sees
 the budgets as written.
 
@@ -170,24 +170,24 @@ asserted (section 4).
 The port budgets of section 6 count from the clock's mean arrival at the
 block's registers, so the chip must bring its own registers that talk to the
 block to the same arrival. The mean, the latest sink and the skew per
-domain, from the final database of run r43 with the hand-off SPEF and 5%
+domain, from the final database of run r44 with the hand-off SPEF and 5%
 OCV (``scripts/clock_report.py``), are given in the table below.
 
 ========== ============== ======= ========= =========== =========
 Domain     Corner         Sinks   Mean (ns) Latest (ns) Skew (ns)
 ========== ============== ======= ========= =========== =========
-core_clk   ss_100C_1v60   10,501  3.692     4.016       0.578
-axi_clk    ss_100C_1v60   483     3.718     3.850       0.314
-sym_clk    ss_100C_1v60   195     1.869     2.011       0.221
-core_clk   ff_n40C_1v95   10,501  1.435     1.576       0.250
-axi_clk    ff_n40C_1v95   483     1.416     1.460       0.100
-sym_clk    ff_n40C_1v95   195     0.747     0.796       0.094
+core_clk   ss_100C_1v60   10,503  3.772     4.045       0.541
+axi_clk    ss_100C_1v60   483     3.695     3.889       0.337
+sym_clk    ss_100C_1v60   195     2.022     2.185       0.351
+core_clk   ff_n40C_1v95   10,503  1.473     1.613       0.269
+axi_clk    ff_n40C_1v95   483     1.431     1.499       0.096
+sym_clk    ff_n40C_1v95   195     0.816     0.903       0.183
 ========== ============== ======= ========= =========== =========
 
 The specification allows 3.5 ns of insertion delay and 0.6 ns of skew per
-domain. core_clk and axi_clk exceed the insertion limit at ss, so the chip
-must balance to the mean arrival given
-here and allow for the spread.
+domain. In run r44 core_clk and axi_clk exceed the insertion limit at ss,
+and every domain meets the skew limit. The chip must therefore balance to
+the mean arrival given here and allow for the spread.
 
 3.3 Stopping and restarting
 ---------------------------
@@ -216,7 +216,7 @@ scan_clk   Used in the shift mode only, and may stand still in the
 ========== =================================================================
 
 The stop/restart runs of the release are written to
-``handoff/stop_restart.txt``. In run r43, 42 stops of core_clk and 42 of
+``handoff/stop_restart.txt``. In run r44, 42 stops of core_clk and 42 of
 sym_clk over 54 runs gave 0 mismatches in 94,935 chips.
 
 4 Resets
@@ -303,13 +303,13 @@ shift      1             1           scan_clk at both roots, every clock gate
 In the shift mode the eight chains shift on the rising edge of scan_clk
 from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the core_clk and
 axi_clk flops and chain 7 the sym_clk flops. Their lengths, from the scan
-report of run r43, are given in the table below.
+report of run r44, are given in the table below.
 
 ====== ========= ==========
 Chain  Root      Flops
 ====== ========= ==========
-0      core      1,567
-1 to 6 core      1,568 each
+0 to 5 core      1,568 each
+6      core      1,569
 7      sym       195
 ====== ========= ==========
 
@@ -376,10 +376,10 @@ The static IR drop limit is 3% of the supply on each rail, and it covers the
 whole path from the chip's supply to the block's cells. The block's own drop
 is analysed with a source at every met5 pin, so it adds to the drop that the
 chip's grid leaves at those pins, and the chip may use no more than 3% less
-the block's own drop. Run r38 measured 0.05% for the block, leaving 2.95% to
-the chip. The sign-off run of r43 did not reach the drop analysis. The figure
-is an estimate, because the SRAMs' power in it is the specification's
-(4 mW for each 512x32 macro and 3 mW for the 256x32).
+the block's own drop. The sign-off of run r44 measured 0.048% for the block
+on each rail (0.864 mV on ``vccd1`` and 0.869 mV on ``vssd1``), leaving
+2.95% to the chip. The figure is an estimate, because the SRAMs' power in it
+is the specification's (4 mW for each 512x32 macro and 3 mW for the 256x32).
 
 Sign-off's power estimate for run r09, with the SRAMs as specified, was
 86.2 mW per instance. ``handoff/idle_power.txt`` gives the standard-cell

@@ -133,8 +133,13 @@ r43   make signoff, clean clone of  sign-off    -0.91    -413.2   +0.10  0      
       c333fe7 (sym link waits on                         (1,043   (ff)
       the core link reset)                               end-
                                                          points)
+r44   make signoff, clean clone of  sign-off    +0.37    0.00     +0.05  0         0        3,240,296
+      97990f6 (core link held until                               (ff)
+      the sym side has seen it;
+      gate clock latency at
+      placement)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
-``signoff.csv`` holds the main figures of the latest whole sign-off run
-that finished (r37; the sign-off runs of r38 and r43 were stopped), written by ``signoff run signoff/passaic_sctx.toml --record``. A
+``signoff.csv`` holds the main figures of the latest whole sign-off run,
+r44, written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.
