@@ -138,6 +138,15 @@ r44   make signoff, clean clone of  sign-off    +0.37    0.00     +0.05  0      
       the sym side has seen it;
       gate clock latency at
       placement)
+r45   spacing rule on the clock     global      not      not      not    not       --       --
+      nets above the leaves, on     route       read     read     read   reached
+      r44's tree database; stopped
+      in global routing (not in
+      the flow)
+r46   tree trials on r44's scan     clock tree  not      not      not    --        --       3,216,394
+      database: gate groups of 8,               read     read     read                      (r46a)
+      shared trunks (not in the
+      flow)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run,

@@ -71,10 +71,15 @@ Open:
 
 - Clock insertion, core_clk 4.045 ns and axi_clk 3.889 ns against 3.5 ns
   at ss, above the 3.944 and 3.770 ns of run r31 before the mends. The
-  tree stage reads 3.634 and 3.497 ns with placement parasitics, and the
-  routed clock nets add about 0.5 ns. Five clock structures (runs r03,
-  r06, r10, r14, r32) and three changes to the tree stage (runs r40, r41)
-  have been tried.
+  tree stage reads 3.634 and 3.497 ns with placement parasitics, and each
+  sink's arrival grows by 0.32 ns on average once routed. Five clock
+  structures (runs r03, r06, r10, r14, r32), five changes to the tree
+  stage (runs r40, r41, r46) and a wider spacing rule on clock nets (run
+  r45, which global routing could not keep) have been tried
+  (`runs/r45_insertion_trials.rst`).
+- The ECO's clock edge session gives far sink groups of a leaf their own
+  drivers on the fork net above, which slows that fork's other sinks. In
+  r44 this added about 0.02 ns to the core_clk figure.
 - Review findings V2 and V3 (`doc/design_review.rst`, section 8): the core
   link reset can rise for a fraction of a nanosecond as it enters reset,
   when the wait's synchronizer and the core link synchronizer change
