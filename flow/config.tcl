@@ -292,6 +292,11 @@ set eco_dont_use {
 set eco_rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
 set eco_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
 
+# The core root mux, and the inverting mux and clock inverter that take its
+# place
+set eco_root_mux            u_clock_reset.u_mux_core.u_cell
+set eco_root_mux_cells      {sky130_fd_sc_hd__mux2i_4 sky130_fd_sc_hd__clkinv_8}
+
 # Clock pins are held to the edge limit at the typical corner. A leaf with
 # slower pins gets a driver beside each group of them within the reach.
 set eco_clock_corner        tt_025C_1v80

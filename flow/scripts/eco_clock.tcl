@@ -12,6 +12,44 @@ read_eco_views route [list $eco_clock_corner]
 read_mode_sdc constraints/func.sdc
 
 # --------------------------------------------------------------------------
+# Core root mux
+# --------------------------------------------------------------------------
+# The tree stage builds the core root on a mux2_8, which took 0.59 ns at ss
+# on run r44's routed tree with its slow input edge, the slowest cell on
+# every core_clk and axi_clk path. An inverting mux with a clock inverter
+# beside it passes the same clock about 0.15 ns sooner and gives the root
+# cells a sharper edge.
+lassign $eco_root_mux_cells mux_cell inverter_cell
+set old_mux [$block findInst $eco_root_mux]
+set root_net [[$old_mux findITerm X] getNet]
+set inputs {}
+foreach pin {A0 A1 S} {
+  dict set inputs $pin [[$old_mux findITerm $pin] getNet]
+}
+lassign [$old_mux getLocation] x y
+set orient [$old_mux getOrient]
+odb::dbInst_destroy $old_mux
+
+set mux [odb::dbInst_create $block [[ord::get_db] findMaster $mux_cell] eco_root_mux]
+$mux setOrient $orient
+$mux setLocation $x $y
+$mux setPlacementStatus PLACED
+set inverted [odb::dbNet_create $block eco_root_mux_net]
+$inverted setSigType CLOCK
+dict for {pin net} $inputs {
+  [$mux findITerm $pin] connect $net
+}
+[$mux findITerm Y] connect $inverted
+
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] eco_root_inverter]
+$inverter setOrient $orient
+$inverter setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+$inverter setPlacementStatus PLACED
+[$inverter findITerm A] connect $inverted
+[$inverter findITerm Y] connect $root_net
+puts "Clock root: $eco_root_mux replaced by $mux_cell and $inverter_cell"
+
+# --------------------------------------------------------------------------
 # Clock pins with slow edges, by leaf net
 # --------------------------------------------------------------------------
 set leaves {}
