@@ -147,8 +147,12 @@ r46   tree trials on r44's scan     clock tree  not      not      not    --     
       database: gate groups of 8,               read     read     read                      (r46a)
       shared trunks (not in the
       flow)
+r47   make signoff, clean clone of  sign-off    +0.31    0.00     +0.06  0         0        3,240,217
+      90b0f8d on r44's build                                      (ff)
+      folder (inverting core root
+      mux in the ECO)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run,
-r44, written by ``signoff run signoff/passaic_sctx.toml --record``. A
+r47, written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

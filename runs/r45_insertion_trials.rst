@@ -11,8 +11,8 @@ Run r44 misses the insertion delay limit with core_clk at 4.045 ns and
 axi_clk at 3.889 ns at ss, above the 3.944 and 3.770 ns that run r31 gave
 before the reset and frame-alias mends. Runs r45 and r46 started from
 r44's tree and scan databases with the flow at ``b723076`` and one change
-each. None of the changes was taken into the flow, so r44 stays the
-delivered layout. All figures are at ss_100C_1v60.
+each. None of these changes was taken into the flow. All figures are at
+ss_100C_1v60.
 
 1 Where the routed delay comes from
 ===================================
@@ -95,22 +95,22 @@ Two changes were built to the tree stage from r44's scan database, at 4
 threads each, and judged by the clock report with placement parasitics.
 r44's tree stage gives 3.634 ns (core_clk) and 3.497 ns (axi_clk).
 
-========================================== ================= ============
+========================================== ================== ============
 Trial                                      core_clk / axi_clk Area (um2)
-========================================== ================= ============
-r44 tree stage                             3.634 / 3.497     3,215,187
-r46a: gate groups of 8 (``cts_gate_group``  3.675 / 3.575     3,216,394
+========================================== ================== ============
+r44 tree stage                             3.634 / 3.497      3,215,187
+r46a: gate groups of 8 (``cts_gate_group``  3.675 / 3.575      3,216,394
 8, from 16)
-r46b: a second trunk buffer on each trunk  3.715 / 3.637     3,216,450
+r46b: a second trunk buffer on each trunk  3.715 / 3.637      3,216,450
 with 6 forks or more, the forks split
 across their wider spread (23 trunks)
-========================================== ================= ============
+========================================== ================== ============
 
-Smaller gate groups moved the latest natural trees (before balancing) to
-3.696 ns, as the free root then drove twice the group buffers. The shared
-trunks made two of the 256-flop trees later (3.759 and 3.729 ns), since
-each Yosys gate then drove two trunk buffers and the halves kept most of
-the wire.
+Smaller gate groups put the latest natural trees (before balancing) at
+3.696 ns, and the shared trunks put two of the 256-flop trees at 3.759
+and 3.729 ns. The likely causes are the free root driving twice the group
+buffers, and each Yosys gate driving two trunk buffers whose halves keep
+most of the wire. Neither was measured further.
 
 4 Core mux
 ==========
@@ -119,14 +119,11 @@ The core mux (mux2_8) takes 0.54 ns at the tree stage and 0.59 ns once
 routed, the slowest cell on every core_clk and axi_clk path. As an
 estimate on r44's tree database, an inverting mux (mux2i_4) followed by a
 clkinv_8 reached the framer table's Yosys gate 0.097 ns earlier, and a
-pair of nand2_8 gates 0.05 ns earlier. Neither was built into a run. At
-about 0.1 ns it would bring core_clk near 3.944 ns only with the clock
-edge session's fork loading removed as well, and it leaves axi_clk about
-0.02 ns above 3.770 ns.
+pair of nand2_8 gates 0.05 ns earlier. Run r47 puts the first pair into
+the ECO (``runs/r47_root_mux_run.rst``).
 
 5 Result
 ========
 
-No change met the figures, and r44 stays the delivered layout with
-core_clk at 4.045 ns and axi_clk at 3.889 ns. Runs r45 and r46 did not
-reach routing, and no sign-off was run on them.
+No change of runs r45 and r46 lowered the figures. Neither run reached
+routing, and no sign-off was run on them.
