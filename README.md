@@ -66,8 +66,9 @@ SRAM models are estimates.
 | Static IR drop per rail (estimate, SRAM power as specified) | at most 3% | 0.048% on each rail (vccd1 0.864 mV, vssd1 0.869 mV) |
 | DRC, LVS, antennas | clean | clean: DRC 3 of 3, LVS 11 of 11, antennas 1 of 1 (SRAM macros taken as the kit's black boxes) |
 
-No release has been tagged for the current RTL. Release 1.1 (tag `v1.1`)
-is the build of run r31, before the reset and frame-alias mends.
+The repository holds no release tag. The last build called a release,
+1.1, was that of run r31 (`8d592cf`), before the reset and frame-alias
+mends.
 
 Closed: specification, reference model, RTL, testbench, constraints for
 both modes, and a scripted flow from RTL to GDS and hand-off views (`make
