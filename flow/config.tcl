@@ -297,6 +297,9 @@ set eco_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
 set eco_root_mux            u_clock_reset.u_mux_core.u_cell
 set eco_root_mux_cells      {sky130_fd_sc_hd__mux2i_4 sky130_fd_sc_hd__clkinv_8}
 
+# The clock whose chains of balancing cells lose their last clkbuf_2
+set eco_trim_clock          axi_clk
+
 # Clock pins are held to the edge limit at the typical corner. A leaf with
 # slower pins gets a driver beside each group of them within the reach.
 set eco_clock_corner        tt_025C_1v80

@@ -209,6 +209,11 @@ proc write_edits {before after file session} {
       puts $fh [list eco_remove $name]
     }
   }
+  dict for {name type} $nets0 {
+    if {![dict exists $nets1 $name]} {
+      puts $fh [list eco_remove_net $name]
+    }
+  }
   close $fh
 }
 
@@ -247,6 +252,10 @@ proc eco_connect {name pin net} {
 
 proc eco_remove {name} {
   odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+}
+
+proc eco_remove_net {name} {
+  odb::dbNet_destroy [[ord::get_db_block] findNet $name]
 }
 
 # Cells that are new, moved or of another master, and the nets whose pins

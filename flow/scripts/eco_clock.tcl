@@ -50,6 +50,57 @@ $inverter setPlacementStatus PLACED
 puts "Clock root: $eco_root_mux replaced by $mux_cell and $inverter_cell"
 
 # --------------------------------------------------------------------------
+# axi_clk balancing
+# --------------------------------------------------------------------------
+# The tree stage balances the axi_clk trees to core_clk's latest sink, with
+# a chain of one to three clkbuf_2 ahead of each tree below a Yosys gate.
+# That target moved up with the mended RTL, and the chains then set
+# axi_clk's insertion. Each chain loses its last clkbuf_2 here, which takes
+# about 0.2 ns off every such tree (run r48's routed database). The group
+# behind one clkdlybuf4s50_1 keeps it, because a smaller delay cell would
+# put that group 0.34 ns ahead of the rest and widen axi_clk's skew. Paths
+# between core_clk and axi_clk are repaired by the later sessions.
+set trim_cell [lindex [dict keys $cts_balance_cells] end]
+set trimmed {}
+foreach inst [$block getInsts] {
+  if {![string match clock_delay* [$inst getName]] || [[$inst getMaster] getName] ne $trim_cell} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/X] clocks] {get_name $clock}]
+  if {[lsearch -exact $clocks $eco_trim_clock] < 0} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set last 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_delay* [[$iterm getInst] getName]]} {
+      set last 0
+    }
+  }
+  if {$last} {
+    lappend trimmed $inst
+  }
+}
+foreach inst $trimmed {
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+puts "Clock balancing of $eco_trim_clock: [llength $trimmed] $trim_cell removed"
+
+# --------------------------------------------------------------------------
 # Clock pins with slow edges, by leaf net
 # --------------------------------------------------------------------------
 set leaves {}
