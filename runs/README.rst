@@ -151,8 +151,12 @@ r47   make signoff, clean clone of  sign-off    +0.31    0.00     +0.06  0      
       90b0f8d on r44's build                                      (ff)
       folder (inverting core root
       mux in the ECO)
+r48   make signoff, clean clone of  sign-off    +0.37    0.00     +0.04  0         0        3,241,014
+      facb997 from an empty build                                 (ff)
+      folder (axi_clk balancing
+      trimmed in the ECO)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run,
-r47, written by ``signoff run signoff/passaic_sctx.toml --record``. A
+r48, written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

@@ -11,7 +11,7 @@ flat, in sky130hd, at a 75 MHz core clock, with nine SRAM macros.
 ![Routed layout](doc/figures/final.png)
 
 The picture shows the routed metal (met1 to met5) of the final database of
-run r47 (`make signoff` in a clean clone of `90b0f8d`), drawn by
+run r48 (`make signoff` in a clean clone of `facb997`), drawn by
 `flow/scripts/layout_picture.py` in `make final`: the channel 0 frame
 buffers in the west column, channel 1 in the east column, the tap SRAM at
 north centre, and the logic in the centre between them.
@@ -20,27 +20,26 @@ north centre, and the logic in the centre between them.
 
 The design is not signed off, because the project's own clock report
 misses the insertion delay limit: core_clk reaches its latest sink in
-3.925 ns and axi_clk in 3.782 ns at ss, against 3.5 ns, with skew met.
-Run r47, `RUN_NAME=r47 make signoff` in a clean clone of `90b0f8d` at the
-pinned count of 12 threads, reads `SIGNOFF PASS` with all 29 checks
-passed, DRC, LVS, antennas, IR drop and the RTL-to-netlist proof among
-them (frozen, rebuilt, levels, faults and record not applicable). Every
+3.981 ns and axi_clk in 3.585 ns at ss, against 3.5 ns, with skew met.
+Run r48, `RUN_NAME=r48 make signoff` in a clean clone of `facb997` at the
+pinned count of 12 threads, from an empty build folder, reads
+`SIGNOFF PASS` with all 29 checks passed, DRC, LVS, antennas, IR drop and
+the RTL-to-netlist proof among them (frozen, rebuilt, levels, faults and
+record not applicable). Every
 other own check passes. The insertion miss stands in `signoff/pending`,
 so `make signoff` exits non-zero on the clock report.
 
-Run r47's build folder started from that of run r44, which was built from
-an empty folder in a clean clone of `97990f6`. The two commits differ in
-the ECO stage's script and settings, documents and one RTL comment, so
-make's stamps reran synthesis (which wrote the same netlist), kept r44's
-stages up to routing, and rebuilt the ECO, the final database, the views
-and every check. A run of `90b0f8d` from an empty build folder has not
-been made. Later commits change only documents and run records.
+Run r48 built the stages up to routing with `make route` while its clone
+was at `4c50337`, whose inputs to those stages are the same as
+`facb997`'s. The clone then moved to `facb997`, and make's stamps kept
+those stages and built the ECO, the final database, the views and every
+check. Later commits change only documents and run records.
 
-The table gives each target of the specification against run r47
-(`runs/r47_root_mux_run.rst`). Figures that rest on the typical-only
+The table gives each target of the specification against run r48
+(`runs/r48_axi_balance_run.rst`). Figures that rest on the typical-only
 SRAM models are estimates.
 
-| Target | Limit | Measured (run r47) |
+| Target | Limit | Measured (run r48) |
 |---|---|---|
 | Bench, every run on the RTL | pass | 21 of 21 runs: sign-off's bench check 17 of 17 items (the twelve runs of `design.json`), and the nine extra runs `strobe_sym` to `stop_reset_sym_after` in its coverage and mutant checks |
 | Chip rate at full load (`bench_chip_rate_mcps`) | at least 10.24 | 10.24 |
@@ -49,17 +48,17 @@ SRAM models are estimates.
 | Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 (sign-off's mutant check) |
 | Gate-level bench, synthesized and final netlist | pass | pass (24 of 24) |
 | Equivalence, structure, crossings | pass | pass: equivalence 6 of 6, structure 7 of 7, crossings 10 of 10 |
-| RTL against the final netlist | pass | pass (7 of 7); 2,284 of 34,436 compare points (equalizer multiplier registers among them) rest on 64 random runs of 20,000 cycles, the rest are proved |
+| RTL against the final netlist | pass | pass (7 of 7); 311 of 34,436 compare points (equalizer multiplier registers among them) rest on random runs of 20,000 cycles, the rest are proved |
 | Reset-domain crossings of the RTL (own check) | every crossing isolated or allowed with its reason | pass, 280 grouped crossings allowed |
 | Standard cells | about 38,000 planned, 76,000 locked as the ceiling | 47,233 after synthesis (11,172 flops), by the flow's cell report; sign-off's size check passes (2 of 2) |
 | Die area at 46% starting utilization, 1.4:1 | at most 6,910,000 um2 | 6,907,477 um2 (3104.54 x 2224.96 um), 46.00% at the floorplan |
-| Setup, every mode and corner, extracted, 5% OCV | met | met: +0.309 ns at ss in the functional mode, +13.359 ns in shift (sign-off, 48 of 48 slack items) |
-| Hold, every mode and corner | met | met: +0.061 ns at ff in the functional mode, +0.049 ns in shift |
+| Setup, every mode and corner, extracted, 5% OCV | met | met: +0.372 ns at ss in the functional mode, +13.560 ns in shift (sign-off, 48 of 48 slack items) |
+| Hold, every mode and corner | met | met: +0.043 ns at ff in the functional mode, +0.030 ns in shift |
 | Recovery and removal on every reset pin | met | met in both modes at both corners (sign-off's slack check, 48 of 48 items) |
-| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 3.925 / 0.512, axi_clk 3.782 / 0.331, sym_clk 2.185 / 0.351 ns at ss (hand-off SPEF); insertion fails for core_clk and axi_clk, skew is met |
+| Insertion delay / skew per functional domain | 3.5 ns / 0.6 ns | **missed**: core_clk 3.981 / 0.591, axi_clk 3.585 / 0.220, sym_clk 2.266 / 0.350 ns at ss (hand-off SPEF); insertion fails for core_clk and axi_clk, skew is met |
 | Port skew, clock edges | sign-off's limits | met (16 of 16 clock items) |
 | Slew and capacitance | sign-off's limits | met (19 of 19 electrical items) |
-| Idle power over full load (standard cells, estimate) | at most 15% | 13.27% (5.275 of 39.764 mW, extracted) |
+| Idle power over full load (standard cells, estimate) | at most 15% | 13.33% (5.306 of 39.791 mW, extracted) |
 | Stop and restart: stops per domain, mismatches | at least 40, 0 | 42 core, 42 sym, 0 of 94,935 chips, runs under 46,116 cycles |
 | Four-state reset: control outputs known | all | 40 of 40 |
 | Scan shift through every chain, final netlist | pass | 8 chains, 11,172 flops (six of 1,568, 1,569 and 195), pass; a netlist with one chain cut fails |
@@ -77,21 +76,25 @@ antenna repair, an ECO stage, filler and GDS.
 
 Open:
 
-- Clock insertion, core_clk 3.925 ns and axi_clk 3.782 ns against 3.5 ns
+- Clock insertion, core_clk 3.981 ns and axi_clk 3.585 ns against 3.5 ns
   at ss. Run r31 gave 3.944 and 3.770 ns before the mends, so axi_clk is
-  still 0.012 ns above that figure. The ECO's inverting core root mux took
-  0.11 to 0.12 ns off r44's figures. The tree stage reads 3.634 and
-  3.497 ns with placement parasitics, and each sink's arrival grows by
-  0.32 ns on average once routed. Five clock structures (runs r03, r06,
+  now below that figure and core_clk 0.037 ns above it. The ECO takes the
+  last clkbuf_2 off each axi_clk balancing chain (0.197 ns off r47's
+  axi_clk) and swaps the core root mux for an inverting one (0.11 to
+  0.12 ns off r44's figures). core_clk read 3.925 ns in run r47, on r44's
+  routed database, and 3.981 ns in r48, routed afresh, though the trim
+  touches no core_clk cell. Whether the two routed databases differ was
+  not settled. The tree stage reads 3.634 and 3.497 ns with placement
+  parasitics, and each sink's arrival grows by 0.32 ns on average once
+  routed. Five clock structures (runs r03, r06,
   r10, r14, r32), five changes to the tree stage (runs r40, r41, r46) and
   a wider spacing rule on clock nets (run r45, which global routing could
   not keep) have been tried (`runs/r45_insertion_trials.rst`).
 - The ECO's clock edge session gives far sink groups of a leaf their own
   drivers on the fork net above, which slows that fork's other sinks. In
-  r47 this puts one sink 0.016 ns above the latest of the framer table
-  tree (3.909 ns), and it sets the core_clk figure.
-- No run of `90b0f8d` from an empty build folder has been made (see
-  Status).
+  r48 this puts one sink 0.024 ns above the latest of the framer table
+  tree (3.957 ns), and it sets the core_clk figure. core_clk skew is
+  0.591 ns, close to its 0.6 ns limit.
 - Review findings V2 and V3 (`doc/design_review.rst`, section 8): the core
   link reset can rise for a fraction of a nanosecond as it enters reset,
   when the wait's synchronizer and the core link synchronizer change
@@ -149,7 +152,7 @@ and the ECO the kit's own OpenRCX rules for each corner
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, model self-test, stop/restart, four-state and reset crossing scripts with their bad inputs, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; in run r44, from a clean clone at 12 threads, the stages to views took 200 min and sign-off 81 min |
+| `make signoff` | every stage from the checkout to GDS and hand-off views, the whole sign-off run with `--record`, and the own checks beside it; in run r48, from a clean clone and an empty build folder at 12 threads, the stages to views took 108 min and sign-off 42 min |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `views` | one flow stage each, with its checkpoint under `build/flow/` |
 | `make manifest`, `make views-bad` | the checksum manifest of the hand-off views, and the stand-alone SDC check seen to fail on a constraint file that sources a helper |
 | `make scan-shift`, `clock-report`, `check-floorplan` | own checks on the built database (`CLOCK_ODB`, `CLOCK_SPEF`, `PLACED_ODB` choose another) |
