@@ -155,6 +155,10 @@ r48   make signoff, clean clone of  sign-off    +0.37    0.00     +0.04  0      
       facb997 from an empty build                                 (ff)
       folder (axi_clk balancing
       trimmed in the ECO)
+r49   r48's routed database, ECO    views       +0.37    0.00     +0.05  0         0        3,241,096
+      of 4c50337 (r47's ECO, no                 (ECO)             (ff,
+      trim); clock report only,                                   ECO)
+      not signed off
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run,

@@ -88,13 +88,8 @@ the trim touches no core_clk or sym_clk cell. Its latest sink is again the
 one behind the fork that the clock edge session loads with three far leaf
 drivers (``u_chip_fifo0.u_sync_read.stage2[0]``, 3.981 ns, with 0.667 ns
 of slew at the fork), and the latest sink of the framer table tree reads
-3.957 ns, against 3.909 ns in r47. sym_clk's latest sink is 0.081 ns later
-than in r47. r47 reused r44's routed database, and r48 routed afresh. On
-r48's routed database the ECO's slow-corner extraction reads 4.200 ns for
-core_clk and 3.978 ns for axi_clk, where r44's record gives 4.155 and
-3.990 ns for its routed database without naming the extraction. Whether
-the two routed databases differ was not settled, since r44's build folder
-no longer exists.
+3.957 ns, against 3.909 ns in r47. Section 4 finds the cause in the
+routed database.
 
 ======================================= ================== ==================
 Figure                                  r47                r48
@@ -125,7 +120,41 @@ floorplan and scan targets         pass
 Sign-off took 42 minutes beside the own checks. The stages took 108
 minutes from the empty folder.
 
-4 Trials not taken
+4 Where core_clk moved
+======================
+
+r47 took r44's routed database through its ECO, and r48 routed afresh. Run
+r49 took r48's routed database through the ECO of ``4c50337``, which is
+r47's ECO without the trim, to the final database and views, and ran the
+clock report on it. It was not signed off.
+
+=============================== ============= ============= =============
+Clock report at ss (ns)         r47           r49           r48
+=============================== ============= ============= =============
+routed database                 r44's         r48's         r48's
+axi_clk balancing trimmed       no            no            yes
+core_clk latest / skew          3.925 / 0.512 3.958 / 0.570 3.981 / 0.591
+framer table tree, latest       3.909         3.958         3.957
+sink behind the loaded fork     3.925         3.935         3.981
+axi_clk latest / skew           3.782 / 0.331 3.811 / 0.327 3.585 / 0.220
+sym_clk latest                  2.185         2.265         2.266
+=============================== ============= ============= =============
+
+Without the trim, r48's routed database reads 0.03 to 0.08 ns later than
+r44's in every domain, so r44's routed database was not rebuilt. The
+global-route stage does not repeat. Run twice from r48's tree database at
+12 threads, its last legalization gave 3,061,515.6 and 3,061,539.0 um of
+HPWL from the same 3,060,512.9 um, and the antenna check after it found
+134 and 136 pin violations, so the guides differ. Detailed routing from
+one global-route database repeats exactly (the same SPEF apart from its
+date). The tree stage gave r44's insertion figures to the last digit.
+
+On r48's routed database the trim takes 0.226 ns off axi_clk. The sink
+behind the loaded fork moved from 3.935 to 3.981 ns, because that fork's
+net is routed again in the ECO beside the trimmed nets. core_clk misses
+r31's 3.944 ns without the trim as well, on the framer table tree.
+
+5 Trials not taken
 ==================
 
 Three changes for core_clk were estimated on r48's final database with the
@@ -133,8 +162,8 @@ hand-off SPEF and dropped. A clkinv_16 or clkinv_4 at the root in place of
 the clkinv_8 read 3.995 and 4.067 ns. A copy of the loaded fork driver for
 the three far leaf drivers took the latest sink to the framer table tree
 (3.957 ns), but the far groups then read up to 1.0 ns earlier with
-placement estimates on the new net, which would break the skew limit. With
-the fork's sink group trimmed as well, the next latest sink after the
-framer table tree is in the spread tree at 3.924 ns, so meeting 3.944 ns
-would also need the framer tree more than 0.013 ns faster, a margin
-smaller than the 0.05 ns by which core_clk differs between r47 and r48.
+placement estimates on the new net, which would break the skew limit. A
+second trunk buffer for the far half of the framer table tree's trunk made
+that tree 0.024 ns later with placement estimates on both nets. Those
+estimates read the tree 0.55 ns early, so the trial settled nothing, and
+the change was not made.

@@ -82,9 +82,10 @@ Open:
   last clkbuf_2 off each axi_clk balancing chain (0.197 ns off r47's
   axi_clk) and swaps the core root mux for an inverting one (0.11 to
   0.12 ns off r44's figures). core_clk read 3.925 ns in run r47, on r44's
-  routed database, and 3.981 ns in r48, routed afresh, though the trim
-  touches no core_clk cell. Whether the two routed databases differ was
-  not settled. The tree stage reads 3.634 and 3.497 ns with placement
+  routed database, and 3.981 ns in r48, routed afresh. Without the trim,
+  r48's routed database gives 3.958 ns on the framer table tree (run r49,
+  not signed off), so core_clk misses r31's figure there whichever ECO
+  runs. The tree stage reads 3.634 and 3.497 ns with placement
   parasitics, and each sink's arrival grows by 0.32 ns on average once
   routed. Five clock structures (runs r03, r06,
   r10, r14, r32), five changes to the tree stage (runs r40, r41, r46) and
@@ -95,6 +96,11 @@ Open:
   r48 this puts one sink 0.024 ns above the latest of the framer table
   tree (3.957 ns), and it sets the core_clk figure. core_clk skew is
   0.591 ns, close to its 0.6 ns limit.
+- The global-route stage does not repeat at a fixed thread count. Two
+  runs from r48's tree database ended in different legalizations and
+  guides, so r48 did not rebuild r44's routed database, and its clock
+  figures differ from r47's by 0.03 to 0.08 ns. Detailed routing from one
+  global-route database repeats exactly.
 - Review findings V2 and V3 (`doc/design_review.rst`, section 8): the core
   link reset can rise for a fraction of a nanosecond as it enters reset,
   when the wait's synchronizer and the core link synchronizer change
