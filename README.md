@@ -48,7 +48,7 @@ SRAM models are estimates.
 | Mutants caught, all / control | 85% of 30 / 70% of 20 | 29 of 30 / 19 of 20 (sign-off's mutant check) |
 | Gate-level bench, synthesized and final netlist | pass | pass (24 of 24) |
 | Equivalence, structure, crossings | pass | pass: equivalence 6 of 6, structure 7 of 7, crossings 10 of 10 |
-| RTL against the final netlist | pass | pass (7 of 7); 311 of 34,436 compare points (equalizer multiplier registers among them) rest on random runs of 20,000 cycles, the rest are proved |
+| RTL against the final netlist | pass | pass (7 of 7); 311 of 34,436 compare points (equalizer multiplier registers among them) rest on 20,000 random cycles, the rest are proved |
 | Reset-domain crossings of the RTL (own check) | every crossing isolated or allowed with its reason | pass, 280 grouped crossings allowed |
 | Standard cells | about 38,000 planned, 76,000 locked as the ceiling | 47,233 after synthesis (11,172 flops), by the flow's cell report; sign-off's size check passes (2 of 2) |
 | Die area at 46% starting utilization, 1.4:1 | at most 6,910,000 um2 | 6,907,477 um2 (3104.54 x 2224.96 um), 46.00% at the floorplan |
@@ -87,10 +87,10 @@ Open:
   not signed off), so core_clk misses r31's figure there whichever ECO
   runs. The tree stage reads 3.634 and 3.497 ns with placement
   parasitics, and each sink's arrival grows by 0.32 ns on average once
-  routed. Five clock structures (runs r03, r06,
-  r10, r14, r32), five changes to the tree stage (runs r40, r41, r46) and
-  a wider spacing rule on clock nets (run r45, which global routing could
-  not keep) have been tried (`runs/r45_insertion_trials.rst`).
+  routed. Five clock structures (runs r03, r06, r10, r14, r32), five
+  changes to the tree stage (runs r40, r41, r46) and a wider spacing rule
+  on clock nets (run r45, which global routing could not keep) have been
+  tried (`runs/r45_insertion_trials.rst`).
 - The ECO's clock edge session gives far sink groups of a leaf their own
   drivers on the fork net above, which slows that fork's other sinks. In
   r48 this puts one sink 0.024 ns above the latest of the framer table
