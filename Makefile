@@ -72,13 +72,14 @@ $(STAMPS)/synth: FORCE
 $(FLOW_DIR)/synth.v: $(STAMPS)/synth
 	$(NICE) $(YOSYS) -q -c flow/scripts/synth.tcl -l $(LOGS)/synth.log
 
-# Run-time SRAM views
+# Run-time cell and SRAM views
 $(STAMPS)/views: FORCE
 	$(call stamp,views,flow/scripts/macro_views.py,$(call settings,flow))
 
 $(FLOW_DIR)/views.done: $(STAMPS)/views
 	$(PYTHON) flow/scripts/macro_views.py --out $(FLOW_DIR)/views \
 	  --macro-dir $(call config,flow_macro_dir) --corner $(call config,flow_macro_corner) \
+	  $(foreach lef,$(call config,flow_cell_lefs),--cell-lef $(lef)) \
 	  $(MACROS) > $@
 
 # Floorplan

@@ -221,8 +221,19 @@ set grt_hold_buffer_percent 5
 set grt_hold_passes         50
 
 set grt_diode_cell          sky130_fd_sc_hd__diode_2
+set grt_jumper_iterations   2
 set grt_antenna_iterations  5
-set grt_antenna_margin      30
+set grt_antenna_margin      10
+
+# A gate whose wire would need more diodes than this gets a buffer in front
+# of it, the smallest below whose input gate takes the wire.
+set grt_antenna_diodes      2
+set grt_antenna_buffers {
+  sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__buf_16
+}
 
 # --------------------------------------------------------------------------
 # Detailed routing

@@ -10,7 +10,7 @@ source flow/scripts/common.tcl
 # --------------------------------------------------------------------------
 read_lef $flow_tech_lef
 foreach lef $flow_cell_lefs {
-  read_lef $lef
+  read_lef $views/[file tail $lef]
 }
 foreach macro $flow_macros {
   read_lef $views/$macro.lef

@@ -140,8 +140,8 @@ foreach net [$block getNets] {
 
 # Diodes beside the SRAM data faces fall in the capture fences, where the
 # legalizer admits no other cell, and 175 of them found no site (DPL-0036).
-# The fences are lifted for the repair and set again after, and every diode
-# that landed in one joins its group.
+# The fences are lifted for the repair and set again after, and every diode,
+# antenna buffer or shared tie cell that landed in one joins its group.
 set fences {}
 foreach region [$block getRegions] {
   set name [$region getName]
@@ -157,6 +157,170 @@ foreach region [$block getRegions] {
 # The legalizer pads only the cell it moves, so diodes take a site of space
 # themselves to stay clear of conb_1.
 set_placement_padding -masters $grt_diode_cell -left 1 -right 1
+
+# SRAM tie-offs. Each tied SRAM pin has a tie cell of its own, and the
+# outer macro faces have no rows, so some of those nets run 700 um to a
+# pin whose abstract gate is 0.06 um2, which no count of diodes protects.
+# The pins of one macro tied to one value share one net instead, whose
+# gates add up, from the tie cell nearest to them, moved beside the pin
+# closest to their centre.
+global_route -start_incremental
+set moved_ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set ties [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq [lindex $synth_tie_cell 0]} {
+        dict lappend ties [[$other getMTerm] getName] [list $iterm $net [$other getInst]]
+      }
+    }
+  }
+  dict for {value members} $ties {
+    if {[llength $members] < 2} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[lindex $member 0] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set kept ""
+    set anchor ""
+    foreach member $members {
+      lassign $member iterm net tie
+      lassign [$iterm getAvgXY] found x y
+      lassign [$tie getLocation] tie_x tie_y
+      set tie_distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+      set centre_distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$kept eq "" || $tie_distance < [lindex $kept 3]} {
+        set kept [list $iterm $net $tie $tie_distance]
+      }
+      if {$anchor eq "" || $centre_distance < [lindex $anchor 2]} {
+        set anchor [list $x $y $centre_distance]
+      }
+    }
+    lassign $kept kept_iterm kept_net kept_tie
+    foreach member $members {
+      lassign $member iterm net tie
+      if {$net eq $kept_net} {
+        continue
+      }
+      $iterm disconnect
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      $iterm connect $kept_net
+    }
+    $kept_tie setLocation [lindex $anchor 0] [lindex $anchor 1]
+    $kept_tie setPlacementStatus PLACED
+    lappend moved_ties $kept_tie
+  }
+}
+puts "SRAM tie-offs: [llength $moved_ties] shared tie cells"
+detailed_placement -max_displacement $place_max_displacement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_ties.rpt
+
+# Jumpers first. They lift vertical met1 and met2 runs to met4, but a
+# horizontal met3 run has no routing layer above it to hop to. The diode
+# cell's pin has no gate area in the views, so a diode counts as diffusion
+# alone, as in the GDS.
+repair_antennas $grt_diode_cell -iterations $grt_jumper_iterations \
+  -ratio_margin $grt_antenna_margin -jumper_only
+check_antennas -report_file $reports/grt_antenna_jumpers.rpt
+
+# Gate areas of the views' input pins (um2)
+set gate_area [dict create]
+foreach lef [glob $views/*.lef] {
+  set fh [open $lef]
+  foreach line [split [read $fh] \n] {
+    if {[regexp {^MACRO (\S+)} $line -> master]} {
+      continue
+    }
+    if {[regexp {^\s*PIN (\S+)} $line -> pin_name]} {
+      continue
+    }
+    if {[regexp {^\s*ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+      dict set gate_area $master/$pin_name $area
+    }
+  }
+  close $fh
+}
+
+# Worst side-area ratio and its limit for each pin
+set worst [dict create]
+set fh [open $reports/grt_antenna_jumpers.rpt]
+foreach line [split [read $fh] \n] {
+  if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin_name master]} {
+    continue
+  }
+  if {[regexp {^\s*Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    continue
+  }
+  if {[regexp {^\s*Required ratio:\s+([0-9.]+)\s+\(Side area\)\s+\(VIOLATED\)} $line -> limit]} {
+    if {![dict exists $worst $pin_name] || $ratio / $limit > [lindex [dict get $worst $pin_name] 0]} {
+      dict set worst $pin_name [list [expr {$ratio / $limit}] $ratio $limit $master]
+    }
+  }
+}
+close $fh
+
+# A diode raises a metal's limit by 400 per um2 of diffusion, and the first
+# one lifts a net without any from 400 to 2,774. A wire that needs more than
+# a few diodes ends instead at a buffer placed beside its gate, sized so
+# that its larger input gate holds the ratio with the diodes allowed. Clock
+# nets are left to the diodes, so that the trees keep their cells, and a net
+# from a port has no buffer to spare the gate.
+set diode_area 0.4347
+set antenna_buffers {}
+set buffer_index 0
+global_route -start_incremental
+dict for {pin_name entry} $worst {
+  lassign $entry excess ratio limit master
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+
+  set diffusion [expr {$limit > 400.5 ? 0.0225 + ($limit - 2609.0) / 400.0 : 0.0}]
+  set allowed [expr {2609.0 + 400.0 * ($diffusion + $grt_antenna_diodes * $diode_area - 0.0225)}]
+  set target [expr {(1.0 - $grt_antenna_margin / 100.0) * $allowed}]
+  if {$ratio <= $target} {
+    continue
+  }
+  set side_area [expr {$ratio * [dict get $gate_area $master/[[$iterm getMTerm] getName]]}]
+  set cell [lindex $grt_antenna_buffers end]
+  foreach candidate $grt_antenna_buffers {
+    if {[dict get $gate_area $candidate/A] * $target >= $side_area} {
+      set cell $candidate
+      break
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  incr buffer_index
+  if {[catch {insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location [list [to_um $x] [to_um $y]] \
+                -buffer_name antenna_buffer_$buffer_index -net_name antenna_net_$buffer_index} buffer]} {
+    puts "Antenna buffer for $pin_name not inserted: $buffer"
+    continue
+  }
+  lappend antenna_buffers [sta::sta_to_db_inst $buffer]
+}
+puts "Antenna buffers: [llength $antenna_buffers] inserted"
+detailed_placement -max_displacement $place_max_displacement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_buffers.rpt
+
 repair_antennas $grt_diode_cell -iterations $grt_antenna_iterations \
   -ratio_margin $grt_antenna_margin
 
@@ -167,7 +331,8 @@ foreach fence $fences {
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $grt_diode_cell} {
+    if {[[$inst getMaster] getName] ne $grt_diode_cell && $inst ni $antenna_buffers
+        && $inst ni $moved_ties} {
       continue
     }
     set box [$inst getBBox]

@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # macro_views.py
-# Run-time SRAM LEF and Liberty copies for the flow
+# Run-time LEF and Liberty copies for the flow
 # ==========================================================================
-"""Write the flow's copies of the SRAM views.
+"""Write the flow's copies of the cell and SRAM views.
 
-The LEF copy gets 'ANTENNAGATEAREA 0.06 ;' on every input pin, because the
-kit's abstract has no antenna figures and the router would otherwise leave
-long nets into the macros unprotected. The Liberty copy drops the pins'
-0.04 ns max_transition, which no driver can meet at the slow corner; the
-SDC sets the limit that the flow repairs to instead.
+The SRAM LEF copy gets 'ANTENNAGATEAREA 0.06 ;' on every input pin, because
+the kit's abstract has no antenna figures and the router would otherwise
+leave long nets into the macros unprotected. The Liberty copy drops the
+pins' 0.04 ns max_transition, which no driver can meet at the slow corner;
+the SDC sets the limit that the flow repairs to instead.
+
+The cell LEF copy drops ANTENNAGATEAREA from the pins of antenna cells. The
+kit gives the diode's pin a gate area equal to its diffusion, and
+check_antennas then counts each diode as gate as well as diffusion, so every
+diode lowers a net's ratio as well as raising its limit. The diode has no
+gate, and in the GDS only its diffusion counts.
 """
 
 import argparse
@@ -38,6 +44,22 @@ def patch_lef(text):
     return pins.sub(add_area, text), count
 
 
+def patch_cells(text):
+    cells = re.compile(r"^(MACRO (\S+)\n)(.*?)(^END \2\n)", re.S | re.M)
+    count = 0
+
+    def drop_area(match):
+        nonlocal count
+        body = match.group(3)
+        if not re.search(r"^\s*CLASS CORE ANTENNACELL\s*;", body, re.M):
+            return match.group(0)
+        body, removed = re.subn(r"^[ \t]*ANTENNAGATEAREA [0-9.]+ ;\n", "", body, flags=re.M)
+        count += removed
+        return match.group(1) + body + match.group(4)
+
+    return cells.sub(drop_area, text), count
+
+
 def patch_liberty(text):
     limit = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
     return limit.subn("", text)
@@ -48,6 +70,7 @@ def main():
     parser.add_argument("--macro-dir", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cell-lef", action="append", required=True)
     parser.add_argument("macros", nargs="+")
     args = parser.parse_args()
 
@@ -65,6 +88,16 @@ def main():
         (out / f"{macro}.lef").write_text(lef_text)
         (out / f"{macro}.lib").write_text(lib_text)
         print(f"{macro}: ANTENNAGATEAREA on {pins} input pins, {limits} max_transition limits removed")
+
+    diode_pins = 0
+    for path in args.cell_lef:
+        lef_in = pathlib.Path(path)
+        lef_text, pins = patch_cells(lef_in.read_text())
+        diode_pins += pins
+        (out / lef_in.name).write_text(lef_text)
+        print(f"{lef_in.name}: ANTENNAGATEAREA removed from {pins} antenna cell pins")
+    if diode_pins == 0:
+        sys.exit("cell LEFs: no antenna cell pin patched")
 
 
 if __name__ == "__main__":
