@@ -391,7 +391,8 @@ power by group at idle and at full load.
 Each input pin of the abstract carries the gate area (ANTENNAGATEAREA) that
 its net reaches inside the block, and each pin whose net holds a driver or
 a diode carries their diffusion area (ANTENNADIFFAREA), summed from the
-kit's LEF. Most
+kit's LEF. A diode counts as diffusion only, although the kit's LEF also
+gives its pin a gate area, because the diode has no gate. Most
 inputs reach one port buffer (0.126 um2). The four unused address pins carry
 neither. The abstract gives no partial metal areas, so a chip check on the
 abstract sees only the chip's own wire. The block's wire from a pin to its

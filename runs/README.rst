@@ -159,8 +159,15 @@ r49   r48's routed database, ECO    views       +0.37    0.00     +0.05  0      
       of 4c50337 (r47's ECO, no                 (ECO)             (ff,
       trim); clock report only,                                   ECO)
       not signed off
+r50   make signoff, clean clone of  sign-off    +0.35    0.00     +0.06  0         0        3,232,909
+      9e7d94d on a copied tree                                    (ff)
+      database (diodes counted as
+      diffusion only, antenna
+      buffers, shared tie-offs);
+      antennas fail on two SRAM
+      tie-off nets
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run,
-r48, written by ``signoff run signoff/passaic_sctx.toml --record``. A
+r50, written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.
