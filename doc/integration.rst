@@ -397,8 +397,8 @@ inputs reach one port buffer (0.126 um2). The four unused address pins carry
 neither. The abstract gives no partial metal areas, so a chip check on the
 abstract sees only the chip's own wire. The block's wire from a pin to its
 port buffer is checked by the block's own antenna check, which passes on
-every port net in run r50, but the sum of the chip's and the block's wire on one net
-is checked by neither. The chip must therefore run its antenna check on the
+every port net in run r50, but the sum of the chip's and the block's wire
+on one net is checked by neither. The chip must therefore run its antenna check on the
 merged GDS, where both are present.
 
 9 What the Block Does Not Check
