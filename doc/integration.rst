@@ -129,7 +129,7 @@ high for one core_clk high phase (6.667 ns) and low for the next 20 ns. The
 slave's registers see its rising edge at the tree's insertion delay after a
 core_clk rising edge at the port, and ``axi_clk_out`` rises a port-to-port
 delay after the same edge, on every second core_clk edge. The figures of the
-final database of run r48, with the hand-off SPEF of each corner and the 20
+final database of run r50, with the hand-off SPEF of each corner and the 20
 fF port load of the constraints, are given in the table below. The rise at
 the port is taken at the output of its port buffer
 (``scripts/axi_clock_phase.tcl``, one corner loaded at a time).
@@ -138,12 +138,12 @@ the port is taken at the output of its port buffer
 Corner         core_clk to ``axi_clk_out`` core_clk to the slave's
                rise (ns)                   registers, mean (ns)
 ============== =========================== ================================
-ss_100C_1v60   2.500                       3.484
-ff_n40C_1v95   0.930                       1.315
+ss_100C_1v60   2.488                       3.441
+ff_n40C_1v95   0.929                       1.303
 ============== =========================== ================================
 
-The forwarded clock therefore leads the slave's registers by 0.984 ns at ss
-and 0.385 ns at ff. The AXI budgets of section 6 count from the registers,
+The forwarded clock therefore leads the slave's registers by 0.953 ns at ss
+and 0.374 ns at ff. The AXI budgets of section 6 count from the registers,
 so a master whose clock tree adds about that much to ``axi_clk_out`` sees
 the budgets as written.
 
@@ -170,22 +170,22 @@ asserted (section 4).
 The port budgets of section 6 count from the clock's mean arrival at the
 block's registers, so the chip must bring its own registers that talk to the
 block to the same arrival. The mean, the latest sink and the skew per
-domain, from the final database of run r48 with the hand-off SPEF and 5%
+domain, from the final database of run r50 with the hand-off SPEF and 5%
 OCV (``scripts/clock_report.py``), are given in the table below.
 
 ========== ============== ======= ========= =========== =========
 Domain     Corner         Sinks   Mean (ns) Latest (ns) Skew (ns)
 ========== ============== ======= ========= =========== =========
-core_clk   ss_100C_1v60   10,503  3.697     3.981       0.591
-axi_clk    ss_100C_1v60   483     3.457     3.585       0.220
-sym_clk    ss_100C_1v60   195     2.092     2.266       0.350
-core_clk   ff_n40C_1v95   10,503  1.429     1.573       0.265
-axi_clk    ff_n40C_1v95   483     1.329     1.397       0.102
-sym_clk    ff_n40C_1v95   195     0.842     0.937       0.200
+core_clk   ss_100C_1v60   10,503  3.683     3.970       0.528
+axi_clk    ss_100C_1v60   483     3.421     3.537       0.230
+sym_clk    ss_100C_1v60   195     1.980     2.150       0.320
+core_clk   ff_n40C_1v95   10,503  1.431     1.567       0.260
+axi_clk    ff_n40C_1v95   483     1.320     1.399       0.124
+sym_clk    ff_n40C_1v95   195     0.798     0.887       0.189
 ========== ============== ======= ========= =========== =========
 
 The specification allows 3.5 ns of insertion delay and 0.6 ns of skew per
-domain. In run r48 core_clk and axi_clk exceed the insertion limit at ss,
+domain. In run r50 core_clk and axi_clk exceed the insertion limit at ss,
 and every domain meets the skew limit. The chip must therefore balance to
 the mean arrival given here and allow for the spread.
 
@@ -376,7 +376,7 @@ The static IR drop limit is 3% of the supply on each rail, and it covers the
 whole path from the chip's supply to the block's cells. The block's own drop
 is analysed with a source at every met5 pin, so it adds to the drop that the
 chip's grid leaves at those pins, and the chip may use no more than 3% less
-the block's own drop. The sign-off of run r48 measured 0.048% for the block
+the block's own drop. The sign-off of run r50 measured 0.048% for the block
 on each rail (0.864 mV on ``vccd1`` and 0.869 mV on ``vssd1``), leaving
 2.95% to the chip. The figure is an estimate, because the SRAMs' power in it
 is the specification's (4 mW for each 512x32 macro and 3 mW for the 256x32).
