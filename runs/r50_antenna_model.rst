@@ -60,9 +60,9 @@ Pin (net)                                      GDS check, final check_antennas,
 
 The SRAM macros' GDS was measured for the metal and gates behind each
 input pin with ``scripts/sram_pin_areas.py`` (KLayout). Every data,
-address and control input leads to 0.600 um2 of gate and the clock pins to 0.222 um2, with up to 110 um2 of
-side area on met3 (address pins) and up to 97 um2 on met4 inside the
-macro. The flow's SRAM LEF copy keeps its stand-in of 0.06 um2 on every
+address and control input leads to 0.600 um2 of gate and the clock pins to
+0.222 um2, with up to 110 um2 of side area on met3 (address pins) and up to
+97 um2 on met4 inside the macro. The flow's SRAM LEF copy keeps its stand-in of 0.06 um2 on every
 input pin, a tenth of the gate in the GDS, so check_antennas is stricter
 than the GDS on nets into the macros and covers their internal wire.
 
@@ -74,11 +74,12 @@ pins of antenna cells carry no gate area, and the floorplan reads it, so
 check_antennas in the flow and in sign-off counts a diode as diffusion
 alone.
 
-With diodes counted that way, the first global route held 1,003 pins above
+With diodes counted that way, the first global route held 1,003 nets above
 90% of their limit. Diodes alone did not converge: with the repair of
 ``ea722e0`` the global-route stage placed 5,658, 2,530 and 1,323 diodes in
-its first three iterations, and the fourth stopped on DPL-0036. The violations were of
-three kinds.
+its first three iterations, and the fourth stopped on DPL-0036. The
+violations, counted below after two jumper passes at no margin on the same
+global route, were of three kinds.
 
 * A vertical met1 or met2 run to the gate. Jumpers lift it to met4, and
   two jumper passes cleared every met2 violation.
@@ -111,7 +112,7 @@ The route and ECO stages keep their diode rounds.
 ======================================== ================ ================
 Global-route stage, same tree database   flow of ea722e0  this flow
 ======================================== ================ ================
-pins above the repair's margin, first    1,316 (70% of    1,003 (90%)
+nets above the repair's margin, first    1,316 (70% of    1,003 (90%)
 route                                    the limit)
 jumpers                                  623              369
 antenna buffers                          --               362
@@ -133,7 +134,8 @@ route and two after its three diode rounds (177, 40 and 20 diodes). The
 ECO's reroute left 34 nets above their limits. Its three diode rounds left
 four, the two of the route stage, a scan hop 24% over and a multiplexer
 input 2% over, and after the slew round's splits and reroute the final
-database holds the first two alone. Sign-off fails its antenna check on those two alone.
+database holds the first two alone. Sign-off fails its antenna check on
+those two.
 
 .. code-block:: text
 
@@ -173,7 +175,9 @@ The r48 column's routed database is the rebuild of ``ea722e0``'s flow
 described in section 1, except for the area and timing, which are r48's
 sign-off figures.
 
-Every other sign-off check passes (28 of 29, with DRC 3 of 3, LVS 11 of 11 and the RTL proof, in which 301 of 34,436 compare points rest on random cycles). The own checks are given below.
+Every other sign-off check passes (28 of 29, with DRC 3 of 3, LVS 11 of
+11 and the RTL proof, in which 301 of 34,436 compare points rest on random
+cycles). The own checks are given below.
 
 ================================== ======================================
 Own check                          Result
