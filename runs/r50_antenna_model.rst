@@ -62,9 +62,12 @@ The SRAM macros' GDS was measured for the metal and gates behind each
 input pin with ``scripts/sram_pin_areas.py`` (KLayout). Every data,
 address and control input leads to 0.600 um2 of gate and the clock pins to
 0.222 um2, with up to 110 um2 of side area on met3 (address pins) and up to
-97 um2 on met4 inside the macro. The flow's SRAM LEF copy keeps its stand-in of 0.06 um2 on every
-input pin, a tenth of the gate in the GDS, so check_antennas is stricter
-than the GDS on nets into the macros and covers their internal wire.
+97 um2 on met4 inside the macro. The flow's SRAM LEF copy keeps its
+stand-in of 0.06 um2 on every input pin, a tenth of the gate in the GDS.
+At any limit of 400 or more, a net that check_antennas passes with
+0.06 um2 also passes with the macro's gate and internal wire added
+(0.06 <= 0.600 - 110 / 400, and 0.06 <= 0.222 - 50 / 400 for the clock
+pins), so the check is the stricter of the two on nets into the macros.
 
 2 Change
 ========
