@@ -24,7 +24,9 @@ axi_clk in 3.537 ns at ss, against 3.5 ns, with skew met. Sign-off's
 antenna check fails on two SRAM tie-off nets, which read 885 against 400
 on met3 with the stand-in gate area of 0.06 um2 that the flow's SRAM LEF
 copy gives each pin. With the gates and wire that the macros' GDS holds
-behind those pins the same metal reads about 270. Both misses stand in
+behind those pins the same metal works out at about 270, a figure
+computed from the check's ratio and not checked on the GDS. Both misses
+stand in
 `signoff/pending`, so `make signoff` exits non-zero.
 
 Run r50, `RUN_NAME=r50 make signoff` in a clean clone of `9e7d94d` at the
