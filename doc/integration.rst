@@ -266,8 +266,10 @@ sym_clk synchronizer of the core link reset has shown the core link in
 reset. In turn, a core_clk synchronizer of the wait flop holds the core link
 in reset, after its own synchronizer has released it, until the sym side has
 seen it there. A stop of either clock during this exchange lengthens it but
-cannot end it early. With both clocks running the hold does not delay the
-core link's release unless its synchronizer goes metastable. A sym reset
+cannot end it early. With both clocks running and a sym reset of two
+sym_clk cycles or more, the hold does not delay the core link's release
+unless its synchronizer goes metastable. A shorter sym reset can delay it by
+up to three core_clk cycles (specification 2.13). A sym reset
 during a core_clk stop therefore keeps valid low until both clocks run, and
 output resumes at the first frame committed after both links leave reset.
 The other domain's reset is always taken after its synchronizer, so each
