@@ -158,34 +158,45 @@ foreach region [$block getRegions] {
 # themselves to stay clear of conb_1.
 set_placement_padding -masters $grt_diode_cell -left 1 -right 1
 
-# SRAM tie-offs. Each tied SRAM pin has a tie cell of its own, and the
-# outer macro faces have no rows, so some of those nets run 700 um to a
-# pin whose abstract gate is 0.06 um2, which no count of diodes protects.
-# The pins of one macro tied to one value share one net instead, whose
-# gates add up, from the tie cell nearest to them, moved beside the pin
-# closest to their centre.
+# SRAM tie-offs. The tied pins of one macro face and one value share one
+# net, whose gates add up, from the tie cell nearest to them, moved beside
+# the pin closest to their centre. A macro's outer face lies in its halo at
+# the core edge, where no row can hold a diode. A net shared across faces
+# can reach its tie cell and diodes from there only through met4, which
+# leaves its met3 with the limit of a net without diffusion. A tie cell has
+# no diffusion in the views, so each tie-off net also gets a diode beside
+# its tie cell.
 global_route -start_incremental
 set moved_ties {}
+set tie_diodes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
+  set box [$inst getBBox]
   set ties [dict create]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
       continue
     }
+    lassign [$iterm getAvgXY] found x y
+    set edges [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+                 south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set face ""
+    foreach {edge distance} $edges {
+      if {$face eq "" || $distance < $nearest} {
+        set face $edge
+        set nearest $distance
+      }
+    }
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq [lindex $synth_tie_cell 0]} {
-        dict lappend ties [[$other getMTerm] getName] [list $iterm $net [$other getInst]]
+        dict lappend ties "$face [[$other getMTerm] getName]" [list $iterm $net [$other getInst]]
       }
     }
   }
-  dict for {value members} $ties {
-    if {[llength $members] < 2} {
-      continue
-    }
+  dict for {key members} $ties {
     set sum_x 0
     set sum_y 0
     foreach member $members {
@@ -221,12 +232,19 @@ foreach inst [$block getInsts] {
       odb::dbNet_destroy $net
       $iterm connect $kept_net
     }
-    $kept_tie setLocation [lindex $anchor 0] [lindex $anchor 1]
+    lassign $anchor x y
+    $kept_tie setLocation $x $y
     $kept_tie setPlacementStatus PLACED
     lappend moved_ties $kept_tie
+
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $grt_diode_cell] tie_diode_[llength $moved_ties]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $kept_net
+    lappend tie_diodes $diode
   }
 }
-puts "SRAM tie-offs: [llength $moved_ties] shared tie cells"
+puts "SRAM tie-offs: [llength $moved_ties] shared tie cells, [llength $tie_diodes] diodes"
 detailed_placement -max_displacement $place_max_displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_ties.rpt
 
