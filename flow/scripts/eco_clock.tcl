@@ -112,17 +112,18 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # --------------------------------------------------------------------------
-# Leaf drivers beside the sinks
+# Leaf drivers for far sinks
 # --------------------------------------------------------------------------
-# The sinks of a slow leaf sit far from its driver (in run r18, eleven AXI
-# data registers 300 um from theirs, and the sym reset synchronizer at its
-# pin 750 um away). Each group of such sinks gets a driver of its own, of
-# the leaf driver's cell and from the same net, at the group's centre, so
-# the stage count stays the same and the long wire moves up to the
-# stronger net above. Where the group is the whole leaf, its driver moves.
+# The sinks of a slow leaf can sit far from its driver (eleven AXI data
+# registers 300 um from theirs, the sym reset synchronizer 750 um). Each
+# group of such sinks gets a driver of its own, of the leaf driver's cell
+# and from the same net, so the stage count stays the same. The new driver
+# stands beside the leaf driver and carries the long wire itself, because
+# on the fork net above that wire would slow every other tree of the fork.
+# Where every sink of the leaf is slow, the group nearest to the driver
+# stays on it. Where one group is the whole leaf, the driver moves to it.
 # Sinks are taken at their pins, because a macro's origin can lie 700 um
-# from its clk0 pin. Taken at the origin, run r23 put two leaf drivers at
-# the die edge, and their shared input net reached 1.46 ns of slew.
+# from its clk0 pin.
 proc sink_groups {pins reach} {
   set points {}
   foreach pin $pins {
@@ -177,6 +178,8 @@ dict for {name pins} $leaves {
   }
   set parent [[$driver findITerm A] getNet]
   set sinks [expr {[llength [$net getITerms]] - 1}]
+  lassign [$driver getLocation] driver_x driver_y
+  set groups {}
   foreach group [sink_groups $pins [to_dbu $eco_clock_reach]] {
     set sum_x 0
     set sum_y 0
@@ -186,6 +189,13 @@ dict for {name pins} $leaves {
     }
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
+    lappend groups [list $group $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  if {[llength $groups] > 1 && [llength $pins] == $sinks} {
+    set groups [lrange [lsort -real -index 3 $groups] 1 end]
+  }
+  foreach entry $groups {
+    lassign $entry group x y
     if {[llength $group] == $sinks} {
       $driver setLocation $x $y
       puts [format "Clock leaf %s: driver moved to (%.1f, %.1f) um" $name [to_um $x] [to_um $y]]
@@ -193,17 +203,15 @@ dict for {name pins} $leaves {
     }
     set buffer_name eco_clock_leaf_[incr index]
     set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
-    $buffer setLocation $x $y
+    $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
     set leaf [odb::dbNet_create $block ${buffer_name}_net]
     $leaf setSigType CLOCK
     [$buffer findITerm X] connect $leaf
 
-    # A balancing cell of the tree stage above the leaf is too weak for the
-    # long wire (run r33: four clkbuf_8 on one clkdlybuf4s25_1 over 500 um,
-    # 5.5 ns at ss, and three clkbuf_16 on a clkbuf_2). The group then gets
-    # a copy of that cell beside its driver, from the net above it, so the
-    # stages stay the same.
+    # A balancing cell of the tree stage above the leaf is a weak cell, so
+    # the new driver gets a copy of it beside it, from the net above, and
+    # the cell keeps its load.
     set feed $parent
     set delay {}
     foreach iterm [$parent getITerms] {
@@ -213,7 +221,7 @@ dict for {name pins} $leaves {
     }
     if {$delay ne {} && [string match clock_delay* [$delay getName]]} {
       set copy [odb::dbInst_create $block [$delay getMaster] ${buffer_name}_delay]
-      $copy setLocation $x $y
+      $copy setLocation $driver_x $driver_y
       $copy setPlacementStatus PLACED
       set feed [odb::dbNet_create $block ${buffer_name}_delay_net]
       $feed setSigType CLOCK
@@ -226,8 +234,8 @@ dict for {name pins} $leaves {
       $iterm disconnect
       $iterm connect $leaf
     }
-    puts [format "Clock leaf %s: %d of its sinks to %s at (%.1f, %.1f) um" $name [llength $group] \
-      $buffer_name [to_um $x] [to_um $y]]
+    puts [format "Clock leaf %s: %d of its sinks at (%.1f, %.1f) um to %s" $name [llength $group] \
+      [to_um $x] [to_um $y] $buffer_name]
   }
 }
 global_connect
