@@ -317,6 +317,12 @@ set eco_clock_corner        tt_025C_1v80
 set eco_clock_slew          0.140
 set eco_clock_reach         100
 
+# A new leaf driver stands beside the leaf driver for a group of sinks
+# within this distance (um) of it, and at the group's centre beyond it,
+# where the wire from the leaf driver gave clock pins 248 ps of slew at
+# typical (run r53, 1,155 um).
+set eco_clock_near          500
+
 # Routing attempts in order: keep the untouched wires, route every net but
 # the clock nets again along its guides, or every net. Keeping stopped on
 # DRT-1231 on r16's and r18's databases and on r21's first route, each time

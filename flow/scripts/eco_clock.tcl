@@ -115,15 +115,16 @@ foreach pin [all_registers -clock_pins] {
 # Leaf drivers for far sinks
 # --------------------------------------------------------------------------
 # The sinks of a slow leaf can sit far from its driver (eleven AXI data
-# registers 300 um from theirs, the sym reset synchronizer 750 um). Each
+# registers 300 um from theirs, the sym reset synchronizer 900 um). Each
 # group of such sinks gets a driver of its own, of the leaf driver's cell
-# and from the same net, so the stage count stays the same. The new driver
-# stands beside the leaf driver and carries the long wire itself, because
-# on the fork net above that wire would slow every other tree of the fork.
-# Where every sink of the leaf is slow, the group nearest to the driver
-# stays on it. Where one group is the whole leaf, the driver moves to it.
-# Sinks are taken at their pins, because a macro's origin can lie 700 um
-# from its clk0 pin.
+# and from the same net, so the stage count stays the same. Within the near
+# distance the new driver stands beside the leaf driver and carries the
+# wire itself, because on the fork net above that wire would slow every
+# other tree of the fork. A farther group gets its driver at its centre,
+# since no driver gives a clean edge over that wire. Where every sink of
+# the leaf is slow, the group nearest to the driver stays on it. Where one
+# group is the whole leaf, the driver moves to it. Sinks are taken at their
+# pins, because a macro's origin can lie 700 um from its clk0 pin.
 proc sink_groups {pins reach} {
   set points {}
   foreach pin $pins {
@@ -195,15 +196,19 @@ dict for {name pins} $leaves {
     set groups [lrange [lsort -real -index 3 $groups] 1 end]
   }
   foreach entry $groups {
-    lassign $entry group x y
+    lassign $entry group x y distance
     if {[llength $group] == $sinks} {
       $driver setLocation $x $y
       puts [format "Clock leaf %s: driver moved to (%.1f, %.1f) um" $name [to_um $x] [to_um $y]]
       continue
     }
+    if {$distance <= [to_dbu $eco_clock_near]} {
+      set x $driver_x
+      set y $driver_y
+    }
     set buffer_name eco_clock_leaf_[incr index]
     set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
-    $buffer setLocation $driver_x $driver_y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set leaf [odb::dbNet_create $block ${buffer_name}_net]
     $leaf setSigType CLOCK
@@ -221,7 +226,7 @@ dict for {name pins} $leaves {
     }
     if {$delay ne {} && [string match clock_delay* [$delay getName]]} {
       set copy [odb::dbInst_create $block [$delay getMaster] ${buffer_name}_delay]
-      $copy setLocation $driver_x $driver_y
+      $copy setLocation $x $y
       $copy setPlacementStatus PLACED
       set feed [odb::dbNet_create $block ${buffer_name}_delay_net]
       $feed setSigType CLOCK
@@ -234,8 +239,8 @@ dict for {name pins} $leaves {
       $iterm disconnect
       $iterm connect $leaf
     }
-    puts [format "Clock leaf %s: %d of its sinks at (%.1f, %.1f) um to %s" $name [llength $group] \
-      [to_um $x] [to_um $y] $buffer_name]
+    puts [format "Clock leaf %s: %d of its sinks, %.0f um from the driver, to %s at (%.1f, %.1f) um" \
+      $name [llength $group] [to_um $distance] $buffer_name [to_um $x] [to_um $y]]
   }
 }
 global_connect
