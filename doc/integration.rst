@@ -75,7 +75,7 @@ and ``make views-bad`` shows that the same check fails on
 Every signal pin is a met2 rectangle 0.14 um wide on the north or south
 edge. The west and east edges carry no signal pin. The groups are given by
 edge in the table below, with their span in um from the west edge, as
-placed in run r48.
+placed in run r54.
 
 ====== ============================================= ================
 Edge   Pins                                          Span (um)
@@ -129,7 +129,7 @@ high for one core_clk high phase (6.667 ns) and low for the next 20 ns. The
 slave's registers see its rising edge at the tree's insertion delay after a
 core_clk rising edge at the port, and ``axi_clk_out`` rises a port-to-port
 delay after the same edge, on every second core_clk edge. The figures of the
-final database of run r50, with the hand-off SPEF of each corner and the 20
+final database of run r54, with the hand-off SPEF of each corner and the 20
 fF port load of the constraints, are given in the table below. The rise at
 the port is taken at the output of its port buffer
 (``scripts/axi_clock_phase.tcl``, one corner loaded at a time).
@@ -138,12 +138,12 @@ the port is taken at the output of its port buffer
 Corner         core_clk to ``axi_clk_out`` core_clk to the slave's
                rise (ns)                   registers, mean (ns)
 ============== =========================== ================================
-ss_100C_1v60   2.488                       3.441
-ff_n40C_1v95   0.929                       1.303
+ss_100C_1v60   2.499                       3.443
+ff_n40C_1v95   0.932                       1.302
 ============== =========================== ================================
 
-The forwarded clock therefore leads the slave's registers by 0.953 ns at ss
-and 0.374 ns at ff. The AXI budgets of section 6 count from the registers,
+The forwarded clock therefore leads the slave's registers by 0.944 ns at ss
+and 0.370 ns at ff. The AXI budgets of section 6 count from the registers,
 so a master whose clock tree adds about that much to ``axi_clk_out`` sees
 the budgets as written.
 
@@ -170,22 +170,22 @@ asserted (section 4).
 The port budgets of section 6 count from the clock's mean arrival at the
 block's registers, so the chip must bring its own registers that talk to the
 block to the same arrival. The mean, the latest sink and the skew per
-domain, from the final database of run r50 with the hand-off SPEF and 5%
+domain, from the final database of run r54 with the hand-off SPEF and 5%
 OCV (``scripts/clock_report.py``), are given in the table below.
 
 ========== ============== ======= ========= =========== =========
 Domain     Corner         Sinks   Mean (ns) Latest (ns) Skew (ns)
 ========== ============== ======= ========= =========== =========
-core_clk   ss_100C_1v60   10,503  3.683     3.970       0.528
-axi_clk    ss_100C_1v60   483     3.421     3.537       0.230
-sym_clk    ss_100C_1v60   195     1.980     2.150       0.320
-core_clk   ff_n40C_1v95   10,503  1.431     1.567       0.260
-axi_clk    ff_n40C_1v95   483     1.320     1.399       0.124
-sym_clk    ff_n40C_1v95   195     0.798     0.887       0.189
+core_clk   ss_100C_1v60   10,503  3.684     3.923       0.551
+axi_clk    ss_100C_1v60   483     3.418     3.541       0.226
+sym_clk    ss_100C_1v60   195     1.984     2.140       0.338
+core_clk   ff_n40C_1v95   10,503  1.430     1.549       0.241
+axi_clk    ff_n40C_1v95   483     1.320     1.398       0.119
+sym_clk    ff_n40C_1v95   195     0.800     0.884       0.180
 ========== ============== ======= ========= =========== =========
 
 The specification allows 3.5 ns of insertion delay and 0.6 ns of skew per
-domain. In run r50 core_clk and axi_clk exceed the insertion limit at ss,
+domain. In run r54 core_clk and axi_clk exceed the insertion limit at ss,
 and every domain meets the skew limit. The chip must therefore balance to
 the mean arrival given here and allow for the spread.
 
@@ -216,7 +216,7 @@ scan_clk   Used in the shift mode only, and may stand still in the
 ========== =================================================================
 
 The stop/restart runs of the release are written to
-``handoff/stop_restart.txt``. In run r48, 42 stops of core_clk and 42 of
+``handoff/stop_restart.txt``. In run r54, 42 stops of core_clk and 42 of
 sym_clk over 54 runs gave 0 mismatches in 94,935 chips.
 
 4 Resets
@@ -305,7 +305,7 @@ shift      1             1           scan_clk at both roots, every clock gate
 In the shift mode the eight chains shift on the rising edge of scan_clk
 from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the core_clk and
 axi_clk flops and chain 7 the sym_clk flops. Their lengths, from the scan
-report of run r48, are given in the table below.
+report of run r54, are given in the table below.
 
 ====== ========= ==========
 Chain  Root      Flops
@@ -378,13 +378,13 @@ The static IR drop limit is 3% of the supply on each rail, and it covers the
 whole path from the chip's supply to the block's cells. The block's own drop
 is analysed with a source at every met5 pin, so it adds to the drop that the
 chip's grid leaves at those pins, and the chip may use no more than 3% less
-the block's own drop. The sign-off of run r50 measured 0.048% for the block
+the block's own drop. The sign-off of run r54 measured 0.048% for the block
 on each rail (0.864 mV on ``vccd1`` and 0.869 mV on ``vssd1``), leaving
 2.95% to the chip. The figure is an estimate, because the SRAMs' power in it
 is the specification's (4 mW for each 512x32 macro and 3 mW for the 256x32).
 
-Sign-off's power estimate for run r09, with the SRAMs as specified, was
-86.2 mW per instance. ``handoff/idle_power.txt`` gives the standard-cell
+Sign-off's power estimate for run r54, with the SRAMs as specified, is
+83.6 mW per instance. ``handoff/idle_power.txt`` gives the standard-cell
 power by group at idle and at full load.
 
 8 Antennas
@@ -399,7 +399,7 @@ inputs reach one port buffer (0.126 um2). The four unused address pins carry
 neither. The abstract gives no partial metal areas, so a chip check on the
 abstract sees only the chip's own wire. The block's wire from a pin to its
 port buffer is checked by the block's own antenna check, which passes on
-every port net in run r50, but the sum of the chip's and the block's wire
+every port net in run r54, but the sum of the chip's and the block's wire
 on one net is checked by neither. The chip must therefore run its antenna check on the
 merged GDS, where both are present.
 

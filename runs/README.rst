@@ -166,8 +166,22 @@ r50   make signoff, clean clone of  sign-off    +0.35    0.00     +0.06  0      
       buffers, shared tie-offs);
       antennas fail on two SRAM
       tie-off nets
+r52   r50's routed database, ECO    views       +0.35    0.00     +0.05  0         0        3,232,660
+      of 93da914 at 4 threads (new              (ECO)             (ff,
+      leaf drivers beside the leaf                                ECO)
+      driver); clock report only,
+      not signed off
+r53   make signoff, clean clone of  sign-off    +0.38    0.00     +0.07  0         0        3,232,454
+      7c00e83 on copied stages to                                 (ff)
+      routing (tie-offs per macro
+      face); clock pin slew fails
+      on two pins
+r54   make signoff, clean clone of  sign-off    +0.37    0.00     +0.07  0         0        3,232,464
+      c48fb89 on copied stages to                                 (ff)
+      routing (far sink groups'
+      drivers at their centre)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run,
-r50, written by ``signoff run signoff/passaic_sctx.toml --record``. A
+r54, written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.
