@@ -58,12 +58,12 @@ diodes, where there were nine shared nets before, and after routing no
 tie-off net was above its limit.
 
 **Other nets without a row.** The distance from every SRAM input pin to the
-nearest row was measured on the routed database of r53 and r54. The outer faces
-and the gaps between a column's two frame buffers hold only tied port-1
-pins, because the channels between macros keep rows only under the capture
-fences. The port-1 pins in those gaps (addr1[0], addr1[1] and clk1, and the
-outer face's csb1 beside them) lie 540 to 550 um from any row, and their
-tie cells stand 610 to 710 um away. They pass the check because the router
+nearest row was measured on the routed database of r53 and r54. The outer
+faces and the gaps between a column's two frame buffers hold only tied
+port-1 pins, because the channels between macros keep rows only under the
+capture fences. The port-1 pins in those gaps (addr1[0], addr1[1] and
+clk1, and the outer face's csb1 beside them) lie 540 to 550 um from any
+row, and their tie cells stand 610 to 710 um away. They pass the check because the router
 keeps their long runs below the pins' layer, which the flow does not
 enforce. Of the driven SRAM inputs, 56 lie 25 to 64 um from a row (addr0
 pins at the corners of the control faces), and all of them pass.
