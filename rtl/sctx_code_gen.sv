@@ -86,8 +86,11 @@ module sctx_code_gen #(
   logic            hop_busy;
   logic [1:0][6:0] hop_base;
   logic [1:0]      hop_enable;
+  logic [1:0][6:0] hop_seed;
 
-  // Product index x K by shift and add over the six bits of K
+  // Product index x K by shift and add over the six bits of K. HOP_EN and
+  // HOP_SEED of both channels are taken together on the frame_start edge,
+  // so that each frame is spread with one whole CHn_CFG setting.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       hop_frame <= '0;
@@ -97,12 +100,14 @@ module sctx_code_gen #(
       hop_busy <= 1'b0;
       hop_base <= '0;
       hop_enable <= '0;
+      hop_seed <= '0;
     end else if (frame_start) begin
       hop_frame <= frame_index;
       hop_product <= '0;
       hop_step <= 3'd7;
       hop_busy <= 1'b1;
       hop_enable <= cfg_hop_en;
+      hop_seed <= cfg_hop_seed;
     end else if (hop_busy) begin
       if (hop_step == 3'd7) begin
         hop_index <= index_mod127;
@@ -111,8 +116,8 @@ module sctx_code_gen #(
         hop_product <= add_mod127({hop_product[5:0], hop_product[6]}, cfg_k[hop_step - 3'd1] ? hop_index : 7'd0);
         hop_step <= hop_step - 3'd1;
       end else begin
-        hop_base[0] <= hop_enable[0] ? normalize_mod127(add_mod127(hop_product, cfg_hop_seed[0])) : 7'd0;
-        hop_base[1] <= hop_enable[1] ? normalize_mod127(add_mod127(hop_product, cfg_hop_seed[1])) : 7'd0;
+        hop_base[0] <= hop_enable[0] ? normalize_mod127(add_mod127(hop_product, hop_seed[0])) : 7'd0;
+        hop_base[1] <= hop_enable[1] ? normalize_mod127(add_mod127(hop_product, hop_seed[1])) : 7'd0;
         hop_busy <= 1'b0;
       end
     end
