@@ -249,8 +249,8 @@ a channel is
 
 with the frame index taken as (frame number) >> log2(M), so that it follows
 the timebase alone and is restored from the frame number after any reset or
-clock stop. Without hopping h = 0. ``HOP_EN`` and ``HOP_SEED`` are read when
-production of a frame starts. A change written during frame F before its
+clock stop. Without hopping h = 0. ``HOP_EN`` and ``HOP_SEED`` of both
+channels are read on one core_clk edge, when production of a frame starts. A change written during frame F before its
 commit point is used from frame F+1, and one written after it from F+1 or
 F+2.
 

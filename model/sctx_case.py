@@ -217,9 +217,14 @@ def _parse_event(tokens):
             raise ValueError("word count")
         return Event(frame, position, kind, words=words)
     if kind == "axiw":
+        late = args[-1] == "late"
+        if late:
+            args = args[:-1]
+        if len(args) not in (3, 4):
+            raise ValueError("axiw record length")
         strobe = int(args[3], 16) if len(args) > 3 else 0xF
         return Event(frame, position, kind, addr=int(args[0], 16), data=int(args[1], 16),
-                     resp=_choices(args[2]), strobe=strobe)
+                     resp=_choices(args[2]), strobe=strobe, late=late)
     if kind == "axir":
         pairing = args[3] if len(args) == 4 else None
         if pairing not in (None, "with", "ahead"):
@@ -254,6 +259,8 @@ def format_event(event):
         text = head + " %03x %08x %s" % (event.addr, event.data, _choice_text(event.resp, 1))
         if event.strobe != 0xF:
             text += " %x" % event.strobe
+        if getattr(event, "late", False):
+            text += " late"
         return text
     if event.kind == "axir":
         data = "x" if event.data is None else _choice_text(event.data, 8)
@@ -557,6 +564,7 @@ class Evaluation:
     def _config_history(self):
         """Applies every AXI write in order, fills in the write responses."""
         self.writes = []
+        self.late = {}
         self.tap_ram = {}
         self.cut = []
         regs = self._reset_registers()
@@ -582,12 +590,42 @@ class Evaluation:
                 continue
             in_reset = self._core_reset_state(event.time_lo, event.time_hi,
                                               register_kind(event.addr) == "tap")
+            count = len(self.writes)
             event.expected_resp = self._write(regs, event.addr, event.data, event.strobe,
                                               event.time_lo, event.time_hi, in_reset)
             event.expected_data = None
+            if getattr(event, "late", False):
+                self._late_write(event, count)
         for d in pending:
             apply_reset(d)
         self._cut_writes()
+
+    def _late_write(self, event, index):
+        """Marks a CHn_CFG write that lands after production of the next frame starts.
+
+        Such a write comes after the commit point of the next frame and before its
+        strobe. Specification 2.7 allows that frame either setting, and the case
+        takes the old one, so that frame is spread with the old HOP_EN and HOP_SEED
+        and the write counts from the frame after it. The frame being read out when
+        the write comes was produced before it."""
+        if event.addr not in ADDR_CH_CFG or index == len(self.writes):
+            raise ScenarioError("late write at %d %d is not an accepted CHn_CFG write"
+                                % (event.frame, event.position))
+        _, low, high, addr, value = self.writes[index]
+        older = self._reset_registers()[addr]
+        for kind, _, _, other, earlier in self.writes[:index]:
+            if kind == "reset":
+                older = self._reset_registers()[addr]
+            elif kind == "reg" and other == addr:
+                older = earlier
+        if (older ^ value) & 0xF:
+            raise ScenarioError("late write at %d %d changes TAP_SET"
+                                % (event.frame, event.position))
+        frame = math.floor((low + COMMIT_LEAD) / self.length)
+        if not self.commit(frame) + COMMIT_GUARD < low or not high < frame * self.length:
+            raise ScenarioError("late write at %d %d is not between a commit point and "
+                                "its strobe" % (event.frame, event.position))
+        self.late[index] = frame
 
     def _cut_writes(self):
         """Loosens the tap writes cut by a core reset that may have reached the SRAM.
@@ -641,12 +679,15 @@ class Evaluation:
         regs[ADDR_FRAME] = FRAME_RESET
         return regs
 
-    def _registers_at(self, time, loose=(None, 0)):
+    def _registers_at(self, time, loose=(None, 0), ignore=()):
         """Configuration registers at a time, or error near a change. A change of
-        only the loose bits of one register keeps the older value."""
+        only the loose bits of one register keeps the older value. The writes
+        whose indices are in ignore are left out."""
         regs = self._reset_registers()
         taps = {}
-        for kind, low, high, addr, value in self.writes:
+        for index, (kind, low, high, addr, value) in enumerate(self.writes):
+            if index in ignore:
+                continue
             if high < time:
                 if kind == "reset":
                     regs = self._reset_registers()
@@ -998,8 +1039,9 @@ class Evaluation:
         words = [taps.get(tap_set * 24 + k) for k in range(model.TAPS)]
         if frame not in self.may:
             # the tap set counts at the load, the rest while the frame is read out
+            late = {index for index, target in self.late.items() if frame in (target - 1, target)}
             for time in (begin, strobe, (frame + 1) * self.length):
-                later, _ = self._registers_at(time, loose)
+                later, _ = self._registers_at(time, loose, late)
                 masks = [(ADDR_CTRL, ~0), (ADDR_FRAME, ~0), (ADDR_CH_CFG[channel], ~0xF)]
                 masks += [(ADDR_PROFILE + 4 * i, ~0) for i in range(16)]
                 for addr, mask in masks:

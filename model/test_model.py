@@ -298,6 +298,27 @@ def test_case_files_reproduce():
         assert sctx_case.check_file(path) == [], path
 
 
+def test_late_write_placement():
+    path = os.path.join(HERE, "..", "tests", "cases", "hop_late.txt")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    late = [n for n, line in enumerate(lines) if line.endswith(" late")]
+    assert len(late) == 2, "hop_late holds %d late writes" % len(late)
+    tokens = lines[late[0]].split()
+
+    # before the commit point, and with a new TAP_SET
+    early = " ".join(tokens[:2] + ["40"] + tokens[3:])
+    tap_change = " ".join(tokens[:5] + ["%08x" % (int(tokens[5], 16) ^ 1)] + tokens[6:])
+    for bad in (early, tap_change):
+        text = "\n".join(lines[:late[0]] + [bad] + lines[late[0] + 1:]) + "\n"
+        try:
+            sctx_case.Evaluation(sctx_case.parse(text))
+        except sctx_case.ScenarioError as error:
+            assert "late write" in str(error), str(error)
+        else:
+            raise AssertionError("late write accepted: %s" % bad)
+
+
 def main():
     passed = failed = 0
     for name, function in sorted(globals().items()):

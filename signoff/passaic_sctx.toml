@@ -131,7 +131,7 @@ top      = "passaic_sctx_tb"
 files    = ["tb/passaic_sctx_tb.sv"]
 plusargs = ["+case=strobe_sym", "+case=strobe_core", "+case=tap_left", "+case=tap_reset",
             "+case=stop_alias", "+case=stop_commit", "+case=stop_reset", "+case=stop_reset_sym",
-            "+case=stop_reset_sym_after"]
+            "+case=stop_reset_sym_after", "+case=hop_late"]
 
 # --------------------------------------------------------------------------
 # Power

@@ -396,6 +396,10 @@ module passaic_sctx_tb;
       "axiw", "axir": begin
         entry.kind = (words[3] == "axiw") ? EVENT_AXI_WRITE : EVENT_AXI_READ;
         entry.strobe = 4'hF;
+
+        // A late write differs only in the chips expected around it
+        if (entry.kind == EVENT_AXI_WRITE && words.size() > 7 && words[words.size() - 1] == "late")
+          void'(words.pop_back());
         if (!(words.size() == 7 || (words.size() == 8 && (entry.kind == EVENT_AXI_WRITE || words[7] == "with"
                                                            || words[7] == "ahead")))) begin
           parse_error(line, "AXI record needs address, data and response");
