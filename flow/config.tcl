@@ -308,8 +308,16 @@ set eco_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
 set eco_root_mux            u_clock_reset.u_mux_core.u_cell
 set eco_root_mux_cells      {sky130_fd_sc_hd__mux2i_4 sky130_fd_sc_hd__clkinv_8}
 
-# The clock whose chains of balancing cells lose their last clkbuf_2
+# The clock whose chains of balancing cells step down their last cell
 set eco_trim_clock          axi_clk
+
+# A fork buffer of this clock with at least this many buffers, an edge
+# slower than this (ns, typical corner) and a sink within the margin (ns) of
+# the clock's latest sink is split in two
+set eco_fork_clock          core_clk
+set eco_fork_loads          4
+set eco_fork_slew           0.25
+set eco_fork_margin         0.05
 
 # Clock pins are held to the edge limit at the typical corner. A leaf with
 # slower pins gets a driver beside each group of them within the reach.

@@ -53,17 +53,21 @@ puts "Clock root: $eco_root_mux replaced by $mux_cell and $inverter_cell"
 # axi_clk balancing
 # --------------------------------------------------------------------------
 # The tree stage balances the axi_clk trees to core_clk's latest sink, with
-# a chain of one to three clkbuf_2 ahead of each tree below a Yosys gate.
-# That target moved up with the mended RTL, and the chains then set
-# axi_clk's insertion. Each chain loses its last clkbuf_2 here, which takes
-# about 0.2 ns off every such tree (run r48's routed database). The group
+# a chain of delay cells ahead of each tree below a Yosys gate. That target
+# moved up with the mended RTL, and the chains then set axi_clk's insertion.
+# The last cell of each chain steps down here: a clkbuf_2 is removed, which
+# takes about 0.2 ns off its tree (run r48's routed database), and a
+# clkdlybuf4s25_1 becomes a clkbuf_2, about 0.3 ns (run r55). The group
 # behind one clkdlybuf4s50_1 keeps it, because a smaller delay cell would
 # put that group 0.34 ns ahead of the rest and widen axi_clk's skew. Paths
 # between core_clk and axi_clk are repaired by the later sessions.
 set trim_cell [lindex [dict keys $cts_balance_cells] end]
+set step_cell [lindex [dict keys $cts_balance_cells] end-1]
 set trimmed {}
+set stepped {}
 foreach inst [$block getInsts] {
-  if {![string match clock_delay* [$inst getName]] || [[$inst getMaster] getName] ne $trim_cell} {
+  set master [[$inst getMaster] getName]
+  if {![string match clock_delay* [$inst getName]] || $master ni [list $trim_cell $step_cell]} {
     continue
   }
   set clocks [lmap clock [get_property [get_pins [$inst getName]/X] clocks] {get_name $clock}]
@@ -77,8 +81,10 @@ foreach inst [$block getInsts] {
       set last 0
     }
   }
-  if {$last} {
+  if {$last && $master eq $trim_cell} {
     lappend trimmed $inst
+  } elseif {$last} {
+    lappend stepped $inst
   }
 }
 foreach inst $trimmed {
@@ -98,7 +104,105 @@ foreach inst $trimmed {
   }
   odb::dbNet_destroy $output
 }
-puts "Clock balancing of $eco_trim_clock: [llength $trimmed] $trim_cell removed"
+foreach inst $stepped {
+  $inst swapMaster [[ord::get_db] findMaster $trim_cell]
+}
+puts "Clock balancing of $eco_trim_clock: [llength $trimmed] $trim_cell removed,\
+  [llength $stepped] $step_cell made $trim_cell"
+
+# --------------------------------------------------------------------------
+# Loaded forks on the latest trees
+# --------------------------------------------------------------------------
+# A fork buffer with a slow edge on one of the latest trees gets a copy
+# beside it, from the same net, which takes half of its buffers. In run r55
+# the symbol register tree below one Yosys gate hung 16 leaf buffers on one
+# clkbuf_16 (0.34 pF, 0.62 ns at ss), and the framer table's trunk buffer
+# drove eight forks 0.5 to 0.7 mm away (0.35 pF, 0.54 ns edge), and these
+# two trees set core_clk's insertion. Only trees within the margin of the
+# latest sink are touched, so the split cannot widen the skew.
+proc clock_buffer_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc latest_below {inst} {
+  set latest -1e9
+  set pending [list [[$inst findITerm X] getNet]]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[$load findITerm X] ne "NULL" && [[[$load findITerm X] getNet] getSigType] eq "CLOCK"} {
+        lappend pending [[$load findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+set latest -1e9
+foreach pin [all_registers -clock_pins] {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[lsearch -exact $clocks $eco_fork_clock] >= 0 && [llength $clocks] == 1} {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+}
+set forks {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [clock_buffer_loads $inst]
+  if {[llength $loads] < $eco_fork_loads || [get_property [get_pins [$inst getName]/X] slew_max] <= $eco_fork_slew} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/X] clocks] {get_name $clock}]
+  if {[lsearch -exact $clocks $eco_fork_clock] < 0} {
+    continue
+  }
+  if {[latest_below $inst] >= $latest - $eco_fork_margin} {
+    lappend forks $inst
+  }
+}
+foreach inst $forks {
+  set loads [clock_buffer_loads $inst]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $loads]
+  set name [$inst getName]
+  set copy [odb::dbInst_create $block [$inst getMaster] eco_fork_$name]
+  lassign [$inst getLocation] x y
+  $copy setOrient [$inst getOrient]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block eco_fork_${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $net
+  foreach iterm [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Clock fork $name: [expr {[llength $loads] / 2}] of [llength $loads] buffers to its copy"
+}
 
 # --------------------------------------------------------------------------
 # Clock pins with slow edges, by leaf net
