@@ -180,8 +180,16 @@ r54   make signoff, clean clone of  sign-off    +0.37    0.00     +0.07  0      
       c48fb89 on copied stages to                                 (ff)
       routing (far sink groups'
       drivers at their centre)
+r55   make final views, clean clone views       +0.35    0.00     +0.05  0         0        3,231,831
+      of aa37d5b (hop seed read at              (ECO)             (ff,
+      frame start); clock report                                  ECO)
+      only, not signed off
+r56   make signoff, clean clone of  sign-off    +0.12    0.00     +0.05  0         0        --
+      f735dff on r55's stages to                                  (ff)
+      routing (axi chains stepped
+      down, loaded forks split)
 ===== ============================= =========== ======== ======== ====== ========= ======== =================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run,
-r54, written by ``signoff run signoff/passaic_sctx.toml --record``. A
+r56, written by ``signoff run signoff/passaic_sctx.toml --record``. A
 later whole run is compared with it within 2%.

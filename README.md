@@ -18,9 +18,18 @@ north centre, and the logic in the centre between them.
 
 ## Status
 
+Run r56 (`RUN_NAME=r56 make signoff` in a clean clone of `f735dff`,
+stages to routing copied from r55 at `aa37d5b`, `runs/r56_hop_seed_run.rst`)
+carries the code generator mend that reads HOP_EN and HOP_SEED on one edge,
+and reads `SIGNOFF PASS` with 29 of 29 checks, setup +0.122 ns and hold
++0.050 ns; every own check but the clock report passes. Its clock report
+gives core_clk 3.928 / 0.476 ns, axi_clk 3.598 / 0.329 ns and sym_clk
+2.461 / 0.473 ns (insertion / skew at ss). The figures of the table and
+picture below are still those of run r54 and were not measured again.
+
 The design is not signed off, because the project's own clock report
 misses the insertion delay limit. core_clk reaches its latest sink in
-3.923 ns and axi_clk in 3.541 ns at ss, against 3.5 ns, with skew within
+3.928 ns and axi_clk in 3.598 ns at ss (run r56), against 3.5 ns, with skew within
 0.6 ns in every domain. The miss stands in `signoff/pending`, so `make
 signoff` exits non-zero.
 
